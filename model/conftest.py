@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# conftest.py : model import path for pytest
+# ----------------------------------------------------------------------------
+
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
