@@ -647,6 +647,7 @@ module nvmc
   logic        rtest_run;
   logic [1:0]  rtest_pattern;
   logic [3:0]  rtest_banks;
+  logic [3:0]  rtest_span;
   logic        log_req;
   logic [9:0]  log_index;
   logic        mbist_run_sync;
@@ -664,6 +665,7 @@ module nvmc
   logic [31:0] log_data;
   bist_bus_t   bist_bus;
   logic [9:0]  bist_fail;
+  logic [9:0][8:0] bist_fail_addr;
   logic [9:0]  bist_done;
 
   // test logic
@@ -684,12 +686,14 @@ module nvmc
     .rtest_run       (rtest_run),
     .rtest_pattern   (rtest_pattern),
     .rtest_banks     (rtest_banks),
+    .rtest_span      (rtest_span),
     .log_req         (log_req),
     .log_index       (log_index),
     .mbist_busy      (mbist_busy),
     .mbist_done      (mbist_done),
     .mbist_pass      (mbist_pass),
     .mbist_fail_map  (mbist_fail_map),
+    .mbist_fail_addr (bist_fail_addr),
     .rtest_busy      (rtest_busy),
     .rtest_done      (rtest_done),
     .rtest_pass      (rtest_pass),
@@ -719,7 +723,19 @@ module nvmc
     .q       (log_req_sync)
   );
 
-  assign test_clk_en = mbist_run_sync | rtest_run_sync | log_req_sync | log_ack | mbist_busy | rtest_busy;
+  // The test clock runs one cycle past the fall of a run level. Without it
+  // the controllers would keep run_q at 1 and miss the next rising edge.
+  logic test_run_hold_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_a_n) begin
+    if (!core_rst_a_n) begin
+      test_run_hold_q <= 1'b0;
+    end else begin
+      test_run_hold_q <= mbist_run_sync | rtest_run_sync;
+    end
+  end
+
+  assign test_clk_en = mbist_run_sync | rtest_run_sync | test_run_hold_q | log_req_sync | log_ack | mbist_busy | rtest_busy;
 
   nvmc_mbist_ctrl u_mbist_ctrl (
     .clk        (test_clk),
@@ -742,6 +758,7 @@ module nvmc
     .run         (rtest_run_sync),
     .pattern     (rtest_pattern),
     .banks       (rtest_banks),
+    .span        (rtest_span),
     .log_req     (log_req_sync),
     .log_index   (log_index),
     .log_ack     (log_ack),
@@ -780,19 +797,20 @@ module nvmc
       .DEPTH (512),
       .WIDTH (64)
     ) u_collar (
-      .clk       (core_clk),
-      .rst_a_n   (core_rst_a_n),
-      .scan_mode (scan_mode),
-      .men       (pb_men[m/2]),
-      .wen       (pb_wen[m/2]),
-      .ren       (pb_ren[m/2]),
-      .addr      (pb_addr[m/2]),
-      .din       (pb_din[m/2][64*(m%2) +: 64]),
-      .bm        (pb_bm[m/2][64*(m%2) +: 64]),
-      .dout      (pb_dout[m/2][64*(m%2) +: 64]),
-      .bist_bus  (bist_bus),
-      .bist_fail (bist_fail[m]),
-      .bist_done (bist_done[m])
+      .clk            (core_clk),
+      .rst_a_n        (core_rst_a_n),
+      .scan_mode      (scan_mode),
+      .men            (pb_men[m/2]),
+      .wen            (pb_wen[m/2]),
+      .ren            (pb_ren[m/2]),
+      .addr           (pb_addr[m/2]),
+      .din            (pb_din[m/2][64*(m%2) +: 64]),
+      .bm             (pb_bm[m/2][64*(m%2) +: 64]),
+      .dout           (pb_dout[m/2][64*(m%2) +: 64]),
+      .bist_bus       (bist_bus),
+      .bist_fail      (bist_fail[m]),
+      .bist_fail_addr (bist_fail_addr[m]),
+      .bist_done      (bist_done[m])
     );
   end
 
@@ -803,23 +821,25 @@ module nvmc
         .DEPTH (256),
         .WIDTH (64)
       ) u_collar (
-        .clk       (core_clk),
-        .rst_a_n   (core_rst_a_n),
-        .scan_mode (scan_mode),
-        .men       (rq_men[q/PORTS]),
-        .wen       (rq_wen[q/PORTS]),
-        .ren       (rq_ren[q/PORTS]),
-        .addr      (rq_addr[q/PORTS]),
-        .din       (rq_din[q/PORTS]),
-        .bm        ({64{1'b1}}),
-        .dout      (rq_dout[q/PORTS]),
-        .bist_bus  (bist_bus),
-        .bist_fail (bist_fail[4+q]),
-        .bist_done (bist_done[4+q])
+        .clk            (core_clk),
+        .rst_a_n        (core_rst_a_n),
+        .scan_mode      (scan_mode),
+        .men            (rq_men[q/PORTS]),
+        .wen            (rq_wen[q/PORTS]),
+        .ren            (rq_ren[q/PORTS]),
+        .addr           (rq_addr[q/PORTS]),
+        .din            (rq_din[q/PORTS]),
+        .bm             ({64{1'b1}}),
+        .dout           (rq_dout[q/PORTS]),
+        .bist_bus       (bist_bus),
+        .bist_fail      (bist_fail[4+q]),
+        .bist_fail_addr (bist_fail_addr[4+q]),
+        .bist_done      (bist_done[4+q])
       );
     end else begin : g_absent
-      assign bist_fail[4+q] = 1'b0;
-      assign bist_done[4+q] = 1'b1;
+      assign bist_fail[4+q]      = 1'b0;
+      assign bist_fail_addr[4+q] = '0;
+      assign bist_done[4+q]      = 1'b1;
     end
   end
 
@@ -829,19 +849,20 @@ module nvmc
       .DEPTH (512),
       .WIDTH (32)
     ) u_collar (
-      .clk       (core_clk),
-      .rst_a_n   (core_rst_a_n),
-      .scan_mode (scan_mode),
-      .men       (tl_men[t]),
-      .wen       (tl_wen[t]),
-      .ren       (tl_ren[t]),
-      .addr      (tl_addr[t]),
-      .din       (tl_din[t]),
-      .bm        ({32{1'b1}}),
-      .dout      (tl_dout[t]),
-      .bist_bus  (bist_bus),
-      .bist_fail (bist_fail[8+t]),
-      .bist_done (bist_done[8+t])
+      .clk            (core_clk),
+      .rst_a_n        (core_rst_a_n),
+      .scan_mode      (scan_mode),
+      .men            (tl_men[t]),
+      .wen            (tl_wen[t]),
+      .ren            (tl_ren[t]),
+      .addr           (tl_addr[t]),
+      .din            (tl_din[t]),
+      .bm             ({32{1'b1}}),
+      .dout           (tl_dout[t]),
+      .bist_bus       (bist_bus),
+      .bist_fail      (bist_fail[8+t]),
+      .bist_fail_addr (bist_fail_addr[8+t]),
+      .bist_done      (bist_done[8+t])
     );
   end
 

@@ -67,9 +67,7 @@ package nvmc_pkg;
   // Memory BIST broadcast bus, controller to collars
   // ------------------------------------------------------------------------
   typedef struct packed {
-    logic       enable;
-    logic       start;
-    logic       abort;
+    logic       run;
   } bist_bus_t;
 
 endpackage
