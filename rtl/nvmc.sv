@@ -212,7 +212,9 @@ module nvmc
   logic [31:0]  ecc_corrected;
   logic [31:0]  ecc_uncorrectable;
 
-  nvmc_regfile u_regfile (
+  nvmc_regfile #(
+    .ENGINES (ENGINES)
+  ) u_regfile (
     .clk               (lite_clk_root),
     .rst_a_n           (lite_rst_a_n),
     .rst_s_n           (lite_rst_s_n),

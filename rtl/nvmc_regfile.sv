@@ -4,7 +4,9 @@
 
 module nvmc_regfile
   import nvmc_pkg::*;
-(
+#(
+  parameter int ENGINES = 4
+) (
   input  logic         clk,
   input  logic         rst_a_n,
   input  logic         rst_s_n,
@@ -65,6 +67,7 @@ module nvmc_regfile
   localparam logic [11:0] REG_ECC_CORRECTED     = 12'h03C;
   localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h040;
   localparam logic [11:0] REG_PAGES_DONE        = 12'h044;
+  localparam logic [11:0] REG_CONFIG            = 12'h048;
 
   // ==========================================================================
   // Write channel
@@ -405,6 +408,9 @@ module nvmc_regfile
       end
       REG_PAGES_DONE: begin
         read_data[15:0] = core_status.pages_done;
+      end
+      REG_CONFIG: begin
+        read_data[3:0] = 4'(ENGINES);
       end
       default: begin
         read_error = 1'b1;
