@@ -174,17 +174,20 @@ class QueueEntry:
     codeword: int
     residual: int
     level: int
+    bank: int = 0
 
+    # bank is the bank within the engine, used with two engines
     def pack(self):
         return ((self.line & 0xFFF)
                 | (self.codeword & 0x3) << 12
                 | (self.residual & nvmc_bch.CW_MASK) << 14
-                | (self.level & 0x7) << 58)
+                | (self.level & 0x7) << 58
+                | (self.bank & 0x1) << 61)
 
     @staticmethod
     def unpack(word):
         return QueueEntry(word & 0xFFF, (word >> 12) & 0x3,
-                          (word >> 14) & nvmc_bch.CW_MASK, (word >> 58) & 0x7)
+                          (word >> 14) & nvmc_bch.CW_MASK, (word >> 58) & 0x7, (word >> 61) & 0x1)
 
 
 class RetryQueue:

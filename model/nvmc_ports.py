@@ -270,6 +270,7 @@ REGISTERS = [
     Register(0x03C, "ECC_CORRECTED",     "RO",  0x00000000),
     Register(0x040, "ECC_UNCORRECTABLE", "RO",  0x00000000),
     Register(0x044, "PAGES_DONE",        "RO",  0x00000000),
+    Register(0x048, "CONFIG",            "RO",  0x00000004),
 ]
 
 BY_OFFSET = {register.offset: register for register in REGISTERS}

@@ -58,6 +58,9 @@ def test_queue_entry_packing():
     word = entry.pack()
     assert word >> 61 == 0
     assert engine.QueueEntry.unpack(word) == entry
+    entry = engine.QueueEntry(1, 0, 1, 1, bank=1)
+    assert entry.pack() >> 61 == 1
+    assert engine.QueueEntry.unpack(entry.pack()) == entry
 
 
 # ============================================================================

@@ -132,6 +132,7 @@ def test_reset_values():
     assert registers.read(0x018) == (0x32, OKAY)
     assert registers.read(0x020) == (0x444, OKAY)
     assert registers.read(0x02C) == (0x22, OKAY)
+    assert registers.read(0x048) == (4, OKAY)
     settings = registers.settings_fields()
     assert settings["retry_count"] == 2 and settings["max_level"] == 3
     assert settings["ilim"] == [4] * 11 and settings["wterm"] == [8] * 11
@@ -140,7 +141,7 @@ def test_reset_values():
 def test_access_types():
     registers = ports.RegisterFile()
     assert registers.write(0x000, 0) == SLVERR
-    assert registers.read(0x048) == (0, SLVERR)
+    assert registers.read(0x04C) == (0, SLVERR)
     assert registers.read(0x004) == (0, SLVERR)
     assert registers.write(0x014, 0x12345678, strobe=0x1) == OKAY
     assert registers.read(0x014) == (0x0F78, OKAY)
