@@ -662,6 +662,22 @@ module nvmc_write_engine
   assert property (@(posedge clk) !rst_a_n || !fetch_cmd || fetch_idle);
 
   // a waiting step keeps its command, address and port
-  assert property (@(posedge clk) !rst_a_n || !$past(step_on && !port_grant) || (step_on && {cmd_out, addr_out, port_sel} == $past({cmd_out, addr_out, port_sel})));
+  // The history is held in registers cleared with the engine, because the
+  // engine clock is gated during a reset and $past would still hold the
+  // step that the reset cut off.
+  logic        step_waiting_q;
+  logic [15:0] step_held_q;
+
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      step_waiting_q <= 1'b0;
+      step_held_q    <= '0;
+    end else begin
+      step_waiting_q <= step_on && !port_grant;
+      step_held_q    <= {cmd_out, addr_out, port_sel};
+    end
+  end
+
+  assert property (@(posedge clk) !rst_a_n || !step_waiting_q || (step_on && {cmd_out, addr_out, port_sel} == step_held_q));
 
 endmodule
