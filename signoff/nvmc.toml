@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# nvmc.toml : sign-off configuration of the nvmc block
+# ----------------------------------------------------------------------------
+
+include = "signoff/nvmc.limits.toml"
+design  = "design.json"
+
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/nvmc/1_synth.v"
+odb   = "build/nvmc/6_final.odb"
+gds   = "build/nvmc/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nvmc_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/nvmc_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nvmc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "lite_rst_n", "trst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset pins, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "lite_rst_n", "trst_n"]
+modes  = ["shift"]
+reason = "in scan shift the reset synchronizers are bypassed by scan_mode and the tester holds the resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_run", "rtest_run", "log_req"]
+reason = "TAP requests are tck levels taken into clk by nvmc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["rtest_pattern", "rtest_banks", "log_index"]
+reason = "TAP settings are held stable while the synchronized run or log request is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_busy", "mbist_done", "rtest_busy", "rtest_done", "log_ack"]
+reason = "test status levels are taken into tck by nvmc_sync in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["mbist_pass", "mbist_fail_map", "rtest_pass", "rtest_log_count", "log_data"]
+reason = "test results are held stable from the synchronized done or acknowledge until the next run"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and scan_en is low in functional operation"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Five TopMetal2 taps per rail from the chip grid. The power grid stage writes
+# them for the die it builds, and scripts/check_floorplan.tcl fails when this
+# table differs.
+[power]
+workload = "test=workload"
+
+[power.sources]
+VDD = [["TopMetal2", 359.57, 295.94], ["TopMetal2", 1677.98, 295.94], ["TopMetal2", 1078.70, 976.34], ["TopMetal2", 359.57, 1732.34], ["TopMetal2", 1438.27, 1732.34]]
+VSS = [["TopMetal2", 359.57, 333.74], ["TopMetal2", 1677.98, 333.74], ["TopMetal2", 1078.70, 1014.14], ["TopMetal2", 359.57, 1694.54], ["TopMetal2", 1438.27, 1694.54]]
