@@ -14,9 +14,11 @@ module nvmc_tb;
   localparam logic [2:0] CMD_RESET = 3'd3;
   localparam logic [2:0] CMD_FORM  = 3'd4;
 
-  // nominal page time and the bound under a full-rate read stream
-  localparam int NOMINAL_PAGE_CYCLES = 128 * 40;
-  localparam int STREAM_PAGE_BOUND   = 2 * NOMINAL_PAGE_CYCLES;
+  // Write engines as read from CONFIG; the nominal page time and the bound
+  // under a full-rate read stream follow from them.
+  int engines;
+  int nominal_page_cycles;
+  int stream_page_bound;
 
   // ==========================================================================
   // Clocks and resets
@@ -384,6 +386,7 @@ module nvmc_tb;
   longint     first_command;
   longint     last_read;
   int         commands;
+  int         pulsing_max;
 
   function automatic void monitor_clear();
     pulse_log.delete();
@@ -391,6 +394,7 @@ module nvmc_tb;
     first_command = -1;
     last_read     = -1;
     commands      = 0;
+    pulsing_max   = 0;
   endfunction
 
   bit trace_banks;
@@ -408,7 +412,9 @@ module nvmc_tb;
     pulse_t     record;
     bank_read_t read;
     logic [2:0] command;
+    int         pulsing;
 
+    pulsing = 0;
     for (int b = 0; b < 4; b++) begin
       command = bank_cmd[b];
       if (trace_banks && command != CMD_IDLE) begin
@@ -417,6 +423,9 @@ module nvmc_tb;
       if (pulse_open[b] && command != open_pulse[b].cmd) begin
         pulse_log.push_back(open_pulse[b]);
         pulse_open[b] = 1'b0;
+      end
+      if (command == CMD_SET || command == CMD_RESET || command == CMD_FORM) begin
+        pulsing++;
       end
       if (pulse_open[b]) begin
         open_pulse[b].width++;
@@ -444,6 +453,7 @@ module nvmc_tb;
         if (first_command < 0) first_command = cycle;
       end
     end
+    if (pulsing > pulsing_max) pulsing_max = pulsing;
   end
 
   // waits until bank b carries a pulse of cmd at line (the bank line)
@@ -632,31 +642,47 @@ module nvmc_tb;
     end
   end
 
-  task automatic lite_access(input bit is_write, input logic [11:0] addr, input logic [31:0] data,
-                             input logic [3:0] strobe, output logic [31:0] read_data,
-                             output logic [1:0] resp);
+  // A request may be left running while the run goes on; its answer is
+  // then collected by the matching finish task.
+  task automatic lite_start(input bit is_write, input logic [11:0] addr, input logic [31:0] data,
+                            input logic [3:0] strobe);
     wait (!lite_pending);
     lite_is_write = is_write;
     lite_addr     = addr;
     lite_wdata    = data;
     lite_strobe   = strobe;
     lite_pending  = 1'b1;
+  endtask
+
+  task automatic lite_access(input bit is_write, input logic [11:0] addr, input logic [31:0] data,
+                             input logic [3:0] strobe, output logic [31:0] read_data,
+                             output logic [1:0] resp);
+    lite_start(is_write, addr, data, strobe);
     wait (!lite_pending);
     read_data = lite_rdata;
     resp      = lite_resp;
   endtask
 
-  task automatic axi_write(input logic [31:0] addr, input logic [127:0] data [$],
-                           input logic [15:0] strobes [$], output logic [1:0] resp,
-                           input logic [1:0] burst = INCR);
+  task automatic axi_write_start(input logic [31:0] addr, input logic [127:0] data [$],
+                                 input logic [15:0] strobes [$], input logic [1:0] burst = INCR);
     wait (!write_pending);
     write_addr    = addr;
     write_data    = data;
     write_strobes = strobes;
     write_burst   = burst;
     write_pending = 1'b1;
+  endtask
+
+  task automatic axi_write_finish(output logic [1:0] resp);
     wait (!write_pending);
     resp = write_resp;
+  endtask
+
+  task automatic axi_write(input logic [31:0] addr, input logic [127:0] data [$],
+                           input logic [15:0] strobes [$], output logic [1:0] resp,
+                           input logic [1:0] burst = INCR);
+    axi_write_start(addr, data, strobes, burst);
+    axi_write_finish(resp);
   endtask
 
   task automatic tap_shift(input bit instruction, input logic [3:0] code, input int width,
@@ -759,18 +785,24 @@ module nvmc_tb;
 
   logic [127:0] page_plan [PAGE_LINES];
 
-  task automatic write_lines(input int half, input int first, input int count,
-                             input logic [1:0] expected = OKAY, input bit update = 1'b1);
+  task automatic write_lines_start(input int half, input int first, input int count);
     logic [127:0] data [$];
     logic [15:0]  strobes [$];
-    logic [1:0]   resp;
 
     data.delete();
     strobes.delete();
     for (int l = first; l < first + count; l++) begin
       data.push_back(page_plan[l]);
     end
-    axi_write(page_buffer_address(half, first), data, strobes, resp);
+    axi_write_start(page_buffer_address(half, first), data, strobes);
+  endtask
+
+  // page_plan must be unchanged since the start
+  task automatic write_lines_finish(input int half, input int first, input int count,
+                                    input logic [1:0] expected = OKAY, input bit update = 1'b1);
+    logic [1:0] resp;
+
+    axi_write_finish(resp);
     if (resp !== expected) begin
       fail($sformatf("write burst to half %0d lines %0d..%0d: BRESP %0d, expected %0d",
                      half, first, first + count - 1, resp, expected));
@@ -780,6 +812,12 @@ module nvmc_tb;
         buffer_line[half][l] = page_plan[l];
       end
     end
+  endtask
+
+  task automatic write_lines(input int half, input int first, input int count,
+                             input logic [1:0] expected = OKAY, input bit update = 1'b1);
+    write_lines_start(half, first, count);
+    write_lines_finish(half, first, count, expected, update);
   endtask
 
   task automatic fill_half(input int half);
@@ -989,11 +1027,11 @@ module nvmc_tb;
     end
   endtask
 
-  // Progress is polled through the STATUS instruction, which has no update;
-  // at the end the run register is shifted once more with its level unchanged,
-  // which must neither restart the test nor change its result.
+  // Every Update-DR of the MBIST or RTEST register is a command, so progress
+  // is polled through the STATUS instruction. The result is then captured
+  // with run = 0 shifted in, which does nothing once the test has ended.
   task automatic mbist_wait_done(input int limit, output logic [3:0] state, output logic [31:0] status);
-    logic [31:0] restarted;
+    logic [31:0] after;
     longint      start;
 
     start = cycle;
@@ -1005,10 +1043,12 @@ module nvmc_tb;
         break;
       end
     end
-    mbist_request(1'b1, state);
-    tap_status(restarted);
-    if (restarted[1:0] !== 2'b10) begin
-      fail($sformatf("memory BIST restarted by run held at 1 (TAP STATUS 0x%08h)", restarted));
+    if (status[0] !== 1'b0) fail($sformatf("TAP STATUS 0x%08h shows memory BIST done and busy", status));
+    mbist_request(1'b0, state);
+    tap_status(after);
+    if (after[2:0] !== status[2:0] || after[15:6] !== status[15:6]) begin
+      fail($sformatf("memory BIST result changed by a run = 0 update after the end (TAP STATUS 0x%08h, then 0x%08h)",
+                     status, after));
     end
   endtask
 
@@ -1024,16 +1064,104 @@ module nvmc_tb;
         break;
       end
     end
+    if (status[3] !== 1'b0) fail($sformatf("TAP STATUS 0x%08h shows the RRAM test done and busy", status));
   endtask
 
-  // capture of the RRAM test register with the run level unchanged
-  task automatic rtest_result(input logic [11:0] word, output logic [11:0] state);
+  // capture of the RRAM test register after the end, run = 0 shifted in
+  task automatic rtest_result(output logic [11:0] state);
+    logic [31:0] prior;
     logic [31:0] status;
 
-    rtest_request(word, state);
+    tap_status(prior);
+    rtest_request(rtest_word(1'b0, 0, 4'h0, 0), state);
     tap_status(status);
-    if (status[4:3] !== 2'b10) begin
-      fail($sformatf("RRAM test restarted by run held at 1 (TAP STATUS 0x%08h)", status));
+    if (status[5:3] !== prior[5:3]) begin
+      fail($sformatf("RRAM test result changed by a run = 0 update after the end (TAP STATUS 0x%08h, then 0x%08h)",
+                     prior, status));
+    end
+  endtask
+
+  // first failing address and fail flag of every SRAM, PB0..PB3, RQ0..RQ3, TL0, TL1
+  task automatic bistaddr_check(input string what);
+    logic [63:0] out;
+
+    tap_scan(IR_BISTADDR, 16, 64'd0, out);
+    for (int macro = 0; macro < 10; macro++) begin
+      tap_scan(IR_BISTADDR, 16, 64'(macro + 1), out);
+      if (out[15:0] !== 16'd0) begin
+        fail($sformatf("%s: BISTADDR of macro %0d reads 0x%04h, expected 0", what, macro, out[15:0]));
+      end
+    end
+  endtask
+
+  // STATUS test active is polled in a process of its own, beside the TAP
+  // scans of the run, until it has risen and fallen once.
+  bit     watch_pending;
+  int     watch_limit;
+  string  watch_what;
+  longint watch_rise;
+  longint watch_fall;
+
+  initial begin
+    logic [31:0] status;
+    longint      start;
+
+    watch_pending = 1'b0;
+    forever begin
+      wait (watch_pending);
+      start      = cycle;
+      watch_rise = -1;
+      watch_fall = -1;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[4] && watch_rise < 0) watch_rise = cycle;
+        if (!status[4] && watch_rise >= 0) begin
+          watch_fall = cycle;
+          break;
+        end
+        if (cycle - start > watch_limit) begin
+          fail($sformatf("%s: STATUS test active did not rise and fall within %0d cycles", watch_what, watch_limit));
+          break;
+        end
+      end
+      watch_pending = 1'b0;
+    end
+  end
+
+  task automatic watch_start(input int limit, input string what);
+    wait (!watch_pending);
+    watch_limit   = limit;
+    watch_what    = what;
+    watch_pending = 1'b1;
+  endtask
+
+  task automatic watch_end(output longint rise, output longint fall);
+    wait (!watch_pending);
+    rise = watch_rise;
+    fall = watch_fall;
+  endtask
+
+  // no test may start for `cycles` cycles
+  task automatic expect_no_test(input int cycles, input string what);
+    int          prior_commands;
+    logic [31:0] status;
+    longint      start;
+
+    prior_commands = commands;
+    start = cycle;
+    while (cycle - start < cycles) begin
+      reg_read(REG_STATUS, status);
+      if (status[4]) begin
+        fail($sformatf("%s: STATUS shows a test active", what));
+        break;
+      end
+    end
+    if (commands != prior_commands) begin
+      fail($sformatf("%s: %0d bank commands", what, commands - prior_commands));
+    end
+    tap_status(status);
+    if (status[0] !== 1'b0 || status[3] !== 1'b0) begin
+      fail($sformatf("%s: TAP STATUS 0x%08h shows a test busy", what, status));
     end
   endtask
 
@@ -1226,15 +1354,20 @@ module nvmc_tb;
 
     monitor_clear();
     program_expect(half, page, OKAY);
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     cycles = page_cycles();
     $display("FIGURE write_lines 512");
     $display("FIGURE write_cycles %0d", cycles);
-    $display("FIGURE write_engines 4");
+    $display("FIGURE write_engines %0d", engines);
     $display("page %0d: first bank command in cycle %0d, last verify capture %0d clock periods later",
              page, first_command, cycles);
-    if (cycles * 4 > 40 * 512) begin
+    if (cycles * engines > 40 * 512) begin
       fail($sformatf("page took %0d cycles, over 40 per line and engine", cycles));
+    end
+
+    // one engine pulses one bank at a time, and every engine takes part
+    if (pulsing_max != engines) begin
+      fail($sformatf("up to %0d banks pulsed in one cycle, CONFIG gives %0d write engines", pulsing_max, engines));
     end
 
     // each line: a read before write, one RESET and one SET with exactly the
@@ -1503,7 +1636,7 @@ module nvmc_tb;
     fill_half(0);
     monitor_clear();
     program_expect(0, page, OKAY);
-    wait_free(4 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(4 * nominal_page_cycles, done_cycle);
 
     // retries on the weak lines carried only the bits still wrong
     foreach (pulse_log[i]) begin
@@ -1702,14 +1835,14 @@ module nvmc_tb;
       axi.read(array_address(900 * 4 + 1), 1);
       axi.read_wait();
       repeat (40) @(negedge clk);
-      if (cycle - start > 3 * NOMINAL_PAGE_CYCLES) begin
+      if (cycle - start > 3 * nominal_page_cycles) begin
         fail("queued codeword of bank 1 line 900 never programmed");
         break;
       end
     end
     axi.read(array_address(900 * 4 + 1), 1);
     axi.read_wait();
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     check_array(page * PAGE_LINES, PAGE_LINES, "page read while in flight");
 
     // after release the page comes from the array, not from the half
@@ -1737,14 +1870,14 @@ module nvmc_tb;
     monitor_clear();
     program_expect(1, page, OKAY);
     start = axil.response_cycle;
-    wait_free(STREAM_PAGE_BOUND + 2000, done_cycle);
+    wait_free(stream_page_bound + 2000, done_cycle);
     stream_on = 1'b0;
     axi.read_wait();
     $display("FIGURE stream_page_cycles %0d", done_cycle - start);
     $display("page %0d under a full-rate read stream: %0d cycles from PROGRAM to free (bound %0d)",
-             page, done_cycle - start, STREAM_PAGE_BOUND);
-    if (done_cycle - start > STREAM_PAGE_BOUND) begin
-      fail($sformatf("page under a read stream took %0d cycles, bound %0d", done_cycle - start, STREAM_PAGE_BOUND));
+             page, done_cycle - start, stream_page_bound);
+    if (done_cycle - start > stream_page_bound) begin
+      fail($sformatf("page under a read stream took %0d cycles, bound %0d", done_cycle - start, stream_page_bound));
     end
     check_array(page * PAGE_LINES, PAGE_LINES, "page under a read stream");
   endtask
@@ -1773,19 +1906,16 @@ module nvmc_tb;
     axi.write_hold      = 1'b1;
     axi.write_hold_beat = 8;
     axi.write_aw_done   = 1'b0;
-    fork
-      write_lines(0, 0, 256);
-      begin
-        wait (axi.write_aw_done);
-        repeat (20) @(negedge clk);
-        program_expect(0, 9, OKAY, 1'b0);
-        reg_check(REG_STATUS, 32'h1, 32'h3, "STATUS with PROGRAM waiting for a burst");
-        program_expect(0, 10, SLVERR);
-        repeat (200) @(negedge clk);
-        if (commands != 0) fail("page started before the open burst to its half had responded");
-        axi.write_hold = 1'b0;
-      end
-    join
+    write_lines_start(0, 0, 256);
+    wait (axi.write_aw_done);
+    repeat (20) @(negedge clk);
+    program_expect(0, 9, OKAY, 1'b0);
+    reg_check(REG_STATUS, 32'h1, 32'h3, "STATUS with PROGRAM waiting for a burst");
+    program_expect(0, 10, SLVERR);
+    repeat (200) @(negedge clk);
+    if (commands != 0) fail("page started before the open burst to its half had responded");
+    axi.write_hold = 1'b0;
+    write_lines_finish(0, 0, 256);
     b_cycle = axi.write_b_cycle;
     commit_page(0, 9);
 
@@ -1794,7 +1924,7 @@ module nvmc_tb;
     write_lines(0, 100, 16, SLVERR);
     axi.read(array_address(9 * PAGE_LINES + 100), 16);
     axi.read_wait();
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     if (first_command <= b_cycle) begin
       fail($sformatf("first bank command of the page in cycle %0d, before the burst response in cycle %0d",
                      first_command, b_cycle));
@@ -1817,8 +1947,7 @@ module nvmc_tb;
     if (resp !== SLVERR) fail($sformatf("write burst during memory BIST: BRESP %0d, expected SLVERR", resp));
     reg_check(REG_STATUS, 32'h10, 32'h13, "STATUS during memory BIST");
     mbist_wait_done(40000, state, status);
-    if (state[3:1] !== 3'b011) fail($sformatf("memory BIST state %b, expected pass", state));
-    mbist_request(1'b0, state);
+    if (state !== 4'b0110) fail($sformatf("memory BIST state %b, expected done and pass", state));
     wait_test_active(1'b0, 2000, "memory BIST end");
     if (commands != 0) fail("bank commands during memory BIST");
 
@@ -1832,7 +1961,7 @@ module nvmc_tb;
     program_expect(1, 11, SLVERR);
     write_lines(0, 256, 256);
     program_expect(0, 11, OKAY);
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     check_array(11 * PAGE_LINES, PAGE_LINES, "page 11 after BIST");
 
     // the RRAM test owns the block
@@ -1845,9 +1974,8 @@ module nvmc_tb;
     axi.read(array_address(64), 2, READ_SLVERR);
     axi.read_wait();
     rtest_wait_done(40000, status);
-    rtest_result(rtest_word(1'b1, 0, 4'hF, 12), rtest_state);
-    if (rtest_state[3:1] !== 3'b011) fail($sformatf("RRAM test state 0x%03h, expected done and pass", rtest_state));
-    rtest_request(rtest_word(1'b0, 0, 4'hF, 12), rtest_state);
+    rtest_result(rtest_state);
+    if (rtest_state[3:0] !== 4'b0110) fail($sformatf("RRAM test state 0x%03h, expected done and pass", rtest_state));
     wait_test_active(1'b0, 2000, "RRAM test end");
     reg_check(REG_PAGES_DONE, 2, 32'hFFFF, "PAGES_DONE");
     check_array(0, 4, "lines under the RRAM test");
@@ -1858,9 +1986,13 @@ module nvmc_tb;
   // crossing: commands and events on both lite_clk phases, resets of each side
   // --------------------------------------------------------------------------
 
-  // light page: one line per bank to program, the rest already in place
+  // Light page: bank line 0 of banks 0 and 2 to program, the rest already in
+  // place. With two engines, each serving two banks, one changed line per
+  // engine keeps a set width change of one cycle visible at the page end.
   task automatic light_page(input int half, input int page);
     plan_page(page, 1);
+    preload(page * PAGE_LINES + 1, page_plan[1]);
+    preload(page * PAGE_LINES + 3, page_plan[3]);
     fill_half(half);
   endtask
 
@@ -1891,7 +2023,6 @@ module nvmc_tb;
     int          taken;
     int          widths_old;
     int          widths_default;
-    logic [1:0]  resp;
     int          outcome [2];
 
     pages = 0;
@@ -1907,14 +2038,14 @@ module nvmc_tb;
       light_page(i % 2, 14 + i);
       if (i % 4 >= 2) begin
         // a stuck cell gives one hard failure
-        n = (14 + i) * PAGE_LINES + 1;
+        n = (14 + i) * PAGE_LINES + 2;
         changing_bits(n, 3, 1, bits);
-        bank_stuck(1, n / 4, bits[0], ~plan_bit(n % PAGE_LINES, bits[0]));
+        bank_stuck(2, n / 4, bits[0], ~plan_bit(n % PAGE_LINES, bits[0]));
         hardfails++;
       end
       monitor_clear();
       program_expect(i % 2, 14 + i, OKAY);
-      wait_free(4 * NOMINAL_PAGE_CYCLES, done_cycle);
+      wait_free(4 * nominal_page_cycles, done_cycle);
       pages++;
       parity_seen[lite_rise_at(last_read + 3)] = 1;
       reg_check(REG_IRQ_STATUS, (i % 4 >= 2) ? 32'h3 : 32'h1, 32'h7,
@@ -1934,7 +2065,7 @@ module nvmc_tb;
       for (int i = 0; i <= round; i++) begin
         light_page(i % 2, 24 + i);
         program_expect(i % 2, 24 + i, OKAY);
-        wait_free(4 * NOMINAL_PAGE_CYCLES, done_cycle);
+        wait_free(4 * nominal_page_cycles, done_cycle);
       end
       monitor_clear();
       lite_reset(3);
@@ -1956,15 +2087,11 @@ module nvmc_tb;
       light_page(offset % 2, offset);
       write_settings(32'h0000_0B09, 32'h5555_5555, 32'h0000_0555, 32'h9999_9999, 32'h0000_0999, 32'h0000_0022);
       monitor_clear();
-      fork
-        program_page(offset % 2, offset, resp);
-        begin
-          wait (axil.awvalid && axil.wvalid);
-          repeat (offset) @(negedge clk);
-          lite_reset(2, 2.0);
-        end
-      join
-      wait_free(4 * NOMINAL_PAGE_CYCLES, done_cycle);
+      lite_start(1'b1, REG_PROGRAM, {23'd0, 1'(offset % 2), 3'd0, 5'(offset)}, 4'hF);
+      wait (axil.awvalid && axil.wvalid);
+      repeat (offset) @(negedge clk);
+      lite_reset(2, 2.0);
+      wait_free(4 * nominal_page_cycles, done_cycle);
       widths_old     = 0;
       widths_default = 0;
       foreach (pulse_log[i]) begin
@@ -2038,16 +2165,10 @@ module nvmc_tb;
     axi.resume();
 
     // read and register access from the first cycle after release
-    fork
-      begin
-        axi.read(array_address(5), 3);
-        axi.read_wait();
-      end
-      begin
-        reg_read(REG_ID, id);
-        if (id !== 32'h4E56_4D43) fail($sformatf("ID read after rst_n: 0x%08h", id));
-      end
-    join
+    axi.read(array_address(5), 3);
+    reg_read(REG_ID, id);
+    if (id !== 32'h4E56_4D43) fail($sformatf("ID read after rst_n: 0x%08h", id));
+    axi.read_wait();
     if (axi.latency_last > 10) fail($sformatf("first read after rst_n: latency %0d", axi.latency_last));
 
     // the interrupted page is recorded, and nothing restarts it
@@ -2061,7 +2182,7 @@ module nvmc_tb;
     for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
     fill_half(0);
     program_expect(0, 18, OKAY);
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     check_array(18 * PAGE_LINES, PAGE_LINES, "page programmed again");
     reg_check(REG_UNDEF, {1'b1, 26'd0, 5'd18}, 32'h8000_001F, "UNDEF kept");
 
@@ -2121,7 +2242,7 @@ module nvmc_tb;
     reg_write(REG_IRQ_ENABLE, 32'h1);
 
     // the page finishes with the settings copied at its start
-    wait_free(3 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(3 * nominal_page_cycles, done_cycle);
     stream_on = 1'b0;
     axi.read_wait();
     bad = 0;
@@ -2156,6 +2277,9 @@ module nvmc_tb;
     logic [1:0]   resp;
     int           count;
     longint       start;
+    longint       bist_cycles;
+    longint       rise;
+    longint       fall;
 
     // IDCODE straight after trst_n, then through the instruction
     trst_n = 1'b0;
@@ -2171,27 +2295,78 @@ module nvmc_tb;
     tap_scan(IR_BYPASS, 9, 64'h0_B5, out);
     if (out[8:0] !== 9'h16A) fail($sformatf("BYPASS gave 0x%03h, expected 0x16A", out[8:0]));
 
-    // memory BIST of all ten SRAMs
+    // memory BIST of all ten SRAMs; the result fields read 0 while run is 1
+    watch_start(40000, "memory BIST");
     mbist_request(1'b1, state);
+    tap_status(status);
+    if (status[2:1] !== 2'b00 || status[15:6] !== 10'd0) begin
+      fail($sformatf("TAP STATUS 0x%08h with the memory BIST run bit set, expected zero results", status));
+    end
     mbist_wait_done(40000, state, status);
-    if (state[3:1] !== 3'b011) fail($sformatf("memory BIST state %b, expected done and pass", state));
+    watch_end(rise, fall);
+    if (state !== 4'b0110) fail($sformatf("memory BIST state %b, expected done and pass", state));
     if (status[2:1] !== 2'b11 || status[15:6] !== 10'd0) begin
       fail($sformatf("TAP STATUS 0x%08h after a passing memory BIST", status));
     end
-    mbist_request(1'b0, state);
-    wait_test_active(1'b0, 2000, "memory BIST end");
+    bist_cycles = fall - rise;
+    $display("memory BIST: %0d cycles", bist_cycles);
+    bistaddr_check("after a passing memory BIST");
     reg_check(REG_STATUS, 32'hC, 32'h1F, "STATUS after memory BIST");
 
-    // RRAM march over eight lines of every bank, one cell stuck at 0
+    // the run bit cleared itself, so run = 1 starts a new run; run = 1 while
+    // it runs is ignored and leaves its length unchanged
+    watch_start(40000, "second memory BIST");
+    mbist_request(1'b1, state);
+    if (state !== 4'b0110) fail($sformatf("memory BIST state %b before the second run, expected the first result", state));
+    tap_status(status);
+    if (status[2:1] !== 2'b00) fail($sformatf("TAP STATUS 0x%08h as the second memory BIST starts, expected zero results", status));
+    repeat (bist_cycles / 3) @(negedge clk);
+    mbist_request(1'b1, state);
+    if (state !== 4'b0001) fail($sformatf("memory BIST state %b while running, expected busy only", state));
+    mbist_wait_done(40000, state, status);
+    if (state !== 4'b0110) fail($sformatf("second memory BIST state %b, expected done and pass", state));
+    watch_end(rise, fall);
+    if (fall - rise > bist_cycles + 24 || fall - rise < bist_cycles - 24) begin
+      fail($sformatf("memory BIST with run = 1 shifted in while busy took %0d cycles, alone %0d",
+                     fall - rise, bist_cycles));
+    end
+    bistaddr_check("after the second memory BIST");
+
+    // rst_n after the end starts nothing
+    core_reset(4);
+    expect_no_test(3000, "rst_n after a finished memory BIST");
+
+    // run = 0 aborts a running BIST; run = 1 is then taken again
+    mbist_request(1'b1, state);
+    wait_test_active(1'b1, 4000, "memory BIST prior abort");
+    repeat (bist_cycles / 3) @(negedge clk);
+    mbist_request(1'b0, state);
+    wait_test_active(1'b0, 400, "memory BIST abort by run = 0");
+    tap_status(status);
+    if (status[0] !== 1'b0) fail($sformatf("TAP STATUS 0x%08h after run = 0, expected memory BIST not busy", status));
+    reg_check(REG_STATUS, 32'hC, 32'h1F, "STATUS after an aborted memory BIST");
+    mbist_request(1'b1, state);
+    mbist_wait_done(40000, state, status);
+    if (state !== 4'b0110) fail($sformatf("memory BIST after an abort: state %b, expected done and pass", state));
+    wait_test_active(1'b0, 2000, "memory BIST end after an abort");
+
+    // RRAM march over eight lines of every bank, one cell stuck at 0; a run = 1
+    // with other settings while it runs is ignored
     bank_stuck(2, 5, 37, 1'b0);
     monitor_clear();
     rtest_request(rtest_word(1'b1, 0, 4'hF, 9), rtest_state);
+    wait_test_active(1'b1, 4000, "RRAM test");
+    rtest_request(rtest_word(1'b1, 0, 4'hF, 7), rtest_state);
+    if (rtest_state !== 12'h001) fail($sformatf("RRAM test state 0x%03h while running, expected busy only", rtest_state));
+    tap_status(status);
+    if (status[5:4] !== 2'b00) fail($sformatf("TAP STATUS 0x%08h with the RRAM test running, expected zero results", status));
     rtest_wait_done(60000, status);
     if (status[5:3] !== 3'b010) fail($sformatf("TAP STATUS 0x%08h after a failing RRAM test", status));
+    wait_test_active(1'b0, 2000, "RRAM test end");
     for (int n = 0; n < 32; n++) expected_line[n] = '0;
     check_array(0, 64, "lines after the march");
 
-    // the log first, then the count, which shifts the run register again
+    // the log: stuck at 0 is seen by the r1 of March C- elements 2 and 4
     count = 0;
     for (int i = 0; i < 4; i++) begin
       log_read(i, entry);
@@ -2200,10 +2375,14 @@ module nvmc_tb;
       if (entry[11:0] !== 12'd5 || entry[13:12] !== 2'd2 || entry[21:14] !== 8'd37) begin
         fail($sformatf("log entry %0d: 0x%08h, expected bank 2 line 5 bit 37", i, entry));
       end
+      if (entry[30:25] !== 6'd0 || !(entry[24:22] inside {3'd2, 3'd4}) || (i == 0 && entry[24:22] !== 3'd2)) begin
+        fail($sformatf("log entry %0d: 0x%08h, element %0d, expected element 2 first, then 4, and bits 30:25 zero",
+                       i, entry, entry[24:22]));
+      end
     end
     if (count < 1) fail("RRAM test log has no valid entry at index 0");
-    rtest_result(rtest_word(1'b1, 0, 4'hF, 9), rtest_state);
-    if (rtest_state[3:1] !== 3'b101) fail($sformatf("RRAM test state 0x%03h, expected done and fail", rtest_state));
+    rtest_result(rtest_state);
+    if (rtest_state[3:0] !== 4'b1010) fail($sformatf("RRAM test state 0x%03h, expected done and fail", rtest_state));
     if (int'(rtest_state[11:4]) < count) fail($sformatf("RRAM test counts %0d log entries, %0d read", rtest_state[11:4], count));
     foreach (pulse_log[i]) begin
       if (pulse_log[i].line >= 8) begin
@@ -2218,26 +2397,49 @@ module nvmc_tb;
       end
     end
     if (pulse_log.size() == 0 || read_log.size() == 0) fail("RRAM test drove no pulses or reads");
-    rtest_request(rtest_word(1'b0, 0, 4'hF, 9), rtest_state);
-    wait_test_active(1'b0, 2000, "RRAM test end");
+
+    // rst_n after the end starts nothing
+    monitor_clear();
+    core_reset(4);
+    expect_no_test(3000, "rst_n after a finished RRAM test");
+
+    // a second run with its own settings: bank 1 line 0 only, which passes
+    monitor_clear();
+    rtest_request(rtest_word(1'b1, 0, 4'b0010, 12), rtest_state);
+    rtest_wait_done(20000, status);
+    if (status[5:3] !== 3'b110) fail($sformatf("TAP STATUS 0x%08h after a passing RRAM test of one line", status));
+    rtest_result(rtest_state);
+    if (rtest_state !== 12'h006) fail($sformatf("RRAM test state 0x%03h, expected done and pass, no log entries", rtest_state));
+    wait_test_active(1'b0, 2000, "second RRAM test end");
+    if (read_log.size() == 0) fail("second RRAM test drove no reads");
+    foreach (read_log[i]) begin
+      if (read_log[i].bank != 1 || read_log[i].line != 0) begin
+        fail($sformatf("RRAM test of bank 1 line 0 read bank %0d line %0d", read_log[i].bank, read_log[i].line));
+        break;
+      end
+    end
+    foreach (pulse_log[i]) begin
+      if (pulse_log[i].bank != 1 || pulse_log[i].line != 0) begin
+        fail($sformatf("RRAM test of bank 1 line 0 pulsed bank %0d line %0d", pulse_log[i].bank, pulse_log[i].line));
+        break;
+      end
+    end
+    check_array(0, 64, "lines after the second march");
 
     // BIST asked for during traffic waits for the open burst
     for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
     axi.write_hold      = 1'b1;
     axi.write_hold_beat = 4;
     axi.write_aw_done   = 1'b0;
-    fork
-      write_lines(0, 0, 16);
-      begin
-        wait (axi.write_aw_done);
-        mbist_request(1'b1, state);
-        axi.read(array_address(100), 64);
-        repeat (300) @(negedge clk);
-        reg_read(REG_STATUS, status);
-        if (status[4] !== 1'b0) fail("memory BIST started with a write burst open");
-        axi.write_hold = 1'b0;
-      end
-    join
+    write_lines_start(0, 0, 16);
+    wait (axi.write_aw_done);
+    mbist_request(1'b1, state);
+    axi.read(array_address(100), 64);
+    repeat (300) @(negedge clk);
+    reg_read(REG_STATUS, status);
+    if (status[4] !== 1'b0) fail("memory BIST started with a write burst open");
+    axi.write_hold = 1'b0;
+    write_lines_finish(0, 0, 16);
     axi.read_wait();
     wait_test_active(1'b1, 4000, "memory BIST after traffic");
     axi.read(array_address(0), 3, READ_SLVERR, INCR, 3'd4, 4'd2);
@@ -2249,7 +2451,7 @@ module nvmc_tb;
     axi_write(page_buffer_address(1, 0), data, strobes, resp);
     if (resp !== SLVERR) fail($sformatf("write during memory BIST: BRESP %0d, expected SLVERR", resp));
     mbist_wait_done(40000, state, status);
-    mbist_request(1'b0, state);
+    if (state !== 4'b0110) fail($sformatf("memory BIST after traffic: state %b, expected done and pass", state));
     wait_test_active(1'b0, 2000, "memory BIST end");
 
     // trst_n during memory BIST aborts it
@@ -2304,7 +2506,8 @@ module nvmc_tb;
       '{REG_UNDEF,             32'h0000_0000, 32'hFFFF_FFFF, 0, "UNDEF"},
       '{REG_ECC_CORRECTED,     32'h0000_0000, 32'hFFFF_FFFF, 0, "ECC_CORRECTED"},
       '{REG_ECC_UNCORRECTABLE, 32'h0000_0000, 32'hFFFF_FFFF, 0, "ECC_UNCORRECTABLE"},
-      '{REG_PAGES_DONE,        32'h0000_0000, 32'hFFFF_FFFF, 0, "PAGES_DONE"}
+      '{REG_PAGES_DONE,        32'h0000_0000, 32'hFFFF_FFFF, 0, "PAGES_DONE"},
+      '{REG_CONFIG,            32'(engines),     32'hFFFF_FFFF, 0, "CONFIG"}
     };
 
     // reset values
@@ -2335,7 +2538,7 @@ module nvmc_tb;
     // unmapped offsets
     begin
       logic [11:0] holes [5];
-      holes = '{12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+      holes = '{12'h04C, 12'h050, 12'h100, 12'h800, 12'hFFC};
       foreach (holes[i]) begin
         reg_read(holes[i], value, SLVERR);
         if (value !== 32'h0) fail($sformatf("unmapped 0x%03h read 0x%08h, expected 0", holes[i], value));
@@ -2352,7 +2555,7 @@ module nvmc_tb;
     reg_check(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS refused");
     repeat (4) @(negedge clk);
     if (irq !== 1'b0) fail("irq high with no interrupt enabled");
-    wait_free(2 * NOMINAL_PAGE_CYCLES, done_cycle);
+    wait_free(2 * nominal_page_cycles, done_cycle);
     reg_check(REG_IRQ_STATUS, 32'h5, 32'h7, "IRQ_STATUS page done and refused");
     reg_check(REG_PAGES_DONE, 1, 32'hFFFF_FFFF, "PAGES_DONE");
     reg_check(REG_STATUS, 32'h0000_0040, 32'h0000_207F, "STATUS after the page");
@@ -2422,8 +2625,23 @@ module nvmc_tb;
     endcase
 
     reset_all();
+    read_engines();
+    watchdog_cycles = watchdog_cycles * 4 / engines;
     run_started = 1'b1;
   end
+
+  task automatic read_engines();
+    logic [31:0] config_value;
+
+    reg_read(REG_CONFIG, config_value);
+    engines = int'(config_value[3:0]);
+    if (config_value[31:4] != 0 || !(engines inside {1, 2, 4})) begin
+      fail($sformatf("CONFIG reads 0x%08h, expected 1, 2 or 4 write engines", config_value));
+      engines = 4;
+    end
+    nominal_page_cycles = PAGE_LINES / engines * 40;
+    stream_page_bound   = 2 * nominal_page_cycles;
+  endtask
 
   bit    run_started = 1'b0;
   int    run_id;

@@ -47,6 +47,7 @@ package nvmc_tb_pkg;
   localparam logic [11:0] REG_ECC_CORRECTED     = 12'h03C;
   localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h040;
   localparam logic [11:0] REG_PAGES_DONE        = 12'h044;
+  localparam logic [11:0] REG_CONFIG            = 12'h048;
 
   // IRQ bits
   localparam int IRQ_PAGE_DONE = 0;
@@ -54,12 +55,13 @@ package nvmc_tb_pkg;
   localparam int IRQ_REFUSED   = 2;
 
   // TAP instructions
-  localparam logic [3:0] IR_IDCODE  = 4'b0001;
-  localparam logic [3:0] IR_MBIST   = 4'b0010;
-  localparam logic [3:0] IR_RTEST   = 4'b0011;
-  localparam logic [3:0] IR_LOGREAD = 4'b0100;
-  localparam logic [3:0] IR_STATUS  = 4'b0101;
-  localparam logic [3:0] IR_BYPASS  = 4'b1111;
+  localparam logic [3:0] IR_IDCODE   = 4'b0001;
+  localparam logic [3:0] IR_MBIST    = 4'b0010;
+  localparam logic [3:0] IR_RTEST    = 4'b0011;
+  localparam logic [3:0] IR_LOGREAD  = 4'b0100;
+  localparam logic [3:0] IR_STATUS   = 4'b0101;
+  localparam logic [3:0] IR_BISTADDR = 4'b0110;
+  localparam logic [3:0] IR_BYPASS   = 4'b1111;
 
   // ==========================================================================
   // Run state
