@@ -153,12 +153,13 @@ the die size at 52 %, the bank pin count and port budgets, the fill density of
 the 800 µm window that holds the keep-out (36 % needed in the rest of it), and
 the IR and current-density margins at five taps.
 
-Review of the changes
-=====================
+Second review
+=============
 
-The changes that followed the first review (crossings, PROGRAM refusal,
-arbitration and resets) were reviewed again in the same way. The faults found
-are listed below.
+A second review of the plan and the requirements, again by working concrete
+cases through them and running nothing, found the cases below. Each case held
+for the plan as it then stood, and each is now fixed in the specification and
+the RTL.
 
 .. list-table::
    :header-rows: 1

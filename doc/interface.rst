@@ -216,8 +216,11 @@ Latency and throughput
 ----------------------
 
 With the AR handshake in cycle 0 and no contention, the first R beat is valid
-in cycle 8 for a line from the array. The first beat is valid by cycle 10 at the
-latest for every read without contention, including one of a page in flight.
+in cycle 9 for a line from the array or from a page in flight. The limit is
+cycle 10. A beat with DECERR, or with SLVERR for a FIXED burst or while a test
+owns the block, is sent only after every line read accepted before it has
+returned, so the beats of consecutive bursts keep their order. Such a beat is
+valid from cycle 3 at the earliest.
 A sequential INCR burst then returns one line per cycle while ``rready`` is
 high. Latency rises only when a read loses an arbitration (see Collisions).
 
@@ -621,7 +624,7 @@ the second rising edge of its own clock after the pin rises.
        PROGRAM with SLVERR at once, and a PROGRAM waiting for its answer is
        answered SLVERR.
      - An AR or AW presented in the first cycle after the release is accepted
-       and served normally, with the first beat of a read in cycle 8. A PROGRAM
+       and served normally, with the first beat of a read in cycle 9. A PROGRAM
        sent after STATUS bit 5 reads 0 is judged normally.
    * - ``lite_rst_n``
      - AXI4-Lite ready and valid outputs are low, and a transaction in progress

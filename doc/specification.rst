@@ -93,22 +93,32 @@ Sequential lines rotate over the four banks (line n is in bank n[1:0] at bank
 line n[13:2]). A bank is busy for three cycles for each read, so each bank can
 take a new read every fourth cycle and an INCR burst streams one corrected line
 per cycle. The cycle budget from the AR handshake to the first R beat is given
-below. The first beat is valid in cycle 8 and the limit is 10, which leaves two
-cycles of margin when there is no contention.
+below. The first beat is valid in cycle 9 and the limit is 10, which leaves one
+cycle of margin when there is no contention.
 
 =====  ===========================================================================
 Cycle  Stage
 =====  ===========================================================================
 0      AR handshake
-1      address register, bank select, bank command register
-2      bank busy, command on the pins
-3      bank busy
-4      bank busy, read data valid 4.4 ns into the cycle, captured at its end
-5      transport register at the spine, four-to-one line mux
-6      decoder stage 1 (syndromes)
-7      decoder stage 2 (error location and correction)
-8      R channel register, first beat valid
+1      address register in the AXI4 slave
+2      request queue head at the spine, bank select, bank command register
+3      bank busy, command on the pins
+4      bank busy
+5      bank busy, read data valid 4.4 ns into the cycle, captured at its end
+6      transport register at the spine, four-to-one line mux
+7      decoder stage 1 (syndromes and sigma2)
+8      decoder stage 2 (error location and correction)
+9      R channel register, first beat valid
 =====  ===========================================================================
+
+Line requests enter a two-entry queue at the spine. Its head raises the bank or
+page-buffer read, and a grant removes it from the queue. The AXI4 slave sees
+only whether the queue has a free entry, which is a register, so the bank
+arbitration at the die edges is never in the same cycle path as the AXI4 burst
+logic. The R channel holds nine beats behind the R register, because a beat is
+handed over eight cycles after its issue. The slave issues a line only while at
+most eight beats are unanswered, so one line per cycle continues with
+``rready`` held high and no beat is lost under backpressure.
 
 The capture register of each bank port sits within 100 µm of the bank's pins,
 and the transport register carries the line to the spine in a full cycle. The
@@ -639,7 +649,7 @@ test=workload       sustained read stream through all four decoders, one line pe
                     (FIGURE read_lines, read_cycles), and the activity for power
 test=program        page programming at the nominal profile, 40 cycles per line per engine
                     (FIGURE write_lines, write_cycles, write_engines)
-test=latency_ecc    first beat in cycle 8, one and two errors corrected, uncorrectable
+test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorrectable
                     codewords, counters, WRAP bursts, DECERR and SLVERR cases
 test=retry          weak bits, retries, queue escalation, hard failure, and a queue holding
                     253 entries when a line fails in all four codewords

@@ -71,12 +71,14 @@ module nvmc_axi_slave (
 
   // Storage for returned beats: the R register and FIFO_DEPTH entries. A beat
   // is issued only while at most FIFO_DEPTH - 1 beats are unanswered, so every
-  // beat in the read pipeline has a place when it arrives. Eight entries keep
-  // one beat per cycle with rready held high.
-  localparam int FIFO_DEPTH = 8;
+  // beat in the read pipeline has a place when it arrives. A beat is handed
+  // over eight cycles after its issue, so nine entries keep one beat per cycle
+  // with rready held high.
+  localparam int FIFO_DEPTH = 9;
 
-  // issue to arrival of a beat, matching the read path
-  localparam int RETURN_DELAY = 6;
+  // beats issued and not yet returned: two in the request queue of the read
+  // path and six from its grant to the return
+  localparam int TAG_DEPTH = 8;
 
   // ==========================================================================
   // Burst decoding
@@ -165,6 +167,7 @@ module nvmc_axi_slave (
   logic        slot_load;
   logic        credit_ok;
   logic [3:0]  unanswered;
+  logic [3:0]  lines_open;
 
   // next burst source
   logic        take_next_burst;
@@ -182,7 +185,9 @@ module nvmc_axi_slave (
   assign ar_fire       = s_axi_arvalid && ar_ready_q;
   assign ar_resp       = burst_response(test_active, s_axi_araddr[31:18] == 14'd0, s_axi_arburst, s_axi_arsize, s_axi_arlen);
 
-  assign slot_fire = slot_valid && (!slot_real || ln_ready);
+  // An error beat waits until every line read ahead of it has returned, so
+  // that beats arrive in issue order.
+  assign slot_fire = slot_valid && (slot_real ? ln_ready : (lines_open == '0));
   assign credit_ok = unanswered <= 4'(FIFO_DEPTH - 1);
   assign slot_load = (!slot_valid || slot_fire) && credit_ok;
 
@@ -283,33 +288,61 @@ module nvmc_axi_slave (
   // Beat tags, issue to arrival
   // ==========================================================================
 
+  // A line read returns on ret_valid after a variable wait in the read path,
+  // and an error beat arrives in the cycle after its issue.
   typedef struct packed {
-    logic       valid;
     logic       real_line;
     logic       last;
     logic [3:0] id;
     logic [1:0] resp;
   } tag_t;
 
-  tag_t tag_q [1:RETURN_DELAY];
-  tag_t tag_in;
+  localparam int TAG_BITS = $clog2(TAG_DEPTH);
 
-  assign tag_in.valid     = slot_fire;
+  tag_t                tag_q [TAG_DEPTH];
+  tag_t                tag_in;
+  tag_t                tag_head;
+  logic [TAG_BITS-1:0] tag_rd;
+  logic [TAG_BITS-1:0] tag_wr;
+  logic [TAG_BITS:0]   tag_count;
+  logic                tag_pop;
+  logic                line_fire;
+
   assign tag_in.real_line = slot_real;
   assign tag_in.last      = slot_last;
   assign tag_in.id        = slot_id;
   assign tag_in.resp      = slot_resp;
 
+  assign tag_head  = tag_q[tag_rd];
+  assign tag_pop   = (tag_count != '0) && (tag_head.real_line ? ret_valid : 1'b1);
+  assign line_fire = slot_fire && slot_real;
+
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      for (int i = 1; i <= RETURN_DELAY; i++) begin
+      tag_rd    <= '0;
+      tag_wr    <= '0;
+      tag_count <= '0;
+      for (int i = 0; i < TAG_DEPTH; i++) begin
         tag_q[i] <= '0;
       end
     end else begin
-      tag_q[1] <= tag_in;
-      for (int i = 2; i <= RETURN_DELAY; i++) begin
-        tag_q[i] <= tag_q[i - 1];
+      if (slot_fire) begin
+        tag_q[tag_wr] <= tag_in;
+        tag_wr        <= tag_wr + 1'b1;
       end
+      if (tag_pop) begin
+        tag_rd <= tag_rd + 1'b1;
+      end
+      tag_count <= tag_count + {{TAG_BITS{1'b0}}, slot_fire} - {{TAG_BITS{1'b0}}, tag_pop};
+    end
+  end
+
+  // line reads not yet returned
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      lines_open <= '0;
+    end else begin
+      lines_open <= lines_open + {3'd0, line_fire} - {3'd0, ret_valid};
     end
   end
 
@@ -327,9 +360,12 @@ module nvmc_axi_slave (
   logic                          arrive;
   beat_t                         arrive_beat;
   beat_t                         fifo_q [FIFO_DEPTH];
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_head;
-  logic [$clog2(FIFO_DEPTH)-1:0] fifo_tail;
-  logic [$clog2(FIFO_DEPTH):0]   fifo_count;
+  localparam int FIFO_INDEX_BITS = $clog2(FIFO_DEPTH);
+  localparam int FIFO_COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+
+  logic [FIFO_INDEX_BITS-1:0]    fifo_head;
+  logic [FIFO_INDEX_BITS-1:0]    fifo_tail;
+  logic [FIFO_COUNT_BITS-1:0]    fifo_count;
   logic                          fifo_empty;
   logic                          r_valid_q;
   beat_t                         r_beat_q;
@@ -338,11 +374,15 @@ module nvmc_axi_slave (
   logic                          fifo_push;
   logic                          fifo_pop;
 
-  assign arrive                = tag_q[RETURN_DELAY].valid;
-  assign arrive_beat.data      = tag_q[RETURN_DELAY].real_line ? ret_data : '0;
-  assign arrive_beat.resp      = tag_q[RETURN_DELAY].real_line ? (ret_err ? RESP_SLVERR : RESP_OKAY) : tag_q[RETURN_DELAY].resp;
-  assign arrive_beat.last      = tag_q[RETURN_DELAY].last;
-  assign arrive_beat.id        = tag_q[RETURN_DELAY].id;
+  assign arrive                = tag_pop;
+  assign arrive_beat.data      = tag_head.real_line ? ret_data : '0;
+  assign arrive_beat.resp      = tag_head.real_line ? (ret_err ? RESP_SLVERR : RESP_OKAY) : tag_head.resp;
+  assign arrive_beat.last      = tag_head.last;
+  assign arrive_beat.id        = tag_head.id;
+
+  function automatic logic [FIFO_INDEX_BITS-1:0] fifo_step(input logic [FIFO_INDEX_BITS-1:0] index);
+    return (index == FIFO_INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   assign fifo_empty = fifo_count == '0;
   assign r_pop      = r_valid_q && s_axi_rready;
@@ -374,12 +414,12 @@ module nvmc_axi_slave (
       end
       if (fifo_push) begin
         fifo_q[fifo_tail] <= arrive_beat;
-        fifo_tail         <= fifo_tail + 1'b1;
+        fifo_tail         <= fifo_step(fifo_tail);
       end
       if (fifo_pop) begin
-        fifo_head <= fifo_head + 1'b1;
+        fifo_head <= fifo_step(fifo_head);
       end
-      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
+      fifo_count <= fifo_count + FIFO_COUNT_BITS'(fifo_push) - FIFO_COUNT_BITS'(fifo_pop);
     end
   end
 
@@ -530,10 +570,11 @@ module nvmc_axi_slave (
   // Checks
   // ==========================================================================
 
-  // beats come back at a fixed distance from their issue
-  assert property (@(posedge clk) ret_valid == (arrive && tag_q[RETURN_DELAY].real_line));
+  // a returned line always belongs to the oldest tag
+  assert property (@(posedge clk) !ret_valid || ((tag_count != '0) && tag_head.real_line));
 
-  // the issue credit keeps the FIFO from overflowing
-  assert property (@(posedge clk) !(fifo_push && !fifo_pop && (fifo_count == 4'(FIFO_DEPTH))));
+  // the issue credit keeps the FIFO from overflowing, and the tags fit
+  assert property (@(posedge clk) !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_BITS'(FIFO_DEPTH))));
+  assert property (@(posedge clk) !(slot_fire && !tag_pop && (tag_count == (TAG_BITS + 1)'(TAG_DEPTH))));
 
 endmodule

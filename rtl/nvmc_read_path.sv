@@ -39,32 +39,68 @@ module nvmc_read_path (
 );
 
   // ==========================================================================
-  // Target of the line
+  // Request queue
+  // ==========================================================================
+
+  // Two entries at the spine take the line requests, so that the bank-port
+  // grant only pops the head here and never reaches the AXI slave in the
+  // same cycle. ln_ready is a register: the second entry is free.
+  logic        head_valid;
+  logic [13:0] head_addr;
+  logic        skid_valid;
+  logic [13:0] skid_addr;
+  logic        accept;
+  logic        issue;
+
+  assign ln_ready = !skid_valid;
+  assign accept   = ln_valid && !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      head_valid <= 1'b0;
+      head_addr  <= '0;
+      skid_valid <= 1'b0;
+      skid_addr  <= '0;
+    end else begin
+      if (issue && skid_valid) begin
+        head_addr  <= skid_addr;
+        skid_valid <= 1'b0;
+      end else if (issue || !head_valid) begin
+        head_valid <= accept;
+        head_addr  <= ln_addr;
+      end else if (accept) begin
+        skid_valid <= 1'b1;
+        skid_addr  <= ln_addr;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Target of the head line
   // ==========================================================================
 
   logic [1:0] page_hit;
   logic       to_buffer;
   logic [1:0] bank;
-  logic       issue;
 
-  assign page_hit[0] = inflight_valid[0] && (inflight_page[0] == ln_addr[13:9]);
-  assign page_hit[1] = inflight_valid[1] && (inflight_page[1] == ln_addr[13:9]);
+  assign page_hit[0] = inflight_valid[0] && (inflight_page[0] == head_addr[13:9]);
+  assign page_hit[1] = inflight_valid[1] && (inflight_page[1] == head_addr[13:9]);
   assign to_buffer   = |page_hit;
-  assign bank        = ln_addr[1:0];
+  assign bank        = head_addr[1:0];
 
-  assign pr_req  = ln_valid && to_buffer;
+  assign pr_req  = head_valid && to_buffer;
   assign pr_half = page_hit[1];
-  assign pr_line = ln_addr[8:0];
+  assign pr_line = head_addr[8:0];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      rd_req[b]  = ln_valid && !to_buffer && (bank == 2'(b));
-      rd_addr[b] = ln_addr[13:2];
+      rd_req[b]  = head_valid && !to_buffer && (bank == 2'(b));
+      rd_addr[b] = head_addr[13:2];
     end
   end
 
-  assign ln_ready = to_buffer ? pr_grant : rd_grant[bank];
-  assign issue    = ln_valid && ln_ready;
+  // a grant comes only for the request raised, so any grant pops the head
+  assign issue = pr_grant || (|rd_grant);
 
   // ==========================================================================
   // Slot tracking, grant to capture
@@ -241,5 +277,9 @@ module nvmc_read_path (
 
   // a granted bank read returns in the slot reserved for it
   assert property (@(posedge clk) !(track_q[4].valid && !track_q[4].buffer) || rd_valid[track_q[4].bank]);
+
+  // grants answer the head request only
+  assert property (@(posedge clk) ((rd_grant & ~rd_req) == '0 && !(pr_grant && !pr_req)));
+  assert property (@(posedge clk) !(pr_grant && (|rd_grant)));
 
 endmodule
