@@ -5,6 +5,9 @@
 include flow/config.mk
 -include mk/*.mk
 
+# Plain make runs the flow through placement
+.DEFAULT_GOAL := place
+
 SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
 
@@ -20,7 +23,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_FUNC  := constraints/nvmc_func.sdc
 
-export TOP ENGINES NUM_THREADS PLACE_DENSITY SIGNAL_LAYERS SDC_FUNC
+export TOP ENGINES NUM_THREADS DIE_SIZE PLACE_DENSITY SIGNAL_LAYERS SDC_FUNC
 export OUT_DIR    := $(BUILD)
 export REPORT_DIR := $(REPORTS)
 
@@ -57,7 +60,7 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) design.json flow/synth.tcl,ENGINES=$(ENGINES))
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES),DIE_SIZE=$(DIE_SIZE))
 
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),)
@@ -83,6 +86,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 
 $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	$(call logged,$(OPENROAD) flow/pdn.tcl,3_pdn)
+	@echo "supply taps for signoff/$(TOP).toml:"; cat $(BUILD)/power_sources.toml
 
 $(BUILD)/4_1_global.odb: $(BUILD)/global_place.stamp
 	$(call logged,$(OPENROAD) flow/global_place.tcl,4_1_global_place)
@@ -113,7 +117,7 @@ signoff-design:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci_bench -j $(NUM_THREADS)
 
 signoff-early: $(BUILD)/4_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/4_place.odb -j $(NUM_THREADS)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early -j $(NUM_THREADS)
 
 # ============================================================================
 # Continuous integration

@@ -43,6 +43,8 @@
       "tb/nvmc_tb.sv"
     ],
     "inc": [],
+    "defines": ["FUNCTIONAL"],
+    "timescale": "1ns/1ps",
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",

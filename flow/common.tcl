@@ -134,8 +134,10 @@ proc check_macros {{keepout {}}} {
     }
     lappend boxes $name $rectangle
   }
-  if {[llength $boxes] != 20} {
-    lappend faults "[expr {[llength $boxes] / 2}] macros found, 10 expected"
+  # Four page-buffer and two log SRAMs, and one retry queue per engine
+  set expected [expr {6 + $::env(ENGINES)}]
+  if {[llength $boxes] != 2 * $expected} {
+    lappend faults "[expr {[llength $boxes] / 2}] macros found, $expected expected"
   }
   if {[llength $faults]} {
     error "illegal macros:\n  [join $faults "\n  "]"

@@ -13,8 +13,20 @@ NUM_THREADS ?= 8
 # Synthesis
 # ============================================================================
 
-# Write engines, 4 or 2
-ENGINES ?= 4
+# Write engines, 4 or 2. Two engines keep the placed size within the
+# specification's limit and meet the two-bank verify path (runs record).
+ENGINES ?= 2
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die of two engines, derived from 52 % utilization at trial synthesis. It is
+# kept fixed so that the pins and the supply taps in the sign-off settings do
+# not move with each netlist, and the floorplan check still holds the
+# projected utilization within 3 points of 52 %. An empty value derives the
+# die from the netlist, as needed for four engines.
+DIE_SIZE ?= 2181.60 1818.18
 
 # ============================================================================
 # Placement and routing

@@ -20,6 +20,7 @@ set dbu   [$tech getDbUnitsPerMicron]
 # Die size
 # ============================================================================
 
+set cell_count 0
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
 }
 
@@ -108,6 +110,13 @@ set site_width  0.48
 set site_height 3.78
 set die_width  [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $site_height) * $site_height}]
+set derived_die [list $die_width $die_height]
+
+# A die fixed in the settings takes the place of the derived one, so that
+# pins and supply taps stay put while the netlist changes
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -154,20 +163,25 @@ foreach layer [$tech getLayers] {
 # SRAMs
 # ============================================================================
 
-# Instances are found by master and taken in name order, which follows the
-# generate index: PB0..PB3, RQ0..RQ3, TL0 and TL1.
-proc srams_of {master_name} {
-  set names {}
+# Instances are found by their generate slot: PB0..PB3, RQ0..RQ3, TL0 and
+# TL1. With two engines the RQ1 and RQ3 slots are empty.
+proc sram_in_slot {group index} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[string match "${group}\\\[${index}\\\]*" [string map {\\ {}} $name]]} {
+      return $name
     }
   }
-  return [lsort -dictionary $names]
+  return {}
 }
-set pages  [srams_of $sram_512x64]
-set queues [srams_of $sram_256x64]
-set logs   [srams_of $sram_512x32]
+set pages  {}
+set queues {}
+foreach index {0 1 2 3} {
+  lappend pages  [sram_in_slot g_pb $index]
+  lappend queues [sram_in_slot g_rq $index]
+}
+set logs [list [sram_in_slot g_tl 0] [sram_in_slot g_tl 1]]
 
 # Macro rows sit on the row grid, rounded up so that no channel shrinks
 proc snap_up {y} {
@@ -187,12 +201,6 @@ set page1_y  [snap_up [expr {$page0_y + $page_height + $facing_channel}]]
 set log_y    [snap_up [expr {$page1_y + $page_height + $single_channel}]]
 set queue2_y [snap_up [expr {$log_y + $log_height + $upper_gap}]]
 
-# RQ3 pins up with a single-pin channel below the keep-out
-set queue3_y [expr {floor(($keepout_y1 - 90.0 - $queue_height) / $site_height) * $site_height}]
-if {$queue3_y < $page1_y + $page_height + $single_channel} {
-  error "RQ3 does not fit between PB3 and the fuse keep-out"
-}
-
 set placements [list \
   [lindex $queues 0] $west_x $queue0_y R0 \
   [lindex $pages 0]  $west_x $page0_y  MX \
@@ -202,12 +210,27 @@ set placements [list \
   [lindex $queues 2] $west_x $queue2_y MX \
   [lindex $queues 1] $east_x $queue0_y R0 \
   [lindex $pages 2]  $east_x $page0_y  MX \
-  [lindex $pages 3]  $east_x $page1_y  R0 \
-  [lindex $queues 3] $east_x $queue3_y MX]
+  [lindex $pages 3]  $east_x $page1_y  R0]
+
+# RQ3 pins up with a single-pin channel below the keep-out. Without RQ1 and
+# RQ3 the east column keeps PB2 and PB3 on the page-buffer corridor, and
+# their slots are left to engine 0 in the south and to the control logic
+# under the keep-out.
+set east_top [expr {$keepout_y1 - 5.0}]
+if {[lindex $queues 3] ne ""} {
+  set queue3_y [expr {floor(($keepout_y1 - 90.0 - $queue_height) / $site_height) * $site_height}]
+  if {$queue3_y < $page1_y + $page_height + $single_channel} {
+    error "RQ3 does not fit between PB3 and the fuse keep-out"
+  }
+  lappend placements [lindex $queues 3] $east_x $queue3_y MX
+  set east_top $queue3_y
+}
 
 # A macro sits on the placement grid so that the cut rows stay aligned
+set placed 0
 foreach {name x y orientation} $placements {
   if {$name eq ""} continue
+  incr placed
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
@@ -310,7 +333,7 @@ spread_pins [port_names {s_axi_r*}] left [expr {$page1_y + $page_height}] $log_y
 
 # AXI4-Lite, TAP, clocks, resets and scan on the east edge at the mouths of
 # the east column
-spread_pins [port_names {s_axil_* irq}] right [expr {$page1_y + $page_height}] $queue3_y
+spread_pins [port_names {s_axil_* irq}] right [expr {$page1_y + $page_height}] $east_top
 spread_pins [port_names {clk rst_n lite_clk lite_rst_n tck trst_n tap_* scan_mode scan_en}] right \
   [expr {$page0_y + $page_height}] $page1_y
 spread_pins [port_names {scan_in* scan_out*}] right [expr {$queue0_y + $queue_height}] $page0_y
@@ -364,12 +387,15 @@ foreach inst [$block getInsts] {
 check_macros
 
 set file [open $::env(REPORT_DIR)/2_floorplan.rpt w]
+puts $file "synthesized cells           $cell_count"
 puts $file "synthesized cell area um2   [format %.0f $cell_area]"
 puts $file "macro area um2              [format %.0f $macro_area]"
 puts $file "projected final area um2    [format %.0f $final_area]"
+puts $file "derived die um              [format {%.2f x %.2f} {*}$derived_die]"
 puts $file "die um                      [format %.2f $die_width] x [format %.2f $die_height]"
 puts $file "keep-out um                 [format {%.2f %.2f %.2f %.2f} {*}$keepout]"
 puts $file "south band um               [format %.2f $south_band]"
+puts $file "SRAMs placed                $placed"
 puts $file "unscanned flops             [llength $unscanned]"
 close $file
 

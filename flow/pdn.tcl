@@ -68,8 +68,7 @@ set tap_fractions {
   0.60 0.85
 }
 
-set file [open $::env(OUT_DIR)/power_sources.toml w]
-puts $file "\[power.sources\]"
+set lines {{[power.sources]}}
 foreach net_name {VDD VSS} {
   set straps {}
   foreach wire [[$block findNet $net_name] getSWires] {
@@ -99,9 +98,15 @@ foreach net_name {VDD VSS} {
     lassign $best x y
     lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  puts $file "$net_name = \[[join $points {, }]\]"
+  lappend lines "$net_name = \[[join $points {, }]\]"
 }
+
+# The block is printed ready to paste into signoff/nvmc.toml, whose taps the
+# floorplan check compares with this file.
+set file [open $::env(OUT_DIR)/power_sources.toml w]
+puts $file [join $lines "\n"]
 close $file
+puts "supply taps for signoff/nvmc.toml:\n[join $lines "\n"]"
 
 # ============================================================================
 # Checks and checkpoint

@@ -32,7 +32,10 @@ proc serpentine_key {location} {
 # SRAM enable, so each gets a plain buffer tree rather than timing repair:
 # loads in serpentine order are grouped by eight under a buffer at their
 # centre, level by level up to the port.
-proc buffer_tree {net_name} {
+proc buffer_tree {net_name {prefix {}}} {
+  if {$prefix eq ""} {
+    set prefix $net_name
+  }
   global block
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set net [$block findNet $net_name]
@@ -55,7 +58,7 @@ proc buffer_tree {net_name} {
     set next {}
     for {set first 0} {$first < [llength $ordered]} {incr first 8} {
       set group [lrange $ordered $first [expr {$first + 7}]]
-      set name "${net_name}_tree_${level}_[expr {$first / 8}]"
+      set name "${prefix}_tree_${level}_[expr {$first / 8}]"
       set buffer [odb::dbInst_create $block $master $name]
       set branch [odb::dbNet_create $block $name]
       set x_sum 0
@@ -139,7 +142,9 @@ dict for {root flops} $domains {
       set previous [[$flop findITerm Q] getNet]
     }
 
-    # The scan output leaves its constant driver for a buffer on the last Q
+    # The scan output leaves its constant driver for an AND of the last Q
+    # with scan_mode, so that it is 0 outside scan and the functional modes'
+    # case analysis leaves no path to the pin.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect
@@ -153,11 +158,12 @@ dict for {root flops} $domains {
     }
     set net [odb::dbNet_create $block "scan_out_chain_$chain"]
     $port connect $net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[[lindex $members end] getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm X] connect $net
+    $gate setLocation {*}[[lindex $members end] getLocation]
+    $gate setPlacementStatus PLACED
     puts "scan chain $chain: $root, [llength $members] flops"
     incr chain
   }
@@ -165,6 +171,10 @@ dict for {root flops} $domains {
 if {$chain != $chains} {
   error "$chain scan chains stitched, $chains expected"
 }
+
+# The scan-out gates join the scan_mode port net, whose tree is regrown on
+# top of the one built before repair so that no buffer drives more than eight
+buffer_tree scan_mode scan_mode_top
 global_connect
 detailed_placement
 check_placement -verbose

@@ -39,11 +39,9 @@ foreach sram $srams {
 # The front end flattens the design unless the per-unit count asks for the
 # hierarchy. Clock gates and clock muxes are kit cells in the RTL and stay.
 set hierarchy_args [expr {$units_only ? "--keep-hierarchy" : ""}]
-read_slang --top $top -G ENGINES=$engines {*}$hierarchy_args {*}$::env(RTL_FILES)
-hierarchy -check -top $top
-
 # Assertions and prints are for simulation only
-chformal -remove
+read_slang --top $top -G ENGINES=$engines --ignore-assertions {*}$hierarchy_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
 delete {t:$print}
 
 # ============================================================================

@@ -5,7 +5,7 @@
 module nvmc
   import nvmc_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 2
 ) (
   // clocks, resets and test control
   input  logic         clk,

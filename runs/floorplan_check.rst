@@ -1,8 +1,6 @@
 Floorplan of run 4 and the floorplan check
 ==========================================
 
-.. image:: nvmc_place.png
-
 Run 4 placed the complete RTL (ENGINES = 4) on a die of 2,397.12 x 1,999.62 um,
 derived by the floorplan script from the synthesized area. The synthesized
 netlist holds 52,810 cells without the ABC buffers (9,522 registers), and

@@ -4,8 +4,10 @@ Runs
 The table below lists every run of the flow on the complete RTL. WNS, TNS and
 hold are the placed figures at the slow corner with ideal clocks, 5 % OCV and
 the 0.26 ns and 0.05 ns uncertainties. Overflow is the global placement
-overflow at its last iteration. Area is the placed standard-cell area without
-fill and decap. No run has reached routing yet, so there is no DRC count.
+overflow at its last timing-driven update (about 0.19 in every run). The
+final overflow was 0.100 in run 4 and 0.099 in run 5. Area is the placed
+standard-cell area without fill and decap. No run has reached routing yet, so
+there is no DRC count. Runs 1 to 4 have four write engines and run 5 has two.
 
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)  Commit
@@ -14,8 +16,10 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 2    placement (failed)  -19.209    -773.3     -0.589     0.193     n/a    n/a         not committed
 3    placement           -1.556     -636.5     -0.599     0.193     n/a    1,083,000   not committed
 4    placement           -0.936     -16.8      -0.609     0.192     n/a    1,084,884   not committed
+5    placement           -0.261     -4.3       -0.590     0.192     n/a    899,687     not committed
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
 scan_and_repair.rst, and the floorplan figures of run 4 and the failure run
-of the floorplan check in floorplan_check.rst.
+of the floorplan check in floorplan_check.rst. engines.rst compares runs 4
+and 5 and records the choice of two write engines.

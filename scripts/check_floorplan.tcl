@@ -149,7 +149,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-expect {[llength $macros] == 10} "[llength $macros] SRAMs placed, 10 expected"
+set expected_macros [expr {6 + $::env(ENGINES)}]
+expect {[llength $macros] == $expected_macros} "[llength $macros] SRAMs placed, $expected_macros expected"
 
 proc pins_up {inst} {
   return [expr {[$inst getOrient] eq "MX"}]
@@ -299,7 +300,23 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops                       [llength $scan_flops]"
 
-# Each chain runs from scan_in to scan_out through SCD and Q
+# Each chain runs from scan_in through SCD and Q to an AND with scan_mode
+# that drives scan_out
+proc reaches_port {net port_name} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} { return 1 }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -314,14 +331,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
     if {$next eq ""} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} { set end 1 }
-      }
       foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_1" && [$iterm isInputSignal]} {
-          set out [[[$iterm getInst] findITerm X] getNet]
-          foreach bterm [$out getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} { set end 1 }
+        set gate [$iterm getInst]
+        if {[[$gate getMaster] getName] ne "sg13g2_and2_1" || [[$iterm getMTerm] getName] ne "A"} continue
+        set out [[$gate findITerm X] getNet]
+        foreach bterm [$out getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$chain\]" && [reaches_port [[$gate findITerm B] getNet] scan_mode]} {
+            set end 1
           }
         }
       }
@@ -330,7 +346,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr length
     set net [[$next findITerm Q] getNet]
   }
-  expect {$end && $length > 0} "scan chain $chain does not run from scan_in to scan_out"
+  expect {$end && $length > 0} "scan chain $chain does not run from scan_in to scan_out through a gate on scan_mode"
   incr chained $length
 }
 expect {$chained == [llength $scan_flops]} "$chained of [llength $scan_flops] scan flops are on a chain"

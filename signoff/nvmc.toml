@@ -98,5 +98,5 @@ reason = "scan chains are stitched after placement, and scan_en is low in functi
 workload = "test=workload"
 
 [power.sources]
-VDD = [["TopMetal2", 359.57, 295.94], ["TopMetal2", 1677.98, 295.94], ["TopMetal2", 1078.70, 976.34], ["TopMetal2", 359.57, 1732.34], ["TopMetal2", 1438.27, 1732.34]]
-VSS = [["TopMetal2", 359.57, 333.74], ["TopMetal2", 1677.98, 333.74], ["TopMetal2", 1078.70, 1014.14], ["TopMetal2", 359.57, 1694.54], ["TopMetal2", 1438.27, 1694.54]]
+VDD = [["TopMetal2", 327.24, 295.94], ["TopMetal2", 1527.12, 295.94], ["TopMetal2", 981.72, 900.74], ["TopMetal2", 327.24, 1581.14], ["TopMetal2", 1308.96, 1581.14]]
+VSS = [["TopMetal2", 327.24, 258.14], ["TopMetal2", 1527.12, 258.14], ["TopMetal2", 981.72, 938.54], ["TopMetal2", 327.24, 1543.34], ["TopMetal2", 1308.96, 1543.34]]
