@@ -131,7 +131,11 @@ ci-flow: place units
 	$(MAKE) check-floorplan
 
 ci:
-	$(MAKE) -k -j 2 signoff-design ci-flow
+	$(MAKE) -k -j 2 signoff-design model-test ci-flow
+
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
 
 .PHONY: clean
 clean:

@@ -15,13 +15,15 @@ The design was reviewed against the requirements before any design work, by
 working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and budgets. Only faults that could be shown with a failing case were
 reported. Each is listed below with its severity, the fix now in the
-specification, and the test or run that covers it. A status of open means that
-the covering run has not yet passed on the design and been recorded in
-``runs/``.
+specification, and the test or run that covers it. The status gives the result
+of the covering run on the design at commit ddf7be3. Passed (bench) means that
+the testbench runs named pass with the block built with two engines and with
+four, and that the design and bench checks of ``signoff`` pass. Open means
+that the covering run cannot be made yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 27 20 7
+   :widths: 6 27 7 24 18 18
 
    * - ID
      - Failing case
@@ -38,7 +40,7 @@ the covering run has not yet passed on the design and been recorded in
        high cycle, and events as two-cycle pulses seen at exactly one lite_clk
        edge. This replaces the toggle crossing first chosen (see R2-1).
      - test=crossing
-     - open
+     - passed (bench)
    * - DR-2
      - A codeword left in the retry queue waits about 5,000 cycles. A read of
        its line meanwhile finds three new codewords and one that is three or
@@ -47,7 +49,7 @@ the covering run has not yet passed on the design and been recorded in
      - A read of any line of a page in flight is answered from the page-buffer
        half that holds it.
      - test=inflight, ownership Murphi model
-     - open
+     - passed (bench), ownership model passed (2.5 million states)
    * - DR-3
      - A queue holding 253 of 256 entries counts as not full. A line that then
        fails in all four codewords loses its fourth entry or overwrites the
@@ -56,7 +58,7 @@ the covering run has not yet passed on the design and been recorded in
      - An engine with fewer than four free entries drains its queue before it
        takes the next line.
      - test=retry
-     - open
+     - passed (bench)
    * - DR-4
      - Memory BIST requested during a write burst and a PROGRAM overwrites the
        page buffer and the retry queues, and the engines then program pattern
@@ -68,7 +70,7 @@ the covering run has not yet passed on the design and been recorded in
        a test owns the block, and every collar holds both enables low for one
        cycle on each side of a change of A_BIST_EN.
      - test=tap, and the collar's enable assertion in every run
-     - open
+     - passed (bench)
    * - DR-5
      - In scan shift the second stage of the ``rst_n`` synchronizer is a scan
        flip-flop. The first 0 shifted into it clears the clk domain, and the
@@ -78,7 +80,9 @@ the covering run has not yet passed on the design and been recorded in
        and their stages are left out of the chains.
      - scan shift simulation on the final netlist, a project script that needs
        the routed netlist
-     - open
+     - open (final netlist not yet made). The shift simulation passed through
+       all sixteen chains of a stitched placement netlist, which is not yet the
+       final netlist.
    * - DR-6
      - PROGRAM of half A is accepted twice, or overtakes a 16-beat write burst
        into half A. Part of the page is then programmed from old or later data
@@ -88,7 +92,7 @@ the covering run has not yet passed on the design and been recorded in
        for the bursts to its half accepted before it, and a PROGRAM to an owned
        half is refused.
      - test=ownership
-     - open
+     - passed (bench)
    * - DR-7
      - ``rst_n`` ten cycles into a set pulse returns the command to IDLE at
        once and leaves the line part-switched, while the design promised that a
@@ -98,7 +102,7 @@ the covering run has not yet passed on the design and been recorded in
        page undefined. The page is recorded in UNDEF, which only
        ``lite_rst_n`` clears.
      - test=reset_core
-     - open
+     - passed (bench)
    * - DR-8
      - In scan shift the chain ends sit on the core tree (about 2 ns) and the
        TAP registers on a small tck tree (about 0.5 ns). The port registers of
@@ -107,15 +111,18 @@ the covering run has not yet passed on the design and been recorded in
      - The TAP's tck tree is balanced to the insertion delay of the core tree
        behind the clock mux.
      - ``signoff`` clocks check in mode shift, after clock tree synthesis
-     - open
+     - open (no clock tree yet)
    * - DR-9
      - The east column was 784.00 µm wide for macros 784.48 µm wide, and the
        channel under TL0 and TL1 was 67.7 µm against the 70 µm rule.
      - medium
-     - The columns span x 40 to 875 and 1,331 to 2,130 with the east macros at
-       x 1,345.52, and TL0 and TL1 are raised to y 1,092.34.
+     - The columns are placed from the macro widths with a 30 µm margin, and
+       macro rows are rounded up so that no channel shrinks. In the die of run
+       5 the east macros stand at x 1,367.46, and the channel under TL0 and TL1
+       is 73.26 µm.
      - floorplan check script in CI, ``signoff run --early``
-     - open
+     - passed. The floorplan check passes in CI (0 failed), and ``signoff run
+       --early`` passes its sdc, constrained and exceptions checks.
    * - DR-10
      - With two or three engines one engine serves two banks, and RQ1 or RQ3
        lies 1,000 µm from its engine across the SRAM columns. Three engines give
@@ -125,7 +132,8 @@ the covering run has not yet passed on the design and been recorded in
        die is derived again, and the two-bank verify path is timed before 2 is
        chosen.
      - trial synthesis cell count and placed timing in ``runs/``
-     - open
+     - done. Runs 4 and 5 in ``runs/engines.rst`` (62,730 and 51,181 placed
+       cells, verify path +0.714 ns with two engines), ENGINES = 2 chosen.
    * - DR-11
      - The encoders were read as four line encoders, which is sixteen codeword
        encoders (about 2,160 more XOR2) and four 176-bit buses in the spine.
@@ -133,7 +141,8 @@ the covering run has not yet passed on the design and been recorded in
      - Four codeword encoders behind the page buffer's engine port drive one
        encoded line for all engines.
      - cell count by unit at trial synthesis
-     - open
+     - done. Cell count by unit in ``runs/engines.rst``, 540 cells for the
+       four encoders.
    * - DR-12
      - Utilization was taken over the core less the keep-out with spares left
        out. That differs from sign-off's ``utilisation_pct`` by about 2.5
@@ -142,7 +151,7 @@ the covering run has not yet passed on the design and been recorded in
      - One definition is used (spares in, fill and decap out, core less the
        keep-out), and sign-off's figure is stated beside it.
      - floorplan check script, reporting both figures
-     - open
+     - passed. The floorplan check reports 50.0 % and 47.6 % for run 5.
 
 The review also recomputed the following and found that they hold: the read
 latency (first beat in cycle 8 against 10), one line per cycle for sequential
@@ -152,6 +161,13 @@ corner with OCV), the one-cycle verify path (about 5.3 ns with 1.1 mm of wire),
 the die size at 52 %, the bank pin count and port budgets, the fill density of
 the 800 µm window that holds the keep-out (36 % needed in the rest of it), and
 the IR and current-density margins at five taps.
+
+Three of these points have since changed in the design. The first beat now
+comes in cycle 9, because line requests queue at the spine, which still meets
+the limit of 10. With two engines the engine port serves two fetches in 40
+cycles. The compare of the verify path keeps over 5 ns of slack at placement,
+and its critical part is now the step request into the pin masks, with
+0.714 ns of slack (run 5 in ``runs/``).
 
 Second review
 =============
@@ -163,7 +179,7 @@ the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 27 20 7
+   :widths: 6 27 7 24 18 18
 
    * - ID
      - Failing case
@@ -179,7 +195,7 @@ the RTL.
      - Commands cross as return-to-zero requests, and no request is raised
        while the receiving side is in reset.
      - test=crossing
-     - open
+     - passed (bench)
    * - R2-2
      - PROGRAM was not refused during memory BIST or the RRAM test, so test
        data could be programmed into the array.
@@ -188,7 +204,7 @@ the RTL.
        after memory BIST until a write burst into it completes. A test starts
        only when no PROGRAM is pending or in the crossing.
      - test=ownership, test=tap
-     - open
+     - passed (bench)
    * - R2-3
      - A continuous read stream could stop page programming without limit,
        because a read won at every step boundary and in-flight reads took the
@@ -197,14 +213,14 @@ the RTL.
      - After two lost arbitrations in a row an engine wins the next one, at the
        bank port and at the page buffer's engine port.
      - test=inflight, engine-pipeline Murphi model
-     - open
+     - passed (bench), engine-pipeline model passed (140,000 states)
    * - R2-4
      - Two halves could hold the same page in flight, which left the source of
        a read of that page undefined.
      - high
      - A PROGRAM whose page is in flight in the other half is refused.
      - test=inflight, ownership Murphi model
-     - open
+     - passed (bench), ownership model passed (2.5 million states)
    * - R2-5
      - An asynchronous reset assertion could corrupt a setting captured by the
        other clock domain (a width going from 0111 to 1000 captured as 1111).
@@ -214,13 +230,14 @@ the RTL.
        asynchronous clear, so a pulse still ends at once.
      - test=crossing (each setting seen old or reset), ``signoff`` crossings
        check
-     - open
+     - passed (bench). The ``signoff`` crossings check has not been run
+       yet.
 
 Runs not yet made
 =================
 
-None of the covering runs above has been made on the design yet. The bench runs
-and the Murphi models need the RTL and the models, the scan shift simulation
-needs the routed netlist, the clocks check in mode shift needs the clock tree,
-and the floorplan check and the cell counts need trial synthesis and the
-floorplan. Each status is changed when its run is recorded in ``runs/``.
+The runs below are still to be made. The scan shift simulation of DR-5 needs
+the final netlist, and the clocks check of DR-8 in mode shift needs the clock
+tree. The ``signoff`` crossings check of R2-5 and the timing of the two-bank
+verify path after the clock tree and parasitic extraction are also still to
+be run.

@@ -11,11 +11,17 @@ nvmc integration notes
 Block
 =====
 
-nvmc is delivered as one hardened block of about 2,170 × 1,810 µm (the
-planned figure, which the run records replace) with ten SRAM macros inside.
-It connects to four RRAM banks, an AXI4 interconnect, an AXI4-Lite interconnect
-and the chip's test controller. Its ports, registers and protocols are given in
-the interface document, and its design in the specification.
+nvmc is delivered as one hardened block of 2,181.60 × 1,818.18 µm with eight
+SRAM macros inside. It connects to four RRAM banks, an AXI4 interconnect, an
+AXI4-Lite interconnect and the chip's test controller. Its ports, registers
+and protocols are given in the interface document, and its design in the
+specification.
+
+The block is built with two write engines, each serving two banks, and
+programs a page in 10,240 cycles at the nominal pulse profile. The RTL can also
+be built with four engines, which halves the page time but needs ten SRAMs and
+a larger die. Software reads the engine count from the CONFIG register
+(0x048), so the same driver serves both builds.
 
 Clocks
 ======
@@ -51,7 +57,9 @@ the interface document.
 
 Registers read across clk and lite_clk are reset synchronously, so a reset acts
 on them only while its clock runs. Each reset must therefore stay asserted for
-at least three rising edges of its own clock with that clock running. It is
+at least three rising edges of its own clock with that clock running, and
+``rst_n`` for at least two lite_clk periods with both clocks running, so that
+the register file sees the core in reset. It is
 released at the second rising edge after the pin rises, and the block accepts
 a transfer from the following cycle.
 
@@ -76,12 +84,18 @@ these:
   command, mask and codes,
 * read data at the block pins 4.4 ns after clk at the latest.
 
+With 0.80 ns of wire between the block and the bank at the slow corner, the
+bank's setup plus the wire is 2.10 ns against the 3.5 ns budget, and its clock
+to ``rdata`` plus the wire is 3.14 ns against 4.4 ns.
+
 The bank views are kept in ``views/bank/``. They contain the bank interface
 model ``nvmc_rram_bank`` (SystemVerilog, with weak and stuck cells and the busy
 rules of the bank protocol), which the testbench uses, and a black-box Liberty
 timing view of the bank at three corners with the script that generates it. The
 Liberty view is assembled from the arcs of the bank's sub-blocks, as the
-reference on macro interface timing describes.
+reference on macro interface timing describes. Its figures are design targets
+for the bank, not characterized silicon, and the generator writes no file when
+either budget above is exceeded.
 
 Power
 =====
@@ -101,8 +115,8 @@ tap.
 Keep-out
 ========
 
-The north-east corner of the block, 434 µm wide by 452.5 µm high (20 % of the
-width by 25 % of the height), is a full-stack keep-out for the array-trim
+The north-east corner of the block, 436.32 µm wide by 454.55 µm high (20 % of
+the width by 25 % of the height), is a full-stack keep-out for the array-trim
 laser-fuse bank. The block draws nothing there on any layer, not even metal
 fill, and the chip must draw no straps, routes or fill over it. The abstract
 marks the area as blocked on every layer.
@@ -157,5 +171,7 @@ The TAP follows IEEE 1149.1 and can be placed in the chip's TAP chain. It starts
 memory BIST and the RRAM test and reads their results, as described in the
 interface document. Scan uses 16 chains from ``scan_in`` to ``scan_out``,
 shifted on tck at 25 MHz with ``scan_mode`` and ``scan_en`` high. In scan mode
-the bank commands stay IDLE and no SRAM is enabled, so shifting never disturbs
-the banks or the memories.
+the bank commands stay IDLE with an empty mask and no SRAM is enabled, so
+shifting never disturbs the banks or the memories. Outside scan mode every
+``scan_out`` is held at 0, so the pins carry no functional activity and need
+no timing at the chip level in the functional modes.

@@ -17,9 +17,11 @@ nvmc is seen from outside through five interfaces: the AXI4 data slave on
 is seen at the ports and registers, with the rules for every case where two
 requests meet. The design behind it is described in the specification.
 
-Every output is driven from a register. Outputs on a clk or lite_clk port
-change only after a rising edge of their clock, and ``tap_tdo`` changes on the
-falling edge of ``tck``.
+Every output is driven from a register. The bank command and mask outputs and
+``scan_out`` also pass an AND with ``scan_mode`` after their register, which
+holds them still while ``scan_mode`` is static. Outputs on a clk or lite_clk
+port change only after a rising edge of their clock, and ``tap_tdo`` changes on
+the falling edge of ``tck``.
 
 Ports
 =====
@@ -45,7 +47,10 @@ scan_out    out  16     tck       scan chain outputs
 ==========  ===  =====  ========  ===========================================
 
 ``scan_out`` is tied to 0 in the RTL, and the chains are connected to it when
-they are stitched after placement.
+they are stitched after placement. Each ``scan_out`` is the last register of its
+chain ANDed with ``scan_mode``, so it reads 0 in functional operation and during
+memory BIST. With ``scan_mode`` high every ``bankN_cmd`` is IDLE and every
+``bankN_mask`` is 0.
 
 TAP
 ---
@@ -345,6 +350,7 @@ Offset  Name               Access  Reset        Kept  Content
 0x03C   ECC_CORRECTED      RO      0            core  corrected codewords, saturating
 0x040   ECC_UNCORRECTABLE  RO      0            core  uncorrectable codewords, saturating
 0x044   PAGES_DONE         RO      0            core  pages completed, saturating
+0x048   CONFIG             RO      0x0000_0002        build configuration
 ======  =================  ======  ===========  ====  =========================================
 
 Fields
@@ -387,6 +393,7 @@ HARDFAIL_COUNT     15:0   count
 UNDEF              4:0    page
 UNDEF              31     valid
 PAGES_DONE         15:0   count
+CONFIG             3:0    number of write engines (2, or 4 in the four-engine build)
 =================  =====  ===================================================================
 
 STATUS reads 0 after ``rst_n`` apart from bit 6, which is 1, and bit 5, which is
@@ -433,16 +440,17 @@ The instruction register is 4 bits long. Test-Logic-Reset loads IDCODE, and
 Capture-IR loads 0001. The instructions are listed below. Every other code
 selects BYPASS. Data registers shift least significant bit first.
 
-====  =======  =======  ===============================================
-IR    Name     DR bits  Function
-====  =======  =======  ===============================================
-0001  IDCODE   32       0x1A5E_C0DB
-1111  BYPASS   1        bypass
-0010  MBIST    4        run or abort memory BIST, read its result
-0011  RTEST    12       run or abort the RRAM test, read its result
-0100  LOGREAD  40       read one entry of the test log
-0101  STATUS   32       both tests' status and the first failing SRAM
-====  =======  =======  ===============================================
+====  ========  =======  ===============================================
+IR    Name      DR bits  Function
+====  ========  =======  ===============================================
+0001  IDCODE    32       0x1A5E_C0DB
+1111  BYPASS    1        bypass
+0010  MBIST     4        run or abort memory BIST, read its result
+0011  RTEST     12       run or abort the RRAM test, read its result
+0100  LOGREAD   40       read one entry of the test log
+0101  STATUS    32       both tests' status and the first failing SRAM
+0110  BISTADDR  16       first failing address of one SRAM
+====  ========  =======  ===============================================
 
 Data registers
 --------------
@@ -450,50 +458,65 @@ Data registers
 The fields of the data registers are given below. Update-DR writes the fields
 marked update, and Capture-DR loads those marked capture.
 
-=======  ======  =======  ===========================================================
-DR       Bits    Phase    Field
-=======  ======  =======  ===========================================================
-MBIST    0       update   run (1 requests memory BIST of all ten SRAMs, 0 aborts)
-MBIST    3:1     update   zero
-MBIST    0       capture  busy
-MBIST    1       capture  done
-MBIST    2       capture  pass
-MBIST    3       capture  fail
-RTEST    0       update   run (1 requests the test, 0 aborts)
-RTEST    2:1     update   pattern: 0 March C-, 1 form all-zero, 2 form all-one
-RTEST    6:3     update   bank enable mask, bit b for bank b
-RTEST    10:7    update   span: lines 0 to N − 1 of each bank, N = 4096 >> span
-                          (a span above 12 is taken as 12)
-RTEST    11      update   zero
-RTEST    0       capture  busy
-RTEST    1       capture  done
-RTEST    2       capture  pass
-RTEST    3       capture  fail
-RTEST    11:4    capture  log entries written (saturating at 255)
-LOGREAD  9:0     update   log index
-LOGREAD  31:0    capture  log entry at the index of the previous update
-LOGREAD  39:32   capture  zero
-STATUS   0       capture  memory BIST busy
-STATUS   1       capture  memory BIST done
-STATUS   2       capture  memory BIST pass
-STATUS   3       capture  RRAM test busy
-STATUS   4       capture  RRAM test done
-STATUS   5       capture  RRAM test pass
-STATUS   15:6    capture  first failing SRAM, one-hot (bit 6 + i for SRAM i)
-STATUS   31:16   capture  zero
-=======  ======  =======  ===========================================================
+========  ======  =======  ===========================================================
+DR        Bits    Phase    Field
+========  ======  =======  ===========================================================
+MBIST     0       update   run (1 requests memory BIST of every fitted SRAM, 0 aborts)
+MBIST     3:1     update   zero
+MBIST     0       capture  busy
+MBIST     1       capture  done
+MBIST     2       capture  pass
+MBIST     3       capture  fail
+RTEST     0       update   run (1 requests the test, 0 aborts)
+RTEST     2:1     update   pattern: 0 March C-, 1 form all-zero, 2 form all-one
+RTEST     6:3     update   bank enable mask, bit b for bank b
+RTEST     10:7    update   span: lines 0 to N − 1 of each bank, N = 4096 >> span
+                           (a span above 12 is taken as 12)
+RTEST     11      update   zero
+RTEST     0       capture  busy
+RTEST     1       capture  done
+RTEST     2       capture  pass
+RTEST     3       capture  fail
+RTEST     11:4    capture  log entries written (saturating at 255)
+LOGREAD   9:0     update   log index
+LOGREAD   31:0    capture  log entry at the index of the previous update
+LOGREAD   39:32   capture  zero
+STATUS    0       capture  memory BIST busy
+STATUS    1       capture  memory BIST done
+STATUS    2       capture  memory BIST pass
+STATUS    3       capture  RRAM test busy
+STATUS    4       capture  RRAM test done
+STATUS    5       capture  RRAM test pass
+STATUS    15:6    capture  first failing SRAM, one-hot (bit 6 + i for SRAM i)
+STATUS    31:16   capture  zero
+BISTADDR  3:0     update   SRAM index, 0 to 9
+BISTADDR  8:0     capture  first failing address of the selected SRAM
+BISTADDR  14:9    capture  zero
+BISTADDR  15      capture  fail flag of the selected SRAM
+========  ======  =======  ===========================================================
 
 The SRAMs are numbered 0 to 3 for PB0 to PB3, 4 to 7 for RQ0 to RQ3 and 8 and 9
-for TL0 and TL1. Pattern code 3 is reserved.
+for TL0 and TL1. With two engines RQ1 and RQ3 (5 and 7) are not fitted. They
+never fail, and BISTADDR reads 0 for them and for an index above 9. Pattern
+code 3 is reserved.
 
 Running a test
 --------------
 
-Writing run = 1 requests the test. The request is taken into clk and the test
-starts when the block is idle (see Collisions). It ends when done is set, and
-its result stays until the next request. Writing run = 0 while the test is busy
-aborts it, and an aborted test reports neither done nor pass. A new request
-needs run to be written 0 and then 1. The two tests run one at a time.
+Writing run = 1 requests the test. The write is accepted only while the test's
+run bit is 0 and the test is not busy, and it is ignored otherwise. The RTEST
+settings load only with an accepted request. The request is taken into clk and
+the test starts when the block is idle (see Collisions). The run bit clears by
+itself when the TAP sees the test's busy fall, whether the test finished, was
+aborted or was ended by ``rst_n``, so the next test needs only another write of
+run = 1. Writing run = 0 always aborts the test, and an aborted test reports
+neither done nor pass. The two tests run one at a time.
+
+While a run bit is 1 the result fields of its test read 0. These are done,
+pass, fail, the log count, the failing SRAM map and BISTADDR, and busy shows
+the progress. Every Update-DR of MBIST or RTEST is a command, so the end of a
+test is polled through STATUS. The result stays until the next accepted
+request.
 
 March C- writes and reads the selected lines with 176-bit patterns, as SET and
 RESET pulses of the default widths and codes and as READs. Forming all-one
@@ -619,10 +642,13 @@ the second rising edge of its own clock after the pin rises.
        ready and valid outputs are low, and open bursts are dropped without a
        response. Both halves are free and not invalid, every queue is empty,
        and the core registers are 0 with STATUS bit 5 set. The page being
-       programmed is left undefined and recorded in UNDEF. A running test is
-       aborted and does not restart at the release. The register file answers
-       PROGRAM with SLVERR at once, and a PROGRAM waiting for its answer is
-       answered SLVERR.
+       programmed is left undefined and recorded in UNDEF. A page accepted but
+       not yet started is dropped with no UNDEF record, and its lines keep their
+       old data. A running test is aborted, its TAP run bit clears, and it does
+       not restart at the release. The register file answers PROGRAM with
+       SLVERR at once, and a PROGRAM waiting for its answer is answered SLVERR,
+       including one written in the cycles before the register file saw the
+       core in reset.
      - An AR or AW presented in the first cycle after the release is accepted
        and served normally, with the first beat of a read in cycle 9. A PROGRAM
        sent after STATUS bit 5 reads 0 is judged normally.

@@ -14,15 +14,16 @@ Design
 nvmc is the controller of four external RRAM banks in the industrial
 microcontroller. A host reads the array through an AXI4 slave with 128-bit data
 and programs it a page at a time. Every line it reads is corrected by four BCH
-decoders, and pages are programmed by four write engines that run the smart
+decoders, and pages are programmed by two write engines that run the smart
 write algorithm (read before write, reset and set pulses, verify and retry).
-The block also tests the banks and its own ten SRAMs behind an IEEE 1149.1 TAP.
+The block also tests the banks and its own eight SRAMs behind an IEEE 1149.1 TAP.
 Settings, status and the program command are reached through an AXI4-Lite
 register file that runs at half the core clock.
 
-The block is built in IHP SG13G2 as one flat level named ``nvmc`` with about
-31,000 placed standard cells and ten SRAM macros. The core clock is 115 MHz at
-the slow corner (1.08 V, 125 °C). The ports, registers and protocols are
+The block is built in IHP SG13G2 as one flat level named ``nvmc`` on a die of
+2,181.60 × 1,818.18 µm, with eight SRAM macros and 51,181 standard cells at
+placement (run 5 in ``runs/``). The core clock is 115 MHz at the slow corner
+(1.08 V, 125 °C). The ports, registers and protocols are
 specified in the interface document, and this document describes how the
 block meets them.
 
@@ -39,28 +40,34 @@ AXI4 slave          nvmc_axi_slave       1            read bursts, page loads, r
 Page buffer         nvmc_page_buffer     1            two 8 KB halves, ownership, PROGRAM judge,
                                                       engine port with four codeword encoders
 Encoder             nvmc_bch_encoder     4            one (44,32) codeword each
-Write engine        nvmc_write_engine    4            read before write, pulses, verify, retry queue
+Write engine        nvmc_write_engine    2            read before write, pulses, verify, retry queue
 Bank port           nvmc_bank_port       4            pin registers, arbitration, busy timing
 Read path           nvmc_read_path       1            bank select, transport, line mux, decoders
 Decoder             nvmc_bch_decoder     4            two-error correction in two stages
 Register file       nvmc_regfile         1            AXI4-Lite, settings, status, interrupt
 Test engine         nvmc_test_engine     1            march and forming over the banks, failure log
 Memory BIST         nvmc_mbist_ctrl      1            March C- of every SRAM through its BIST port
-BIST collar         nvmc_mbist_collar    10           pattern, compare and first fail at each SRAM
-SRAM wrapper        nvmc_sram            10           macro, DOUT register, A_DLY tied high
+BIST collar         nvmc_mbist_collar    8            pattern, compare and first fail at each SRAM
+SRAM wrapper        nvmc_sram            8            macro, DOUT register, A_DLY tied high
 TAP                 nvmc_tap             1            IEEE 1149.1 controller and data registers
-Clock gate          nvmc_clock_gate      6            one per engine, decoders, test logic
+Clock gate          nvmc_clock_gate      4            one per engine, decoders, test logic
 Clock mux           nvmc_clock_mux       2            tck onto the clk and lite_clk roots in scan
-Synchronizer        nvmc_sync            3            two-stage bit synchronizer
+Synchronizer        nvmc_sync            8            two-stage bit synchronizer, three into clk and
+                                                      five into tck
 Reset synchronizer  nvmc_reset_sync      3            one per clock domain
 ==================  ===================  ===========  ==============================================
 
-The number of write engines is the parameter ``ENGINES``. It is 4, one engine
-per bank, and may only be lowered to 2 after trial synthesis, because 3 would
-leave one engine with two banks and give the page rate of 2. With 2 engines,
-engine 0 serves banks 0 and 1 with retry queue RQ0, engine 1 serves banks 2 and
-3 with RQ2, the block has eight SRAMs and the die is derived again. The rest of
-this document assumes 4.
+The number of write engines is the parameter ``ENGINES`` of the top level,
+and it is 2. Engine 0 serves banks 0 and 1 with retry queue RQ0, and engine 1
+serves banks 2 and 3 with RQ2. RQ1 and RQ3 are not fitted, so the block has
+eight SRAMs. The count was set at trial synthesis (runs 4 and 5 in ``runs/``).
+Four engines placed 62,730 cells, above the limit of 62,000, and two engines
+placed 51,181, with the two-bank verify path meeting timing at placement with
+0.71 ns of slack. The RTL keeps ``ENGINES`` = 4 as a build option, with one
+engine and one retry queue per bank, ten SRAMs and a die derived again. Three
+engines are not supported, because one engine would still serve two banks and
+the page rate would be that of two. The CONFIG register gives the engine
+count.
 
 Data flow
 ---------
@@ -76,8 +83,9 @@ A page is loaded by AXI4 write bursts into a free half of the page buffer and
 handed to the engines by a PROGRAM command written to the register file. Each
 engine fetches its target lines from the page buffer through the engine port,
 where the four codeword encoders turn 128 data bits into one 176-bit line. The
-engine then drives its bank port with read, reset, set and verify steps until
-the line holds its target or its failing codewords are queued for a later pass.
+engine then drives the line's bank port with read, reset, set and verify steps
+until the line holds its target or its failing codewords are queued for a later
+pass.
 
 The TAP starts memory BIST and the RRAM test. Memory BIST reaches every SRAM
 through its collar, and the test engine drives the bank ports in place of the
@@ -116,7 +124,7 @@ page-buffer read, and a grant removes it from the queue. The AXI4 slave sees
 only whether the queue has a free entry, which is a register, so the bank
 arbitration at the die edges is never in the same cycle path as the AXI4 burst
 logic. The R channel holds nine beats behind the R register, because a beat is
-handed over eight cycles after its issue. The slave issues a line only while at
+handed over eight cycles after its line is issued. The slave issues a line only while at
 most eight beats are unanswered, so one line per cycle continues with
 ``rready`` held high and no beat is lost under backpressure.
 
@@ -130,18 +138,27 @@ its half is freed) is answered from the page-buffer half that holds it. The
 data are the raw 128 bits that the host wrote, and they are not decoded. This
 keeps a read correct while the line is part-programmed or while one of its
 codewords waits in a retry queue, when the array could hold three new codewords
-and one old one.
+and one old one. The read path judges the page of each line request when it
+issues it. A request already directed to a half is answered from that half even
+if the page finishes meanwhile, because the half is not freed until the read
+has taken its data.
 
 Error correction
 ----------------
 
-Each line holds four (44,32) binary BCH codewords that correct two errors. The
-code and the bit layout are given in the interface document. Decoder stage 1
-computes the syndromes S1 and S3, and stage 2 finds up to two error positions
-and flips them. A codeword whose syndromes are not those of at most two errors
-inside positions 0 to 43 is uncorrectable. Its data are passed on as read, and
-the beat is answered SLVERR. Corrected and uncorrectable codewords are counted
-in the register file.
+Each line holds four (44,32) binary BCH codewords. The code and the bit layout
+are given in the interface document. The minimum distance of the code is 5, so
+every error of one or two bits in a codeword is corrected. Decoder stage 1
+computes the syndromes S1 and S3 and the error-locator coefficient sigma2, and
+stage 2 finds up to two error positions and flips them. A codeword whose
+syndromes are not those of at most two errors inside positions 0 to 43 is
+uncorrectable. Its data are passed on as read, and the beat is answered SLVERR.
+Corrected and uncorrectable codewords are counted in the register file.
+
+Three-bit errors are detected only in part. Of the 13,244 three-bit patterns
+of a codeword, the reference model finds 81.0 % flagged uncorrectable and
+19.0 % miscorrected into another codeword, which is returned with OKAY and
+counted as corrected.
 
 Programming
 ===========
@@ -168,10 +185,11 @@ PROGRAM finds the half owned and is answered SLVERR. Ownership is judged once
 per burst, when its address is accepted, so a burst into a free half always
 completes in full.
 
-Pages are programmed in PROGRAM order. Each engine programs its bank's 128 lines
-of the page and then drains its retry queue. When every engine has finished, the
-half is freed, the page-done event is raised, and the other queued page, if
-any, starts. Each engine copies the settings of the register file at the start
+Pages are programmed in PROGRAM order. Each engine programs the 256 lines of
+the page that lie in its two banks, one line at a time and alternately from
+each bank, and then drains its retry queue. When both engines have finished,
+the half is freed, the page-done event is raised, and the other queued page,
+if any, starts. Each engine copies the settings of the register file at the start
 of its share of a page, so a change or a reset of the settings never alters a
 page in flight.
 
@@ -194,23 +212,34 @@ compare, retry decision and next mask                                1
 Total                                                                40
 ======================================================  ===========  ======
 
+With the grant of the read before write in cycle 0 and pulse widths Wr and Ws,
+the read line and the masks are ready in cycle 4, the reset pulse is granted in
+cycle 5, the set pulse in cycle 5 + Wr and the verify read in cycle
+5 + Wr + Ws. The compare is made in cycle 9 + Wr + Ws, and the next line's read
+before write is granted in cycle 10 + Wr + Ws.
+
 A pulse whose mask is empty keeps the command IDLE for its width, so the timing
 is unchanged. When both masks are empty after the read before write (the line
 already holds its target), the line ends after the mask cycle. A retry repeats
 the two pulses with the masks from the compare cycle, then the verify read and
-the compare, which is 35 cycles at the nominal profile. Pulses of a first pass
-and its retries use the slice codes of level 0.
+the compare, which adds Wr + Ws + 5 cycles (35 at the nominal profile).
+Pulses of a first pass and its retries use the slice codes of level 0.
 
 The next target is fetched from the page buffer while the current line is
-programmed, so lines follow each other with no gap. Four engines therefore
-program a 512-line page in 128 × 40 = 5,120 cycles (44.5 µs at 115 MHz),
-counted from the first engine bank command of the page to the last verify
-capture and its compare cycle. That is one 128-bit line every 10 cycles.
+programmed, so lines follow each other with no gap. Each engine programs one
+line at a time, so two engines program a 512-line page in 256 × 40 = 10,240
+cycles (89.0 µs at 115 MHz), counted from the first engine bank command of the
+page to the last verify capture and its compare cycle. That is one 128-bit line
+every 20 cycles.
 
-The compare, retry decision and next mask are completed in one cycle from the
-captured verify line, and the decision fans out to the 176 mask flip-flops at
-the bank port. Each engine is bit-sliced along its bank's pins, so the decision
-net is the only long net of this path.
+The verify line is captured at the bank port. In the compare cycle the engine
+compares it with the target, registers the difference and decides the next
+step. In the following cycle the new mask passes the step request and the bank
+port's grant into the 176 mask pin registers. Each engine selects the captured
+line of either of its banks and drives the masks of both, so it spans the full
+width of its die edge. At placement the worst such path, from engine 0 to the
+mask pins of bank 0, has 0.714 ns of slack over 2,370 µm of wire (run 5 in
+``runs/``).
 
 Retry queue and escalation
 --------------------------
@@ -227,11 +256,19 @@ Bits     Field
 13:12    codeword index
 57:14    residual mask (the 44 bits of the codeword still wrong)
 60:58    escalation level, 1 to 7
-63:61    zero
+61       bank within the engine (0 for the lower bank), zero with four
+         engines
+63:62    zero
 =======  ==============================================================
 
+A line's failing codewords are written into the queue one per cycle after the
+compare cycle. The count of free entries includes the writes still pending,
+and a pop for draining waits until they are written.
+
 An engine with fewer than four free entries drains its queue before it takes
-the next line, and it drains the queue when its share of the page is done. To
+the next line, and it drains the queue when its share of the page is done. A
+drain drops the target already fetched for the next line and fetches it again
+afterwards, and the mask cycle always waits until the target is valid. To
 drain, it pops an entry, fetches the line's target again from the page buffer
 (the half is still owned), reads before write and pulses only the residual bits
 at the entry's level. It then verifies and retries up to the retry count as in
@@ -251,27 +288,54 @@ Reads against programming
 
 A read and an engine step that want the same bank meet at the bank port. At a
 step boundary the read wins, but an engine step that has lost two arbitrations
-in a row wins the next one. A pulse in progress is never cut by a read. A read
-of a page in flight and an engine fetch meet at the page buffer's engine port
-under the same rule, and a read that loses there waits one cycle. A read that loses is
-stalled, with no data lost, and only then does the AXI read latency rise. A
-continuous read stream can therefore slow programming but never stop it.
+in a row wins the next one. A step loses an arbitration only in a cycle in
+which the port is free, the step is requested and a read is granted. A pulse in
+progress is never cut by a read. The port may grant a read three cycles after
+an engine's READ grant, one cycle before that step's data, because the bank is
+free from then on. A read of a page in flight and an engine fetch meet at the
+page buffer's engine port under the same rule, and a read that loses there
+waits one cycle. A read that loses is stalled, with no data lost, and only then
+does the AXI read latency rise. A continuous read stream can therefore slow
+programming but never stop it.
+
+The engine-pipeline model proves the longest waits below at the nominal pulse
+widths of 15 cycles. Each bound fails when it is lowered by one. The read bound
+is the pulse width plus two, because a read waits for one engine step at most.
+
+=========================================  ===============
+Wait                                       Bound (cycles)
+=========================================  ===============
+read request at the bank port              17
+engine step at the bank port               8
+target fetch at the page buffer            2
+in-flight read at the page buffer          1
+=========================================  ===============
 
 Tests
 =====
 
-Memory BIST runs March C- over all ten SRAMs at core speed through their BIST
-ports. The controller sends a narrow broadcast bus to the ten collars, and each
+Memory BIST runs March C- over all eight SRAMs at core speed through their BIST
+ports. The controller sends a narrow broadcast bus to the eight collars, and each
 collar generates addresses and data, compares the read data and keeps its first
 failing address. Each collar holds both enables of its macro low for one cycle
 on each side of every change of A_BIST_EN, as the macro datasheet requires, and
-this also holds when the test is aborted by ``trst_n``. After memory BIST both
-halves of the page buffer are marked invalid.
+this also holds when the test is aborted by ``trst_n``. Both halves of the page
+buffer are marked invalid when memory BIST is granted, so an aborted BIST
+leaves them invalid too.
 
 The RRAM test runs March C- or a forming pattern (all-zero or all-one) over
 the selected banks through the bank ports, with the default pulse widths and
 codes, and logs each failing line in the two 512 × 32 log SRAMs. The patterns,
 the log format and the TAP registers are given in the interface document.
+Forming all-one leaves every cell at 1, and the all-one word is not a codeword,
+so an AXI4 read of such a line is answered SLVERR until the line is
+programmed.
+
+Each test is requested by a run bit in the TAP, which is a level taken into clk
+by a synchronizer. The run bit clears by itself when the TAP sees the test's
+busy fall, whether the test finished, was aborted or was ended by ``rst_n``. A
+run bit left at 1 would start a finished test again after a core reset, which
+clears the test controller and lets it see the request as new.
 
 A test starts only when the block is idle, which means that all of the
 following hold in the same cycle:
@@ -368,9 +432,13 @@ shift    1          1        0                 tck on every register
 =======  =========  =======  ================  ================================
 
 In scan mode two clock muxes (``nvmc_clock_mux``) at the roots put tck on the
-clk tree and on the lite_clk tree. Every bank command is forced IDLE with an
-empty mask, and every SRAM enable (functional and BIST) is forced low, so
-shifting never pulses an RRAM cell or writes an SRAM.
+clk tree and on the lite_clk tree. The bank command and mask outputs pass an AND
+with the inverted ``scan_mode`` after their pin registers, so every bank command
+is IDLE with an empty mask as soon as ``scan_mode`` rises. Every SRAM enable
+(functional and BIST) is forced low as well, so shifting never pulses an RRAM
+cell or writes an SRAM. Each ``scan_out`` is the last register of its chain
+ANDed with ``scan_mode``, so it is 0 in the func and mbist modes and starts no
+timed path there.
 
 Crossings
 =========
@@ -393,7 +461,11 @@ No reset creates a command. The register file never raises a request while the
 core is in reset (it reads ``core_in_reset``, the inverted ``rst_s_n`` of the
 clk domain), and a reset of either side only clears a request, which is never
 taken as a new one. A PROGRAM that is waiting for its answer when the core
-enters reset is answered SLVERR by the register file.
+enters reset is answered SLVERR by the register file. This includes a PROGRAM
+written in the cycles before ``core_in_reset`` reaches the register file, whose
+request the core drops while it is in reset. ``rst_n`` must therefore be held
+for at least two lite_clk periods, so that the register file sees
+``core_in_reset``.
 
 Levels (settings and status) are sampled directly by the other domain. Both
 sides keep them in registers with the synchronous reset, as described above.
@@ -405,15 +477,17 @@ core's answers are held stable until the TAP has captured them.
 Memories
 ========
 
-All ten SRAMs are IHP single-port macros with BIST ports. They are listed
-below with their sizes from the macro abstracts.
+The eight SRAMs are IHP single-port macros with BIST ports. They are listed
+below with their sizes from the macro abstracts. RQ1 and RQ3 are fitted only
+when the block is built with four engines.
 
 ====================================  ==================================  =====  ================
 Use                                   Macro                               Count  Size (µm)
 ====================================  ==================================  =====  ================
 Page buffer, half A (PB0, PB1) and    RM_IHPSG13_1P_512x64_c2_bm_bist     4      784.48 × 191.34
 half B (PB2, PB3)
-Retry queue of engine e (RQ0 to RQ3)  RM_IHPSG13_1P_256x64_c2_bm_bist     4      784.48 × 118.78
+Retry queues of engines 0 and 1       RM_IHPSG13_1P_256x64_c2_bm_bist     2      784.48 × 118.78
+(RQ0, RQ2)
 Test failure log (TL0, TL1)           RM_IHPSG13_1P_512x32_c2_bm_bist     2      416.64 × 191.34
 ====================================  ==================================  =====  ================
 
@@ -432,30 +506,38 @@ Die size
 The die is a rectangle of 1.2:1 sized at 52 % utilization. Utilization here is
 the area of the placed standard cells (spares in, fill and decap out) and the
 macros, over the core less the fuse keep-out. The keep-out is 20 % of the width
-by 25 % of the height, which is 5 % of the area. The derivation is shown below.
-The standard-cell area is the planned estimate of 31,000 cells at an average of
-26 µm², and it is replaced by the trial synthesis figure in the run records.
+by 25 % of the height, which is 5 % of the area. The synthesized cell area is
+grown by the allowances of the floorplan script for scan flip-flops (1.12),
+sizing and buffering in placement (1.13), the clock tree and timing repair
+(1.08) and the spare groups (1.015). The derivation is shown below with the
+synthesized netlist of run 5 in ``runs/``.
 
-===========================================  ========================================  ============
-Quantity                                     Arithmetic                                Value
-===========================================  ========================================  ============
-Page buffer macros                           4 × 784.48 × 191.34 µm²                   0.600 mm²
-Retry queue macros                           4 × 784.48 × 118.78 µm²                   0.373 mm²
-Log macros                                   2 × 416.64 × 191.34 µm²                   0.159 mm²
-Macros                                       sum of the above                          1.133 mm²
-Standard cells (planned)                     31,000 × 26 µm²                           0.806 mm²
-Core less keep-out                           (0.806 + 1.133) / 0.52                    3.728 mm²
-Core                                         3.728 / (1 − 0.20 × 0.25)                 3.924 mm²
-Width                                        √(1.2 × 3.924 mm²)                        2.170 mm
-Height                                       2.170 / 1.2                               1.808 mm
-Die (planned)                                                                          2,170 × 1,810 µm
-Keep-out                                     0.20 × 2,170 by 0.25 × 1,810              434 × 452.5 µm
-===========================================  ========================================  ============
+===========================  =================================================  ======================
+Quantity                     Arithmetic                                         Value
+===========================  =================================================  ======================
+Page buffer macros           4 × 784.48 × 191.34 µm²                            600,410 µm²
+Retry queue macros           2 × 784.48 × 118.78 µm²                            186,361 µm²
+Log macros                   2 × 416.64 × 191.34 µm²                            159,440 µm²
+Macros                       sum of the above                                   946,210 µm²
+Synthesized cells            42,358 cells                                       701,238 µm²
+Growth                       1.12 × 1.13 × 1.08 × 1.015                         1.387
+Projected cells              701,238 × 1.387                                    972,863 µm²
+Core less keep-out           (972,863 + 946,210) / 0.52                         3,690,525 µm²
+Height                       solved with core margins of 10.08 µm (x) and       1,817.75 µm
+                             11.34 µm (y) and the keep-out cut from the core
+Width                        1.2 × 1,817.75 µm                                  2,181.29 µm
+Die                          rounded up to the 0.48 µm site and 3.78 µm row     2,181.60 × 1,818.18 µm
+Keep-out                     0.20 × 2,181.60 by 0.25 × 1,818.18 µm              436.32 × 454.55 µm
+===========================  =================================================  ======================
 
-The core margin inside the die is small and is set by the floorplan script,
-which reports the exact utilization. Sign-off reports ``utilisation_pct`` with
-the keep-out counted in the core, which reads 52 % × 0.95 = 49.4 % for the same
-placement. The floorplan check script reports both figures.
+The die of run 5 is fixed in the flow settings, so that the pins and the supply
+taps named in the sign-off settings stay in place while the netlist changes.
+The placement of run 5 fills 50.0 % of the core less the keep-out. Sign-off's
+``utilisation_pct`` counts the keep-out in the core and reads 47.6 % for the
+same placement. The floorplan check script reports both figures and projects
+54.8 % after the clock tree, repair and spares. It fails when that projection
+is more than 3 points away from 52 %, which flags a netlist that has outgrown
+the fixed die.
 
 Columns, spine and channels
 ---------------------------
@@ -463,36 +545,40 @@ Columns, spine and channels
 Signals use Metal1 to Metal5, and the SRAMs block Metal1 to Metal4. Metal5 is
 horizontal, so no signal can cross an SRAM from south to north. Every SRAM is
 therefore placed in a west or an east column, and a central spine free of macros
-on every layer carries the four read buses and the encoded lines. The planned
-placement is given below, with the origin at the south-west corner of the die
-and y at the lower edge of each macro.
+on every layer carries the four read buses and the encoded lines. The placement
+of run 5 is given below, with the origin at the south-west corner of the die
+and x and y at the lower left corner of each macro.
 
 ======  ============  ===========  ===========  =======================
 Macro   Column        x (µm)       y (µm)       Orientation, pin edge
 ======  ============  ===========  ===========  =======================
-RQ0     west          40           350          R0, pins down
-PB0     west          40           539.66       MX, pins up
-PB1     west          40           831          R0, pins down
-TL0     west          40           1,092.34     R0, pins down
-TL1     west          beside TL0   1,092.34     R0, pins down
-RQ2     west          40           1,330        MX, pins up
-RQ1     east          1,345.52     350          R0, pins down
-PB2     east          1,345.52     539.66       MX, pins up
-PB3     east          1,345.52     831          R0, pins down
-RQ3     east          1,345.52     1,150        MX, pins up
+RQ0     west          30.66        347.76       R0, pins down
+PB0     west          30.66        536.76       MX, pins up
+PB1     west          30.66        831.60       R0, pins down
+TL0     west          30.66        1,096.20     R0, pins down
+TL1     west          453.06       1,096.20     R0, pins down
+RQ2     west          30.66        1,334.34     MX, pins up
+PB2     east          1,367.46     536.76       MX, pins up
+PB3     east          1,367.46     831.60       R0, pins down
 ======  ============  ===========  ===========  =======================
 
-The west column spans x 40 to 875 and the east column x 1,331 to 2,130, and the
-spine between them is 456 µm wide over the full height. A channel under a single
-pin edge is at least 70 µm high, and a channel between two facing pin edges at
-least 100 µm. The facing edges of PB0 and PB1 (and of PB2 and PB3) set PB0 and
-PB2 at y 539.66, so that their channel is 831 − 539.66 − 191.34 = 100 µm. The
-channel from PB1 up to the pin edge of TL0 and TL1 is 1,092.34 − 1,022.34 = 70 µm.
+The west column spans x 30.66 to 869.70 and the east column x 1,367.46 to
+2,151.94, and the spine between them is 497.76 µm wide over the full height. A
+channel under a single pin edge is at least 70 µm high, and a channel between
+two facing pin edges at least 100 µm. Macro rows are rounded up to the 3.78 µm
+row grid in stack order, so no channel falls below its rule. The facing edges of
+PB0 and PB1 (and of PB2 and PB3) leave 831.60 − 536.76 − 191.34 = 103.50 µm,
+and the channel from PB1 up to the pin edge of TL0 and TL1 is
+1,096.20 − 1,022.94 = 73.26 µm.
 
-The south engine band (engines 0 and 1 with their bank ports) is 330 µm deep and
-the north band (engines 2 and 3) is 360 µm deep. Each engine lies within its
-bank's pin span, and each retry queue faces its pin edge to its engine's band.
-The line mux, the decoders and the encoders are placed in the spine.
+The south band (engine 0 with the bank ports of banks 0 and 1) is 347.76 µm
+deep below RQ0, and the north band (engine 1 with banks 2 and 3) is 365.06 µm
+deep above RQ2. Each engine lies along the pins of its two banks, and each
+retry queue faces its pin edge to its engine's band. The east slots that RQ1
+and RQ3 take with four engines are left to logic. The slot below PB2 holds
+engine 0's logic for bank 1, and the slot under the keep-out holds the register
+file, the TAP and the test logic. The line mux, the decoders and the encoders
+are placed in the spine.
 
 Pin edges
 ---------
@@ -500,22 +586,23 @@ Pin edges
 The port groups are placed on the edges given below, with the pin counts taken
 from the port list.
 
-====================  ==============================  ====  ===================================
+====================  ==============================  ====  ======================================
 Group                 Ports                           Pins  Edge
-====================  ==============================  ====  ===================================
+====================  ==============================  ====  ======================================
 Banks 0 and 1         ``bank0_*``, ``bank1_*``        910   south, bank 0 in the west half
 Banks 2 and 3         ``bank2_*``, ``bank3_*``        910   north, west of the keep-out
-AXI4 data slave       ``s_axi_*``                     394   west
-AXI4-Lite registers   ``s_axil_*``, ``irq``           107   east
-TAP                   ``tck``, ``trst_n``, ``tap_*``  5     east
-Control and test      clocks, resets, ``scan_*``      38    east
-====================  ==============================  ====  ===================================
+AXI4 data slave       ``s_axi_*``                     394   west, at the channel mouths
+AXI4-Lite registers   ``s_axil_*``, ``irq``           107   east, from PB3 up to the keep-out
+TAP                   ``tck``, ``trst_n``, ``tap_*``  5     east, at the half B channel
+Control and test      clocks, resets, ``scan_*``      38    east, at the half B channel and below
+                                                            PB2
+====================  ==============================  ====  ======================================
 
 Each bank port has 455 pins (176 read data, 12 address, 3 command, 176 mask,
-44 current-limit and 44 write-termination). The north edge leaves
-2,170 − 434 = 1,736 µm beside the keep-out for 910 pins, which is 1.9 µm a pin.
-Pins on the west and east edges stand at the mouths of channels, never behind a
-macro. The clocks enter on the east.
+44 current-limit and 44 write-termination). The north edge leaves 1,745.28 µm
+beside the keep-out for 910 pins, which is 1.9 µm a pin. Pins on the west and
+east edges stand at the mouths of channels, never behind a macro. The clocks
+enter on the east.
 
 Power grid
 ----------
@@ -541,19 +628,20 @@ Scan
 ----
 
 Sixteen scan chains are stitched after placement. They take every register but
-the TAP and the stages of the synchronizers. A chain does not pass between the
+the TAP and the stages of the synchronizers, and each ends in an AND with
+``scan_mode`` before its ``scan_out`` pin. A chain does not pass between the
 clk and lite_clk trees without a lockup latch. The reset synchronizers are
 bypassed in scan mode, as described under Resets.
 
 Decap, spares and fill
 ----------------------
 
-Decap is placed before detailed routing. It is at least 8 % of the standard-cell
-area (0.065 mm² at the planned cell area) and is present in every 100 µm square
-of rows. Spare groups of gates and a flip-flop, with tied inputs, are placed
-after global placement. They are at least 1.5 % of the netlist's instances (465
-at the planned count), and every row location has a group within 100 µm, which a
-grid of groups at a 141 µm pitch gives. Metal fill is added in the GDS and must
+Decap is placed before detailed routing. It is at least 8 % of the
+standard-cell area (0.072 mm² at the placed cell area of run 5) and is present
+in every 100 µm square of rows. Spare groups of gates and a flip-flop, with
+tied inputs, are placed after global placement. They are at least 1.5 % of the
+netlist's instances (768 at the placed count of run 5), and every row location
+has a group within 100 µm, which a grid of groups at a 141 µm pitch gives. Metal fill is added in the GDS and must
 pass every density window, including the 800 µm windows that hold the
 keep-out, where the remaining area is filled more densely.
 
@@ -587,10 +675,11 @@ Internal paths
 
 The SRAM read is the longest internal arc. The macro gives DOUT 6.42 ns after
 its clock at the slow corner, which leaves 8.695 − 6.42 − 0.26 = 2.015 ns for
-the wire to the DOUT register, its setup time and the derate. The planned placed
-timing of the trial run, at the slow corner with scan flip-flops, clock gates,
-5 % OCV and the uncertainty in, is within 5 % of the period. These are the
-planned figures until the run records replace them.
+the wire to the DOUT register, its setup time and the derate. At placement,
+with ideal clocks, 5 % OCV and the uncertainties, the worst setup slack is
+−0.261 ns, on a path from decoder stage 1 into the AXI4 read FIFO, and 36
+endpoints fail (run 5 in ``runs/``). Timing after the clock tree, repair and extraction
+is not yet known.
 
 IR drop and current density
 ---------------------------
@@ -608,7 +697,9 @@ at the workload.
 Size
 ----
 
-The planned size is about 31,000 placed cells, and the limit is 62,000.
+The limit is 62,000 placed cells. Placement of run 5 gives 51,181 cells, and
+the clock tree and timing repair have added 15 % to 20 % to the cell count in
+this kit.
 
 Verification
 ============
@@ -619,6 +710,9 @@ Reference model
 A Python reference model (``model/``) comes before the RTL. It covers the code
 (encoding, syndromes, correction and the uncorrectable cases), the engine
 sequence with its cycle counts and retry queue, and the behaviour at the ports.
+It finds the minimum distance and the outcome of every three-bit error given
+under Error correction, and it generates the decoder vectors of
+``tests/cases/``.
 
 Model checking
 --------------
@@ -631,9 +725,10 @@ engines, and any message that a state does not expect is an error. The
 engine-pipeline model follows the engine and the page-buffer engine port cycle
 by cycle, with their tables and only the stalls and bypasses given here. Both
 check ownership, data, order and freedom from deadlock. The rules of the
-collision section of the interface document are the decisions these models
-rest on, and each counterexample becomes a testbench case. What each model
-leaves out is recorded with its run.
+collision section of the interface document, the line timing, the queue and
+drain rules and the wait bounds given under Programming are the decisions
+these models rest on. Each counterexample becomes a testbench case, and what
+each model leaves out is recorded with the models.
 
 Testbench
 ---------
@@ -648,7 +743,7 @@ Run                 Covers
 test=workload       sustained read stream through all four decoders, one line per cycle
                     (FIGURE read_lines, read_cycles), and the activity for power
 test=program        page programming at the nominal profile, 40 cycles per line per engine
-                    (FIGURE write_lines, write_cycles, write_engines)
+                    (FIGURE write_lines, write_cycles, and write_engines read from CONFIG)
 test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorrectable
                     codewords, counters, WRAP bursts, DECERR and SLVERR cases
 test=retry          weak bits, retries, queue escalation, hard failure, and a queue holding
@@ -666,15 +761,19 @@ test=reset_core     ``rst_n`` in mid-pulse and in mid-traffic, UNDEF, and an acc
 test=reset_lite     ``lite_rst_n`` in mid-traffic, settings back to defaults, the page in
                     flight continuing, and an access in the first cycle after the release
 test=tap            every instruction, BIST and RRAM test with the idle rule during traffic,
-                    PROGRAM refused while a test runs, abort by ``trst_n`` and an access in the
-                    first cycle after it, the collar enable rule
+                    the run rules and BISTADDR, PROGRAM refused while a test runs, abort by
+                    ``trst_n`` and an access in the first cycle after it, the collar enable
+                    rule
 test=regs           reset value and access of every register, write strobes, unmapped and
                     read-only addresses, interrupt enable and clear
 ==================  ==========================================================================
 
 The collar's enable rule is also checked by an assertion in every run. The two
-throughput figures are held to the goals of the limits, at least 1.0 read line
-per cycle and at most 40 write cycles per line per engine.
+throughput figures are held to the goals of the limits. The read figure
+(read_lines / read_cycles) must be at least 1.0. The write figure
+(write_cycles × write_engines / write_lines) must stay within 40, and with two
+engines it is 10,240 × 2 / 512 = 40 at the nominal profile. The testbench runs
+on the block built with either engine count.
 
 Sign-off
 --------
