@@ -207,7 +207,8 @@ memory BIST or RRAM test active at the address handshake       SLVERR for every 
                                                                the last) or for the write
 read outside the array window, write outside the page-buffer   DECERR
 window
-FIXED burst                                                    SLVERR
+FIXED burst, WRAP burst of a length other than 2, 4, 8 or 16,  SLVERR for every read beat, or for the
+or a size above 16 bytes                                       write with nothing written
 write burst to a half that is owned at its AW handshake        SLVERR
 write burst to a free half                                     OKAY, every beat written
 read beat of a line of a page in flight                        OKAY, the raw line from the half

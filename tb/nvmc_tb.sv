@@ -31,6 +31,8 @@ module nvmc_tb;
   logic rst_n;
   logic lite_rst_n;
   logic trst_n;
+  logic scan_mode;
+  bit   tck_hold;
   bit   lite_skip;
   int   lite_phase;
 
@@ -58,12 +60,17 @@ module nvmc_tb;
     end
   end
 
+  // tck_hold stops tck low, and tck resumes in its old phase
   initial begin
-    tck = 1'b0;
+    tck       = 1'b0;
+    tck_hold  = 1'b0;
+    scan_mode = 1'b0;
     #(3.3);
     forever begin
       #(20.0);
-      tck = ~tck;
+      if (tck || !tck_hold) begin
+        tck = ~tck;
+      end
     end
   end
 
@@ -107,7 +114,7 @@ module nvmc_tb;
     .lite_rst_n     (lite_rst_n),
     .tck            (tck),
     .trst_n         (trst_n),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
@@ -244,6 +251,15 @@ module nvmc_tb;
       1: u_bank1.set_stuck(line, bit_index, value);
       2: u_bank2.set_stuck(line, bit_index, value);
       default: u_bank3.set_stuck(line, bit_index, value);
+    endcase
+  endfunction
+
+  function automatic void bank_unformed(int bank, int line);
+    case (bank)
+      0: u_bank0.set_unformed(line);
+      1: u_bank1.set_unformed(line);
+      2: u_bank2.set_unformed(line);
+      default: u_bank3.set_unformed(line);
     endcase
   endfunction
 
@@ -454,6 +470,16 @@ module nvmc_tb;
       end
     end
     if (pulsing > pulsing_max) pulsing_max = pulsing;
+  end
+
+  // AR handshakes and last R beats, judged as the bus judges them
+  longint ar_accepts [$];
+  longint burst_ends [$];
+
+  always @(negedge clk) begin
+    #1;
+    if (axi.arvalid && axi.arready) ar_accepts.push_back(cycle);
+    if (axi.rvalid && axi.rready && axi.rlast) burst_ends.push_back(cycle);
   end
 
   // waits until bank b carries a pulse of cmd at line (the bank line)
@@ -1286,6 +1312,9 @@ module nvmc_tb;
     if (value[1:0] != 0) fail("a half is owned after reads only");
   endtask
 
+  // WRAP lengths that the slave refuses
+  int wrap_refused [5] = '{3, 6, 32, 48, 64};
+
   // --------------------------------------------------------------------------
   // program: one page at the nominal profile
   // --------------------------------------------------------------------------
@@ -1345,6 +1374,14 @@ module nvmc_tb;
     if (resp !== DECERR) fail($sformatf("write to the array window: BRESP %0d, expected DECERR", resp));
     axi_write(32'h0004_4000, data, strobes, resp);
     if (resp !== DECERR) fail($sformatf("write above the page buffer: BRESP %0d, expected DECERR", resp));
+
+    // WRAP bursts of other lengths are refused and write nothing
+    foreach (wrap_refused[i]) begin
+      data.delete();
+      for (int k = 0; k < wrap_refused[i]; k++) data.push_back(random_data());
+      axi_write(page_buffer_address(half, 128), data, strobes, resp, WRAP);
+      if (resp !== SLVERR) fail($sformatf("WRAP write burst of %0d beats: BRESP %0d, expected SLVERR", wrap_refused[i], resp));
+    end
 
     for (int l = 0; l < PAGE_LINES; l++) begin
       n = page * PAGE_LINES + l;
@@ -1512,8 +1549,9 @@ module nvmc_tb;
     if (axi.latency_max > 10) begin
       fail($sformatf("read latency %0d cycles, over the limit of 10", axi.latency_max));
     end
-    if (axi.latency_min != 8 || axi.latency_max != 8) begin
-      $display("NOTE read latency differs from the planned 8 cycles");
+    if (axi.latency_min != 9 || axi.latency_max != 9) begin
+      fail($sformatf("read latency %0d to %0d cycles with no contention, specified as 9",
+                     axi.latency_min, axi.latency_max));
     end
 
     // per codeword: one error, two errors, a mix, three errors in two codewords
@@ -1564,6 +1602,39 @@ module nvmc_tb;
     axi.read(array_address(16383 - 3), 4, READ_CHECK, INCR, 3'd4, 4'd11);
     axi.read_wait();
     reg_check(REG_ECC_CORRECTED, ecc_corrected, 32'hFFFF_FFFF, "ECC_CORRECTED after other bursts");
+
+    // WRAP bursts of a length other than 2, 4, 8 or 16 get SLVERR on every beat
+    foreach (wrap_refused[i]) begin
+      axi.read(array_address(256), wrap_refused[i], READ_SLVERR, WRAP, 3'd4, 4'(i + 1));
+    end
+    axi.read(array_address(256), 4, READ_CHECK, WRAP, 3'd4, 4'd12);
+    axi.read_wait();
+
+    // Short bursts presented back to back with their own IDs: each AR is
+    // taken while the burst before it streams, and the beats follow one
+    // another with no gap.
+    repeat (20) @(negedge clk);
+    axi.clear_stats();
+    ar_accepts.delete();
+    burst_ends.delete();
+    for (int i = 0; i < 8; i++) begin
+      axi.read(array_address(1200 + 4 * i), 4, READ_CHECK, INCR, 3'd4, 4'((5 * i + 3) % 16));
+    end
+    axi.read_wait();
+    if (axi.beats_seen != 32 || axi.last_beat_cycle - axi.first_beat_cycle != 31) begin
+      fail($sformatf("8 bursts of 4 lines back to back: %0d beats in %0d cycles, expected 32 in 32",
+                     axi.beats_seen, axi.last_beat_cycle - axi.first_beat_cycle + 1));
+    end
+    if (ar_accepts.size() != 8 || burst_ends.size() != 8) begin
+      fail($sformatf("8 bursts back to back: %0d AR handshakes, %0d last beats", ar_accepts.size(), burst_ends.size()));
+    end else begin
+      for (int i = 1; i < 8; i++) begin
+        if (ar_accepts[i] >= burst_ends[i - 1]) begin
+          fail($sformatf("AR of burst %0d taken in cycle %0d, after the last beat of burst %0d in cycle %0d",
+                         i, ar_accepts[i], i - 1, burst_ends[i - 1]));
+        end
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2280,6 +2351,7 @@ module nvmc_tb;
     longint       bist_cycles;
     longint       rise;
     longint       fall;
+    int           poll;
 
     // IDCODE straight after trst_n, then through the instruction
     trst_n = 1'b0;
@@ -2309,7 +2381,18 @@ module nvmc_tb;
       fail($sformatf("TAP STATUS 0x%08h after a passing memory BIST", status));
     end
     bist_cycles = fall - rise;
-    $display("memory BIST: %0d cycles", bist_cycles);
+    start = cycle;
+    reg_read(REG_STATUS, status);
+    poll = int'(cycle - start);
+    $display("memory BIST: %0d cycles, STATUS polled every %0d cycles", bist_cycles, poll);
+
+    // March C- takes ten operations per word and the collars run together,
+    // so the BIST lasts 10 x 512 cycles of the largest SRAMs plus the enable
+    // guard cycles.
+    if (bist_cycles < 10 * 512 - poll || bist_cycles > 10 * 512 + 8 + poll) begin
+      fail($sformatf("memory BIST took %0d cycles, expected 5,120 to 5,128 within the polling step of %0d",
+                     bist_cycles, poll));
+    end
     bistaddr_check("after a passing memory BIST");
     reg_check(REG_STATUS, 32'hC, 32'h1F, "STATUS after memory BIST");
 
@@ -2331,6 +2414,22 @@ module nvmc_tb;
                      fall - rise, bist_cycles));
     end
     bistaddr_check("after the second memory BIST");
+
+    // an abort right after a passing BIST clears both done and pass
+    mbist_request(1'b1, state);
+    wait_test_active(1'b1, 4000, "memory BIST after a pass");
+    tap_status(status);
+    if (status[2:0] !== 3'b001) fail($sformatf("TAP STATUS 0x%08h while running after a pass, expected busy only", status));
+    repeat (bist_cycles / 2) @(negedge clk);
+    mbist_request(1'b0, state);
+    wait_test_active(1'b0, 400, "memory BIST abort after a pass");
+    tap_status(status);
+    if (status[2:0] !== 3'b000 || status[15:6] !== 10'd0) begin
+      fail($sformatf("TAP STATUS 0x%08h after an aborted memory BIST, expected neither done nor pass", status));
+    end
+    mbist_request(1'b0, state);
+    if (state !== 4'b0000) fail($sformatf("memory BIST state %b after an abort, expected 0000", state));
+    bistaddr_check("after an aborted memory BIST");
 
     // rst_n after the end starts nothing
     core_reset(4);
@@ -2469,6 +2568,208 @@ module nvmc_tb;
     reg_check(REG_STATUS, 32'hC, 32'h1F, "STATUS after an aborted memory BIST");
     axi.read(array_address(64), 4);
     axi.read_wait();
+
+    tap_trst_stopped();
+    tap_rtest_settings();
+    tap_forming();
+    tap_scan_mode();
+  endtask
+
+  // every command of the RRAM test on the enabled banks, below `lines`,
+  // and FORM only when forming
+  function automatic void check_rtest_commands(logic [3:0] banks, int lines, bit forming, string what);
+    foreach (pulse_log[i]) begin
+      if (!banks[pulse_log[i].bank] || pulse_log[i].line >= lines) begin
+        fail($sformatf("%s: pulse on bank %0d line %0d", what, pulse_log[i].bank, pulse_log[i].line));
+        break;
+      end
+      if (!forming && pulse_log[i].cmd == CMD_FORM) begin
+        fail($sformatf("%s: FORM pulse on bank %0d line %0d", what, pulse_log[i].bank, pulse_log[i].line));
+        break;
+      end
+    end
+    foreach (read_log[i]) begin
+      if (!banks[read_log[i].bank] || read_log[i].line >= lines) begin
+        fail($sformatf("%s: read on bank %0d line %0d", what, read_log[i].bank, read_log[i].line));
+        break;
+      end
+    end
+    if (pulse_log.size() == 0 || read_log.size() == 0) fail($sformatf("%s: no pulses or no reads", what));
+  endfunction
+
+  // trst_n with tck stopped resets the TAP and aborts a test at once
+  task automatic tap_trst_stopped();
+    logic [3:0]  captured;
+    logic [63:0] out;
+    logic [31:0] status;
+    logic [3:0]  state;
+
+    tap_scan(IR_BYPASS, 1, 64'd0, out);
+    tck_hold = 1'b1;
+    #(60.0);
+    trst_n = 1'b0;
+    #(30.0);
+    trst_n = 1'b1;
+    #(60.0);
+    tck_hold = 1'b0;
+    tap.idle(3);
+    tap_shift(1'b0, 4'd0, 32, 64'd0, out, captured);
+    if (out[31:0] !== 32'h1A5E_C0DB) fail($sformatf("IDCODE after trst_n with tck stopped: 0x%08h", out[31:0]));
+
+    mbist_request(1'b1, state);
+    wait_test_active(1'b1, 4000, "memory BIST prior trst_n with tck stopped");
+    repeat (300) @(negedge clk);
+    tck_hold = 1'b1;
+    #(60.0);
+    trst_n = 1'b0;
+    #(30.0);
+    trst_n = 1'b1;
+    wait_test_active(1'b0, 400, "memory BIST abort by trst_n with tck stopped");
+    tck_hold = 1'b0;
+    tap.idle(3);
+    tap_status(status);
+    if (status[2:0] !== 3'b000) fail($sformatf("TAP STATUS 0x%08h after trst_n aborted memory BIST", status));
+    reg_check(REG_STATUS, 32'hC, 32'h1F, "STATUS after memory BIST aborted with tck stopped");
+  endtask
+
+  // RTEST settings shifted in while a run waits or runs are not taken
+  task automatic tap_rtest_settings();
+    logic [11:0] rtest_state;
+    logic [31:0] status;
+
+    for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
+    monitor_clear();
+    axi.write_hold      = 1'b1;
+    axi.write_hold_beat = 4;
+    axi.write_aw_done   = 1'b0;
+    write_lines_start(0, 0, 16);
+    wait (axi.write_aw_done);
+    rtest_request(rtest_word(1'b1, 0, 4'b0001, 8), rtest_state);
+    rtest_request(rtest_word(1'b1, 2, 4'b1110, 12), rtest_state);
+    repeat (50) @(negedge clk);
+    reg_read(REG_STATUS, status);
+    if (status[4] !== 1'b0) fail("RRAM test started with a write burst open");
+    axi.write_hold = 1'b0;
+    write_lines_finish(0, 0, 16);
+    wait_test_active(1'b1, 4000, "RRAM test after the write burst");
+    rtest_request(rtest_word(1'b1, 1, 4'b1111, 11), rtest_state);
+    if (rtest_state !== 12'h001) fail($sformatf("RRAM test state 0x%03h while running, expected busy only", rtest_state));
+    rtest_wait_done(40000, status);
+    if (status[5:3] !== 3'b110) fail($sformatf("TAP STATUS 0x%08h after a March C- of bank 0", status));
+    wait_test_active(1'b0, 2000, "RRAM test of bank 0 end");
+    check_rtest_commands(4'b0001, 16, 1'b0, "March C- of bank 0 lines 0 to 15");
+    for (int l = 0; l < 16; l++) expected_line[4 * l] = '0;
+    check_array(0, 64, "lines after the march of bank 0");
+  endtask
+
+  // forming all-zero on banks 0 and 2, then all-one on banks 1 and 3, over
+  // bank lines 0 and 1, starting from unformed cells
+  task automatic tap_forming();
+    logic [11:0]  rtest_state;
+    logic [31:0]  status;
+    logic [175:0] cells;
+    logic [127:0] data;
+    int           corrected;
+    int           uncorrectable;
+    int           forms [4][2];
+    int           resets [4][2];
+
+    for (int pattern = 1; pattern <= 2; pattern++) begin
+      logic [3:0] banks;
+
+      banks = (pattern == 1) ? 4'b0101 : 4'b1010;
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          if (banks[b]) bank_unformed(b, l);
+          forms[b][l]  = 0;
+          resets[b][l] = 0;
+        end
+      end
+      monitor_clear();
+      rtest_request(rtest_word(1'b1, pattern, banks, 11), rtest_state);
+      rtest_wait_done(20000, status);
+      if (status[5:3] !== 3'b110) fail($sformatf("TAP STATUS 0x%08h after forming pattern %0d", status, pattern));
+      rtest_result(rtest_state);
+      if (rtest_state !== 12'h006) fail($sformatf("forming pattern %0d: RTEST state 0x%03h, expected done and pass", pattern, rtest_state));
+      wait_test_active(1'b0, 2000, "forming end");
+      check_rtest_commands(banks, 2, 1'b1, $sformatf("forming pattern %0d", pattern));
+      foreach (pulse_log[i]) begin
+        if (pulse_log[i].line >= 2) continue;
+        if (pulse_log[i].mask !== '1) begin
+          fail($sformatf("forming pattern %0d: pulse %0d on bank %0d line %0d with mask 0x%044h", pattern,
+                         pulse_log[i].cmd, pulse_log[i].bank, pulse_log[i].line, pulse_log[i].mask));
+        end
+        if (pulse_log[i].cmd == CMD_FORM) begin
+          forms[pulse_log[i].bank][pulse_log[i].line]++;
+        end else if (pulse_log[i].cmd == CMD_RESET && pattern == 1) begin
+          if (forms[pulse_log[i].bank][pulse_log[i].line] == 0) begin
+            fail($sformatf("forming all-zero: RESET before FORM on bank %0d line %0d", pulse_log[i].bank, pulse_log[i].line));
+          end
+          resets[pulse_log[i].bank][pulse_log[i].line]++;
+        end else begin
+          fail($sformatf("forming pattern %0d: pulse %0d on bank %0d line %0d", pattern, pulse_log[i].cmd,
+                         pulse_log[i].bank, pulse_log[i].line));
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          if (banks[b] && (forms[b][l] == 0 || (pattern == 1 && resets[b][l] == 0))) begin
+            fail($sformatf("forming pattern %0d: bank %0d line %0d took %0d FORM and %0d RESET pulses",
+                           pattern, b, l, forms[b][l], resets[b][l]));
+          end
+          if (banks[b]) begin
+            cells = bank_peek(b, l);
+            if (cells !== ((pattern == 1) ? 176'd0 : ~176'd0)) begin
+              fail($sformatf("forming pattern %0d: bank %0d line %0d holds 0x%044h", pattern, b, l, cells));
+            end
+          end
+        end
+      end
+    end
+
+    // the all-one line is read back as the decoder sees it
+    for (int n = 0; n < 8; n++) begin
+      if (n % 2 == 1) begin
+        data = line_decode(~176'd0, corrected, uncorrectable);
+        expected_line[n] = data;
+        if (uncorrectable > 0) expected_resp[n] = SLVERR;
+      end else begin
+        expected_line[n] = '0;
+      end
+    end
+    if (!expected_resp.exists(1)) fail("the all-one line decodes as correctable in the code model");
+    axi.read(array_address(0), 8);
+    axi.read(array_address(4) + 32'h10, 4, READ_CHECK, WRAP, 3'd4, 4'd9);
+    axi.read_wait();
+  endtask
+
+  // scan_mode raised during a pulse: every bank output goes to IDLE and an
+  // empty mask at once
+  task automatic tap_scan_mode();
+    logic [11:0] rtest_state;
+    int          waited;
+
+    rtest_request(rtest_word(1'b1, 0, 4'b0100, 10), rtest_state);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!((bank_cmd[2] == CMD_SET || bank_cmd[2] == CMD_RESET) && bank_mask[2] != '0) && waited < 4000);
+    if (waited >= 4000) fail("no pulse on bank 2 for the scan_mode check");
+    #1;
+    banks_checking(1'b0);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      #0.5;
+      for (int b = 0; b < 4; b++) begin
+        if (bank_cmd[b] !== CMD_IDLE || bank_mask[b] !== '0) begin
+          fail($sformatf("bank %0d cmd %0d mask 0x%044h with scan_mode high", b, bank_cmd[b], bank_mask[b]));
+        end
+      end
+      @(posedge tck);
+    end
+    scan_mode = 1'b0;
+    reset_all();
   endtask
 
   // --------------------------------------------------------------------------
