@@ -33,7 +33,7 @@ names the run that made it and the commit of the RTL it was made on.
 | AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc, 219916a |
 | Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program, 219916a |
 | Bench runs | all pass | 11 of 11 (2 and 4 engines) | `signoff --only design,bench`, 219916a |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff --only mutants`, MUT_COMMIT |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff --only mutants`, 9e4dd57 |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 51,181 (two engines) | run 5, runs/engines.rst |
 | Utilization | 52 % | 50.0 % (plan's definition), 47.6 % (sign-off figure) | run 5 |
 | Die | 1.2:1 from 52 % | 2,181.6 x 1,818.2 um | run 5 |
