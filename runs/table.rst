@@ -17,9 +17,17 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 3    placement           -1.556     -636.5     -0.599     0.193     n/a    1,083,000   not committed
 4    placement           -0.936     -16.8      -0.609     0.192     n/a    1,084,884   not committed
 5    placement           -0.261     -4.3       -0.590     0.192     n/a    899,687     not committed
+6    placement (CI)      -0.261     -4.3       -0.590     0.192     n/a    899,687     a0d2fda
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
 scan_and_repair.rst, and the floorplan figures of run 4 and the failure run
 of the floorplan check in floorplan_check.rst. engines.rst compares runs 4
 and 5 and records the choice of two write engines.
+
+Run 6 is `make ci` in a clean clone at commit a0d2fda, with an empty HOME. It
+passed in 15 min 39 s: lock, design, bench (16 of 16), mutants (27 of 30 and
+17 of 20), goals, the reference model's 43 tests, the flow through placement,
+`signoff run --early` (sdc, constrained and exceptions in all three modes)
+and the floorplan check (131,124 passed, 0 failed). Its placed figures equal
+those of run 5, which was made on the same RTL before it was committed.

@@ -20,9 +20,11 @@ edges.
 
 The block is **not signed off**. The RTL, the testbench, the reference and
 Murphi models, the constraints for the three modes and the flow through
-placement are complete, and CI holds them (see below). Clock tree, routing,
-fill and the full `signoff` run are not finished; every miss is listed in
-`signoff/pending`.
+placement are complete, and CI holds them (see below). The back-end stages
+(clock tree, spares and decap, routing, fill, GDS) exist as scripts, but no
+routed database has been made yet, so the full `signoff` run has not been made
+and `signoff/pending` does not exist yet. The open targets are marked in the
+table below.
 
 The table below gives the targets against the measured results. Each figure
 names the run that made it and the commit of the RTL it was made on.
