@@ -18,6 +18,7 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 4    placement           -0.936     -16.8      -0.609     0.192     n/a    1,084,884   not committed
 5    placement           -0.261     -4.3       -0.590     0.192     n/a    899,687     not committed
 6    placement (CI)      -0.261     -4.3       -0.590     0.192     n/a    899,687     a0d2fda
+7    global route        -5.424     -863.9     -0.952     18        n/a    n/a         a0d2fda
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -31,3 +32,7 @@ passed in 15 min 39 s: lock, design, bench (16 of 16), mutants (27 of 30 and
 `signoff run --early` (sdc, constrained and exceptions in all three modes)
 and the floorplan check (131,124 passed, 0 failed). Its placed figures equal
 those of run 5, which was made on the same RTL before it was committed.
+
+Run 7 took run 5's placement through the clock tree, spares, decap and
+global route and was stopped in the repair after global route; it is
+described in backend_trial.rst. Its overflow column is the global route's.

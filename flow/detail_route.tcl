@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : detailed route and antenna check
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/backend.tcl
+
+open_stage 6_1_grt.odb
+read_routed_constraints
+
+set report_dir $::env(REPORT_DIR)
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -droute_end_iter 64 \
+  -or_seed 7 \
+  -output_drc $report_dir/6_2_drc.rpt \
+  -verbose 1
+
+# The router's patches are lost at parasitic extraction, so the database and
+# the DEF are written first.
+write_db $::env(OUT_DIR)/6_2_drt.odb
+write_def $::env(OUT_DIR)/6_2_drt.def
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+
+check_antennas -report_file $report_dir/6_2_antennas.rpt
+
+extract_routed $::env(OUT_DIR)/6_2_drt.spef
+report_stage drt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/6_2_drt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/6_2_drt_paths.rpt

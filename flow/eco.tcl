@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed and filled database
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/backend.tcl
+
+open_stage 6_3_fill.odb
+read_routed_constraints
+
+# Extraction here would drop the router's patches from the database that is
+# written below, so the fill stage's parasitics are read instead.
+read_spef $::env(OUT_DIR)/6_3_fill.spef
+report_stage eco_before
+
+set block [ord::get_db_block]
+
+proc violated {} {
+  foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -max] < 0 || [sta::worst_slack -corner $corner -min] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# A clean database is passed on unchanged, so the stage can be rerun.
+if {[violated]} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # remove_fillers would take the decap cells too, which share the spacer
+  # class with the fill cells, so only the fill cells are removed.
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -max_utilization 75
+  repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+  detailed_placement
+
+  # Wires of every net on a new, moved or resized cell are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -droute_end_iter 64 \
+    -or_seed 7 \
+    -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt \
+    -verbose 1
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+
+write_db $::env(OUT_DIR)/6_4_eco.odb
+write_def $::env(OUT_DIR)/6_4_eco.def
+
+extract_routed $::env(OUT_DIR)/6_4_eco.spef
+report_stage eco
+report_cells eco

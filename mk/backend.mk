@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, fill, GDS and sign-off
+# ----------------------------------------------------------------------------
+
+# Keep the including Makefile's default goal.
+BACKEND_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+BACKEND_BUILD   := build/$(TOP)
+BACKEND_COMMON  := flow/backend.tcl flow/common.tcl flow/config.mk
+BACKEND_MODES   := func mbist shift
+BACKEND_KEEPOUT  = $(shell awk '/^keep-out um/ {print $$3, $$4, $$5, $$6}' $(BACKEND_BUILD)/reports/2_floorplan.rpt)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
+$(BACKEND_BUILD)/spares_decap.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
+	$(call stamp,$< flow/spares_decap.tcl $(BACKEND_COMMON),)
+
+$(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_2_spares_decap.odb FORCE
+	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
+$(BACKEND_BUILD)/drt.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON),)
+
+$(BACKEND_BUILD)/fill.stamp: $(BACKEND_BUILD)/6_2_drt.odb FORCE
+	$(call stamp,$< flow/fill.tcl $(BACKEND_COMMON),)
+
+$(BACKEND_BUILD)/eco.stamp: $(BACKEND_BUILD)/6_3_fill.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES),)
+
+$(BACKEND_BUILD)/final.stamp: $(BACKEND_BUILD)/6_4_eco.odb FORCE
+	$(call stamp,$< flow/final.tcl $(BACKEND_COMMON),)
+
+$(BACKEND_BUILD)/gds.stamp: $(BACKEND_BUILD)/6_final.odb FORCE
+	$(call stamp,$(BACKEND_BUILD)/6_final.def flow/gds.py,KEEPOUT=$(BACKEND_KEEPOUT))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
+	$(call logged,$(OPENROAD) flow/cts.tcl,5_1_cts)
+
+$(BACKEND_BUILD)/5_2_spares_decap.odb: $(BACKEND_BUILD)/spares_decap.stamp
+	$(call logged,$(OPENROAD) flow/spares_decap.tcl,5_2_spares_decap)
+	sh scripts/check_spares.tcl $@
+	sh scripts/check_decap.tcl $@
+
+$(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt.stamp
+	$(call logged,$(OPENROAD) flow/global_route.tcl,6_1_grt)
+
+$(BACKEND_BUILD)/6_2_drt.odb: $(BACKEND_BUILD)/drt.stamp
+	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_drt)
+
+$(BACKEND_BUILD)/6_3_fill.odb: $(BACKEND_BUILD)/fill.stamp
+	$(call logged,$(OPENROAD) flow/fill.tcl,6_3_fill)
+
+$(BACKEND_BUILD)/6_4_eco.odb: $(BACKEND_BUILD)/eco.stamp
+	$(call logged,$(OPENROAD) flow/eco.tcl,6_4_eco)
+
+$(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/final.stamp
+	$(call logged,$(OPENROAD) flow/final.tcl,6_final)
+
+$(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/gds.stamp
+	$(call logged,klayout -b -r flow/gds.py -rd def_file=$(BACKEND_BUILD)/6_final.def -rd gds_file=$@ \
+	  -rd keepout="$(BACKEND_KEEPOUT)" -rd top=$(TOP),6_final_gds)
+
+$(BACKEND_BUILD)/6_final.png: $(BACKEND_BUILD)/6_final.odb flow/picture.py
+	$(call logged,klayout -zz -rd def_file=$(BACKEND_BUILD)/6_final.def -rd png_file=$@ -rd width=900 -r flow/picture.py,6_final_picture)
+
+# Timing of every mode at both corners, one session a mode
+.PHONY: cts-reports final-reports
+cts-reports: $(BACKEND_BUILD)/5_1_cts.odb
+	for mode in $(BACKEND_MODES); do \
+	  MODE=$$mode STAGE=5_1_cts DATABASE=5_1_cts.odb $(OPENROAD) flow/report.tcl > $(LOGS)/5_1_cts_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_1_cts_$$mode.log; exit 1; }; \
+	  cat $(REPORTS)/5_1_cts_$$mode.rpt; \
+	done
+
+final-reports: $(BACKEND_BUILD)/6_final.odb
+	for mode in $(BACKEND_MODES); do \
+	  MODE=$$mode STAGE=6_final DATABASE=6_final.odb $(OPENROAD) flow/report.tcl > $(LOGS)/6_final_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_final_$$mode.log; exit 1; }; \
+	  cat $(REPORTS)/6_final_$$mode.rpt; \
+	done
+
+.PHONY: cts spares_decap route fill eco final gds signoff
+cts:          $(BACKEND_BUILD)/5_1_cts.odb cts-reports
+spares_decap: $(BACKEND_BUILD)/5_2_spares_decap.odb
+route:        $(BACKEND_BUILD)/6_2_drt.odb
+fill:         $(BACKEND_BUILD)/6_3_fill.odb
+eco:          $(BACKEND_BUILD)/6_4_eco.odb
+final:        $(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/6_final.png final-reports
+gds:          $(BACKEND_BUILD)/6_final.gds
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Sign-off and the project's checks both run, and either failing fails
+signoff: final gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+.DEFAULT_GOAL := $(BACKEND_SAVED_GOAL)
