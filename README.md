@@ -40,11 +40,12 @@ names the run that made it and the commit of the RTL it was made on.
 | Utilization | 52 % | 50.0 % (plan's definition), 47.6 % (sign-off figure) | run 5 |
 | Die | 1.2:1 from 52 % | 2,181.6 x 1,818.2 um | run 5 |
 | Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns | run 5 |
-| Setup and hold after the tree, all modes and corners | met | not run | open |
+| Setup and hold after the tree, all modes and corners | met | func: setup -0.674 ns (slow), hold +0.067 ns (fast) after the tree; -5.4 ns at global route | run 7, open |
+| Port-register clock arrivals (DR-8) | sign-off window | inside in func and shift (flow report) | run 7; sign-off clocks check not run |
 | Static IR drop | 1.6 % at the workload | not run | open |
 | Current density | 70 % of the DC limit at 1.25 x | not run | open |
-| Decap | 8 % of cell area, every 100 um square | not run | open |
-| Spare cells | 1.5 % of instances, within 100 um | not run | open |
+| Decap | 8 % of cell area, every 100 um square | 9.98 %, 266 of 266 squares | run 7, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.84 % (229 groups), farthest 78.4 um | run 7, scripts/check_spares.tcl |
 | DRC, LVS, density windows on the filled GDS | clean | not run | open |
 
 ## Build and test
