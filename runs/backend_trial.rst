@@ -42,6 +42,10 @@ global route (estimated)    -5.424     -863.9     -0.952     56,692
 ==========================  =========  =========  =========  ======================
 
 Spares: 229 groups, 1,603 cells; decap: 7,982 cells, at most 87.3 um apart.
+scripts/check_decap.tcl passed with 9.98 % of the cell area in decap and
+decap in 266 of 266 squares of rows, and scripts/check_spares.tcl passed
+with 2.84 % of 56,486 instances and every row point within 78.4 um of a
+group.
 Global route: 7.29 m of wire, 18 overflows (14 on Metal5), all at the east
 edge of the west SRAM column (x 742 to 785 um, y 742 to 1,072 um), where the
 horizontal Metal5 tracks over the macros meet the spine, and four at the AXI4
