@@ -58,9 +58,11 @@ proc buffer_tree {net_name {prefix {}}} {
     set next {}
     for {set first 0} {$first < [llength $ordered]} {incr first 8} {
       set group [lrange $ordered $first [expr {$first + 7}]]
-      set name "${prefix}_tree_${level}_[expr {$first / 8}]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      # instance and net get different names: a netlist reader rejects a
+      # cell named like a wire
+      set index "${level}_[expr {$first / 8}]"
+      set buffer [odb::dbInst_create $block $master "${prefix}_buf_$index"]
+      set branch [odb::dbNet_create $block "${prefix}_tree_$index"]
       set x_sum 0
       set y_sum 0
       foreach load $group {

@@ -64,6 +64,31 @@ Metal5 crossings at the spine edge of the west column (a wider spine channel
 or a soft blockage along the column edge), spares placed before the final
 legalization of the tree, and repair before global route.
 
+Trials on the same database, each judged at global route, narrowed the
+routing cause. Larger reserves on Metal2 to Metal5 (0.65, 0.5 and 0.15, then
+0.3, 0.25 and 0.1) were slower and still overflowed (65 after 50 rounds).
+With Metal1 also open to signals (reserve 0.5), which the specification
+allows, global route reached zero overflow; that setting is the first change
+for the next run. The tree builder had also put 21 delay buffers ahead of the
+tck inputs of both clock muxes, 2.2 ns on every core register in shift, and
+the clock tree stage now removes that chain. Synthesis left one tie cell on
+914 reset pins, which the spare and decap stage now splits with
+repair_tie_fanout. A fill trial on a placed copy left Activ (32.4 %) and
+Metal1 (27.2 %) below the 35 % global minimum, with Metal1 windows down to
+14 %, before any routing metal.
+
+signoff's structure and crossings checks, run on this database with
+``-D stage=5_2_spares_decap``, could not read the netlist that signoff wrote
+from it: the scan-enable buffer tree named a buffer and its output net alike
+(``scan_en_tree_0_0``), which Yosys rejects. The placement stage now gives the
+buffers and the nets different names; the size check passed (54,816 cells).
+
+In shift mode the reset pins carry input delays, which leave removal misses
+at the reset synchronizers after the tree (trst_n -0.373 ns slow and
+-0.257 ns fast, rst_n -0.109 ns fast). The constraints of shift mode still
+have to settle how the resets are held there. Mode mbist was not reported;
+its constraints equal those of func.
+
 Not run
 -------
 

@@ -7,9 +7,13 @@ design  = "design.json"
 
 related_clocks = [["clk", "lite_clk"]]
 
+# stage judged: the final database unless a run names an earlier checkpoint
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/nvmc/1_synth.v"
-odb   = "build/nvmc/6_final.odb"
+odb   = "build/nvmc/$stage.odb"
 gds   = "build/nvmc/6_final.gds"
 
 # ----------------------------------------------------------------------------
