@@ -232,8 +232,11 @@ the RTL.
        asynchronous clear, so a pulse still ends at once.
      - test=crossing (each setting seen old or reset), ``signoff`` crossings
        check
-     - passed (bench). The ``signoff`` crossings check has not been run
-       yet.
+     - passed (bench). The ``signoff`` crossings check passes on the
+       database of run 7 after its clock tree, but it times clk and
+       lite_clk as related and does not judge reset-domain crossings, so
+       the synchronous reset of these registers rests on the RTL and the
+       bench.
 
 Runs not yet made
 =================

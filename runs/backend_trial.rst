@@ -82,6 +82,14 @@ signoff's structure and crossings checks, run on this database with
 from it: the scan-enable buffer tree named a buffer and its output net alike
 (``scan_en_tree_0_0``), which Yosys rejects. The placement stage now gives the
 buffers and the nets different names; the size check passed (54,816 cells).
+With that change the placement was made again (same figures) and the clock
+tree and spare stages repeated; on that database structure failed on one
+constant output (``s_axil_rresp[0]``, which is always 0 because the register
+file answers OKAY or SLVERR only) and crossings on 140 unlisted crossings of
+the test results and the RTEST span between clk and tck. With the constant
+output allowed with its reason and those signals added to the qualified
+crossings, structure (7 of 7) and crossings (10 of 10, all three modes)
+passed.
 
 In shift mode the reset pins carry input delays, which leave removal misses
 at the reset synchronizers after the tree (trst_n -0.373 ns slow and

@@ -68,7 +68,7 @@ reason = "TAP requests are tck levels taken into clk by nvmc_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["rtest_pattern", "rtest_banks", "log_index"]
+from   = ["rtest_pattern", "rtest_banks", "rtest_span", "log_index"]
 reason = "TAP settings are held stable while the synchronized run or log request is high"
 
 [[crossing]]
@@ -78,8 +78,17 @@ reason = "test status levels are taken into tck by nvmc_sync in the TAP"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["mbist_pass", "mbist_fail_map", "rtest_pass", "rtest_log_count", "log_data"]
+from   = ["mbist_pass", "mbist_fail_map", "bist_fail_addr", "rtest_pass", "u_test_engine.log_count_q", "log_data"]
 reason = "test results are held stable from the synchronized done or acknowledge until the next run"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of RRESP is always 0"
 
 # ----------------------------------------------------------------------------
 # Scan
