@@ -42,6 +42,7 @@ names the run that made it and the commit of the RTL it was made on.
 | Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns | run 5 |
 | Setup and hold after the tree, all modes and corners | met | func: setup -0.674 ns (slow), hold +0.067 ns (fast) after the tree; -5.4 ns at global route | run 7, open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func and shift (flow report) | run 7; sign-off clocks check not run |
+| Netlist structure and clock-domain crossings | clean | structure 7 of 7, crossings 10 of 10 in all modes | `signoff --only structure,crossings` on run 7's clock-tree database, 207b885 |
 | Static IR drop | 1.6 % at the workload | not run | open |
 | Current density | 70 % of the DC limit at 1.25 x | not run | open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 %, 266 of 266 squares | run 7, scripts/check_decap.tcl |
