@@ -114,7 +114,7 @@ check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 signoff-design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,goals,mutants --out build/signoff/ci_bench -j $(NUM_THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,goals,mutants --out build/signoff/ci_bench -j $(NUM_THREADS)
 
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early -j $(NUM_THREADS)
