@@ -33,4 +33,8 @@ DIE_SIZE ?= 2181.60 1818.18
 # ============================================================================
 
 PLACE_DENSITY ?= 0.60
-SIGNAL_LAYERS ?= Metal2-Metal5
+
+# Metal1 carries signals too, as the specification allows: with Metal2 to
+# Metal5 alone, global route left 18 overflows at the spine edge of the west
+# SRAM column, and with Metal1 open it left none (runs record, run 7).
+SIGNAL_LAYERS ?= Metal1-Metal5

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/backend.tcl
 
-open_stage 4_place.odb
+open_stage 4_2_spares_decap.odb
 read_checked_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -13,13 +13,34 @@ set report_dir $::env(REPORT_DIR)
 # Detailed route
 # ============================================================================
 
-detailed_route \
+set route_args [list \
   -bottom_routing_layer Metal1 \
   -top_routing_layer Metal5 \
   -droute_end_iter 64 \
   -or_seed 7 \
   -output_drc $report_dir/6_2_drc.rpt \
-  -verbose 1
+  -verbose 1]
+detailed_route {*}$route_args
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Diodes need free sites, so the row decap gives way while they are placed
+# and fills the rows again before the router's second pass.
+set block [ord::get_db_block]
+if {[check_antennas -report_file $report_dir/6_2_antennas_first.rpt] > 0} {
+  foreach inst [$block getInsts] {
+    if {[string match ROWDECAP_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
 
 # The router's patches are lost at parasitic extraction, so the database and
 # the DEF are written first.

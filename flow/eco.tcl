@@ -6,6 +6,7 @@ source [file dirname [info script]]/backend.tcl
 
 open_stage 6_3_fill.odb
 read_routed_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 
 # Extraction here would drop the router's patches from the database that is
 # written below, so the fill stage's parasitics are read instead.
@@ -34,10 +35,11 @@ if {[violated]} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # remove_fillers would take the decap cells too, which share the spacer
-  # class with the fill cells, so only the fill cells are removed.
+  # The fill cells and the decap that filled the rows before routing are
+  # removed, and the decap that the spare and decap stage spread (decap_*)
+  # stays, so the share of every 100 um square is kept.
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]] || [string match ROWDECAP_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
@@ -45,6 +47,11 @@ if {[violated]} {
   repair_timing -setup -setup_margin 0.02 -max_utilization 75
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
   detailed_placement
+
+  # The rows take decap again ahead of the router, which then keeps its
+  # wires clear of the decap's Metal1.
+  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+  global_connect
 
   # Wires of every net on a new, moved or resized cell are routed again
   set touched [dict create]

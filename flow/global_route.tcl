@@ -4,28 +4,29 @@
 
 source [file dirname [info script]]/backend.tcl
 
-open_stage 5_2_spares_decap.odb
+open_stage 5_1_cts.odb
 read_routed_constraints
 
 set report_dir $::env(REPORT_DIR)
+
+# Clock nets stay off Metal1 and Metal2, whose resistance put up to 0.75 ns
+# on single tree stages and 1.2 ns of hold misses at the port registers.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-# The overflow sits in the channels between the SRAMs, where the collars and
-# output registers meet the macro pins, while the die as a whole uses a third
-# of its tracks. Reserves of 0.65, 0.5 and 0.15 (Metal2, Metal3, above) and
-# of 0.3, 0.25 and 0.1 still overflowed after 30 rounds, so the reserve is
-# kept small and Metal2, which carries the cell pins, keeps the most.
+# Metal1 carries signals too. Its tracks are shared with the cell pins and
+# rails, so half of them are held back; Metal2, which reaches every pin,
+# keeps a small reserve. With Metal2 to Metal5 alone 18 overflows stayed at
+# the spine edge of the west SRAM column; with Metal1 open there were none.
+set_global_routing_layer_adjustment Metal1 0.5
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
-# About 60 overflows stay at the mouths of the half A channel, where the
-# AXI4 write data pins enter, and at the east end of the west SRAM column.
-# They are left to the detailed router.
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
 
@@ -36,10 +37,12 @@ report_stage grt
 # Incremental repair
 # ============================================================================
 
+# Timing repair on routed estimates takes minutes per thousand moves, so
+# it is bounded here and the rest is left to the ECO stage after routing.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -max_utilization 70
-repair_timing -hold -hold_margin 0.06 -max_utilization 70 -max_buffer_percent 20
+repair_timing -setup -setup_margin 0.0 -max_utilization 70 -max_iterations 4000
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt
@@ -53,7 +56,18 @@ report_stage grt_repair
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+# ============================================================================
+# Row decap
+# ============================================================================
+
+# The free sites of the rows take decap now, before detailed routing, since
+# decap placed after it breaks Metal1 spacing to the wires. Plain fill cells
+# would leave Activ, GatPoly and Metal1 under the kit's global densities,
+# which decap raises. The ECO stage removes these cells where it needs room.
+filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
 global_connect
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage grt_final

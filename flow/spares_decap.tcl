@@ -1,11 +1,16 @@
 # ----------------------------------------------------------------------------
-# spares_decap.tcl : spare-cell groups and decap before routing
+# spares_decap.tcl : spare-cell groups and decap after placement
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/backend.tcl
 
-open_stage 5_1_cts.odb
-read_routed_constraints
+# The groups and the decap go in before the clock tree, so that the tree's
+# legalization and the timing repair after it see the cells that they
+# displace.
+open_stage 4_place.odb
+read_checked_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -199,11 +204,11 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage spares
 report_cells spares
-set file [open $report_dir/5_2_spares_decap.rpt w]
+set file [open $report_dir/4_2_spares_decap.rpt w]
 puts $file "spare groups     $groups"
 puts $file "spare cells      $spare_count"
 puts $file "decap cells      $decaps"
 puts $file "decap spacing um [format %.1f $spacing]"
 close $file
 
-write_db $::env(OUT_DIR)/5_2_spares_decap.odb
+write_db $::env(OUT_DIR)/4_2_spares_decap.odb

@@ -14,13 +14,13 @@ BACKEND_KEEPOUT  = $(shell awk '/^keep-out um/ {print $$3, $$4, $$5, $$6}' $(BAC
 # Content stamps
 # ============================================================================
 
-$(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_place.odb FORCE
+$(BACKEND_BUILD)/spares_decap.stamp: $(BACKEND_BUILD)/4_place.odb FORCE
+	$(call stamp,$< flow/spares_decap.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
+$(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_2_spares_decap.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
-$(BACKEND_BUILD)/spares_decap.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/spares_decap.tcl $(BACKEND_COMMON),)
-
-$(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_2_spares_decap.odb FORCE
+$(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
 $(BACKEND_BUILD)/drt.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
@@ -42,13 +42,13 @@ $(BACKEND_BUILD)/gds.stamp: $(BACKEND_BUILD)/6_final.odb FORCE
 # Stages
 # ============================================================================
 
-$(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
-	$(call logged,$(OPENROAD) flow/cts.tcl,5_1_cts)
-
-$(BACKEND_BUILD)/5_2_spares_decap.odb: $(BACKEND_BUILD)/spares_decap.stamp
-	$(call logged,$(OPENROAD) flow/spares_decap.tcl,5_2_spares_decap)
+$(BACKEND_BUILD)/4_2_spares_decap.odb: $(BACKEND_BUILD)/spares_decap.stamp
+	$(call logged,$(OPENROAD) flow/spares_decap.tcl,4_2_spares_decap)
 	sh scripts/check_spares.tcl $@
 	sh scripts/check_decap.tcl $@
+
+$(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
+	$(call logged,$(OPENROAD) flow/cts.tcl,5_1_cts)
 
 $(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt.stamp
 	$(call logged,$(OPENROAD) flow/global_route.tcl,6_1_grt)
@@ -90,7 +90,7 @@ final-reports: $(BACKEND_BUILD)/6_final.odb
 
 .PHONY: cts spares_decap route fill eco final gds signoff
 cts:          $(BACKEND_BUILD)/5_1_cts.odb cts-reports
-spares_decap: $(BACKEND_BUILD)/5_2_spares_decap.odb
+spares_decap: $(BACKEND_BUILD)/4_2_spares_decap.odb
 route:        $(BACKEND_BUILD)/6_2_drt.odb
 fill:         $(BACKEND_BUILD)/6_3_fill.odb
 eco:          $(BACKEND_BUILD)/6_4_eco.odb
