@@ -1458,6 +1458,79 @@ module nvmc_tb;
     axi.read(array_address(page * PAGE_LINES), 256);
     axi.read(array_address(page * PAGE_LINES + 256), 256);
     axi.read_wait();
+
+    program_held_lines();
+  endtask
+
+  // Lines of the last engine already hold their targets and end after the
+  // mask cycle, 5 cycles each, while the other engines pulse. Their target
+  // fetches can lose the engine port only to another engine's fetch, so each
+  // gap above 5 cycles needs a line start of another engine.
+  task automatic program_held_lines();
+    int     page;
+    int     half;
+    int     n;
+    int     banks_per_engine;
+    bit     fast [4];
+    longint fast_first;
+    longint fast_last;
+    longint previous;
+    int     fast_reads;
+    int     gaps;
+    int     others;
+    longint done_cycle;
+    bit     started [int];
+
+    page = 9;
+    half = 0;
+    banks_per_engine = 4 / engines;
+    for (int b = 0; b < 4; b++) fast[b] = (b / banks_per_engine == engines - 1);
+    for (int l = 0; l < PAGE_LINES; l++) begin
+      n = page * PAGE_LINES + l;
+      page_plan[l] = random_data();
+      if (!fast[l % 4] && l / 4 < 24) begin
+        preload(n, random_data());
+      end else begin
+        preload(n, page_plan[l]);
+      end
+    end
+    fill_half(half);
+    monitor_clear();
+    program_expect(half, page, OKAY);
+    wait_free(3 * nominal_page_cycles, done_cycle, "page with held lines");
+
+    fast_first = -1;
+    fast_last  = -1;
+    fast_reads = 0;
+    gaps       = 0;
+    previous   = -1;
+    foreach (read_log[i]) begin
+      if (!fast[read_log[i].bank]) continue;
+      fast_reads++;
+      if (fast_first < 0) fast_first = read_log[i].cycle;
+      fast_last = read_log[i].cycle;
+      if (previous >= 0 && read_log[i].cycle - previous > 5) gaps++;
+      previous = read_log[i].cycle;
+    end
+    others = 0;
+    foreach (read_log[i]) begin
+      if (fast[read_log[i].bank] || read_log[i].cycle < fast_first || read_log[i].cycle > fast_last) continue;
+      n = read_log[i].bank * 4096 + read_log[i].line;
+      if (!started.exists(n)) others++;
+      started[n] = 1'b1;
+    end
+    $display("held lines: %0d reads of the last engine over %0d cycles, %0d gaps above 5 cycles, %0d line starts of the others",
+             fast_reads, fast_last - fast_first, gaps, others);
+    if (fast_reads != PAGE_LINES / engines) begin
+      fail($sformatf("held lines: the last engine read %0d lines, expected %0d", fast_reads, PAGE_LINES / engines));
+    end
+    if (gaps > others) begin
+      fail($sformatf("held lines: %0d gaps above 5 cycles between reads of the last engine, only %0d line starts of the others",
+                     gaps, others));
+    end
+    if (engines > 1 && pulse_log.size() == 0) fail("held lines: no pulses on the lines to change");
+    check_page_commands(page, "held lines");
+    check_array(page * PAGE_LINES, PAGE_LINES, "page with held lines");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2525,6 +2598,30 @@ module nvmc_tb;
     end
     check_array(0, 64, "lines after the second march");
 
+    // run = 0 while the BIST waits for an open burst withdraws it: nothing
+    // starts, no half is marked invalid, and neither done nor pass is set
+    for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
+    axi.write_hold      = 1'b1;
+    axi.write_hold_beat = 4;
+    axi.write_aw_done   = 1'b0;
+    write_lines_start(0, 0, 16);
+    wait (axi.write_aw_done);
+    mbist_request(1'b1, state);
+    repeat (100) @(negedge clk);
+    tap_status(status);
+    if (status[2:0] !== 3'b001) fail($sformatf("TAP STATUS 0x%08h while memory BIST waits for a burst, expected busy only", status));
+    mbist_request(1'b0, state);
+    tap_status(status);
+    if (status[2:0] !== 3'b000 || status[15:6] !== 10'd0) begin
+      fail($sformatf("TAP STATUS 0x%08h after memory BIST was withdrawn before its start, expected neither done nor pass", status));
+    end
+    axi.write_hold = 1'b0;
+    write_lines_finish(0, 0, 16);
+    expect_no_test(2000, "memory BIST withdrawn before its start");
+    reg_check(REG_STATUS, 32'h0, 32'h1F, "STATUS after memory BIST withdrawn before its start");
+    mbist_request(1'b0, state);
+    if (state !== 4'b0000) fail($sformatf("memory BIST state %b after it was withdrawn, expected 0000", state));
+
     // BIST asked for during traffic waits for the open burst
     for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
     axi.write_hold      = 1'b1;
@@ -2571,6 +2668,7 @@ module nvmc_tb;
 
     tap_trst_stopped();
     tap_rtest_settings();
+    tap_rtest_core_reset();
     tap_forming();
     tap_scan_mode();
   endtask
@@ -2660,6 +2758,34 @@ module nvmc_tb;
     check_rtest_commands(4'b0001, 16, 1'b0, "March C- of bank 0 lines 0 to 15");
     for (int l = 0; l < 16; l++) expected_line[4 * l] = '0;
     check_array(0, 64, "lines after the march of bank 0");
+  endtask
+
+  // RTEST run = 1 in core reset: the test starts at the release with the
+  // settings of the accepted write, not those of the refused one after it
+  task automatic tap_rtest_core_reset();
+    logic [11:0] rtest_state;
+    logic [31:0] status;
+
+    monitor_clear();
+    @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    axi.abort();
+    rtest_request(rtest_word(1'b1, 0, 4'b0001, 12), rtest_state);
+    rtest_request(rtest_word(1'b1, 2, 4'b0001, 12), rtest_state);
+    if (commands != 0) fail($sformatf("RRAM test requested in core reset: %0d bank commands before the release", commands));
+    @(negedge clk);
+    #1;
+    rst_n = 1'b1;
+    axi.resume();
+    rtest_wait_done(20000, status);
+    if (status[5:3] !== 3'b110) fail($sformatf("TAP STATUS 0x%08h after a March C- requested in core reset", status));
+    rtest_result(rtest_state);
+    if (rtest_state !== 12'h006) fail($sformatf("RRAM test requested in core reset: state 0x%03h, expected done and pass", rtest_state));
+    wait_test_active(1'b0, 2000, "RRAM test requested in core reset");
+    check_rtest_commands(4'b0001, 1, 1'b0, "March C- requested in core reset");
+    expected_line[0] = '0;
+    check_array(0, 64, "lines after the March C- requested in core reset");
   endtask
 
   // forming all-zero on banks 0 and 2, then all-one on banks 1 and 3, over
