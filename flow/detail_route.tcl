@@ -36,7 +36,7 @@ if {[check_antennas -report_file $report_dir/6_2_antennas_first.rpt] > 0} {
     }
   }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
   detailed_route {*}$route_args

@@ -50,7 +50,7 @@ if {[violated]} {
 
   # The rows take decap again ahead of the router, which then keeps its
   # wires clear of the decap's Metal1.
-  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
   # Wires of every net on a new, moved or resized cell are routed again
@@ -82,8 +82,6 @@ if {[violated]} {
     -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt \
     -verbose 1
 
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
   check_placement -verbose
 }
 

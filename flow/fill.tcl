@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# fill.tcl : filler cells in the routed rows
+# fill.tcl : filled rows checked, parasitics extracted
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/backend.tcl
 
 open_stage 6_2_drt.odb
 
-# Decap after routing can break Metal1 spacing to the wires, so the gaps
-# take plain fill cells only.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The rows were filled before detailed routing, and a second filler pass
+# would overlap those cells, so this stage only checks that every site is
+# taken.
 global_connect
 check_placement -verbose
 report_cells fill

@@ -18,14 +18,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 # ============================================================================
 
 # Metal1 carries signals too. Its tracks are shared with the cell pins and
-# rails, so half of them are held back; Metal2, which reaches every pin,
-# keeps a small reserve. With Metal2 to Metal5 alone 18 overflows stayed at
-# the spine edge of the west SRAM column; with Metal1 open there were none.
+# rails, so half of them are held back, and Metal2, which reaches every pin,
+# keeps a tenth. With Metal2 to Metal5 alone 18 overflows stayed at the
+# spine edge of the west SRAM column. With Metal1 open, clocks on Metal3 to
+# Metal5 and the stock reserve of 0.15 on those layers there were 92 at the
+# same place, and with no reserve above Metal2 there were none.
 set_global_routing_layer_adjustment Metal1 0.5
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
@@ -65,7 +67,7 @@ check_antennas -report_file $report_dir/6_1_antennas.rpt
 # decap placed after it breaks Metal1 spacing to the wires. Plain fill cells
 # would leave Activ, GatPoly and Metal1 under the kit's global densities,
 # which decap raises. The ECO stage removes these cells where it needs room.
-filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 

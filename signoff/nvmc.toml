@@ -56,12 +56,6 @@ modes  = ["func", "mbist"]
 reason = "asynchronous reset pins, released through a two-stage synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n", "trst_n"]
-modes  = ["shift"]
-reason = "in scan shift the reset synchronizers are bypassed by scan_mode and the tester holds the resets inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["mbist_run", "rtest_run", "log_req"]
 reason = "TAP requests are tck levels taken into clk by nvmc_sync"
