@@ -14,8 +14,6 @@ set report_dir $::env(REPORT_DIR)
 # ============================================================================
 
 set route_args [list \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -droute_end_iter 64 \
   -or_seed 7 \
   -output_drc $report_dir/6_2_drc.rpt \

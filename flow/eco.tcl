@@ -75,8 +75,6 @@ if {[violated]} {
   global_route -end_incremental
 
   detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -or_seed 7 \
     -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt \
