@@ -24,12 +24,33 @@ proc violated {} {
   return 0
 }
 
+# Signal ports whose net reaches anything but one buffer or hold delay cell.
+# Antenna diodes and tie cells (constant ports) are left out.
+proc unbuffered_ports {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk lite_clk tck}} continue
+    set masters {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_antennanp* $name]} {
+        lappend masters $name
+      }
+    }
+    if {[llength $masters] == 1 && [regexp {^sg13g2_(buf_|dlygate|tie)} [lindex $masters 0]]} continue
+    incr count
+  }
+  return $count
+}
+set open_ports [unbuffered_ports]
+puts "eco: $open_ports signal ports without a buffer"
+
 # ============================================================================
 # Repair
 # ============================================================================
 
 # A clean database is passed on unchanged, so the stage can be rerun.
-if {[violated]} {
+if {[violated] || $open_ports > 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -44,7 +65,15 @@ if {[violated]} {
     }
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -max_utilization 75
+
+  # Sign-off wants a buffer at every port that switches, and the placed
+  # netlist had none, so each port gets one beside its pin here.
+  if {$open_ports > 0} {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+  }
+
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0.02 -max_utilization 75 -max_iterations 3000
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
   detailed_placement
 
