@@ -641,9 +641,16 @@ standard-cell area (0.072 mm² at the placed cell area of run 5) and is present
 in every 100 µm square of rows. Spare groups of gates and a flip-flop, with
 tied inputs, are placed after global placement. They are at least 1.5 % of the
 netlist's instances (768 at the placed count of run 5), and every row location
-has a group within 100 µm, which a grid of groups at a 141 µm pitch gives. Metal fill is added in the GDS and must
-pass every density window, including the 800 µm windows that hold the
-keep-out, where the remaining area is filled more densely.
+has a group within 100 µm, which a grid of groups at a 141 µm pitch gives.
+The sites that remain free in the rows after global routing are filled with
+decap, and fill cells take only the gaps narrower than the smallest decap.
+The rows then carry enough Activ, GatPoly and Metal1 for the kit's global
+densities (35 %, 15 % and 35 %), which plain fill cells did not give. Metal,
+Activ and GatPoly fill outside the rows are added in the GDS and must pass
+every density window, including the 800 µm windows that hold the keep-out.
+
+Every signal port is driven by, or drives, one buffer placed beside its pin.
+The ECO stage inserts the buffers that the placed netlist lacks.
 
 Budgets
 =======

@@ -7,14 +7,15 @@ design  = "design.json"
 
 related_clocks = [["clk", "lite_clk"]]
 
-# stage judged: the final database unless a run names an earlier checkpoint
+# stage judged: the final database and GDS unless a run names an earlier
+# checkpoint
 [vars]
 stage = "6_final"
 
 [files]
 synth = "build/nvmc/1_synth.v"
 odb   = "build/nvmc/$stage.odb"
-gds   = "build/nvmc/6_final.gds"
+gds   = "build/nvmc/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

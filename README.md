@@ -61,11 +61,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/nvmc.toml --only lock,design,bench,goals,mutants`, the Python
-model's tests, the flow through placement (which fails on an unconstrained
+It runs `signoff run signoff/nvmc.toml --only lock,design,bench,coverage,goals,mutants`,
+the Python model's tests, the flow through placement (which fails on an unconstrained
 endpoint, an SDC constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. It takes about 15 minutes on 15 cores.
+`scripts/check_floorplan.tcl`. It takes about 20 minutes on 15 cores.
+
+`make signoff` builds everything from the checkout (synthesis, floorplan,
+power grid, placement, spares and decap, clock tree, global and detailed
+route, the ECO stage, the final views and the filled GDS), then runs the
+whole `signoff run signoff/nvmc.toml` and `make checks`. It takes several
+hours.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
