@@ -130,7 +130,20 @@ class Netlist:
                 output = self.output_of(load)
                 if output:
                     found += self.scan_loads(output, parity ^ self.is_inverter(load), seen)
+            elif self.is_scan_gate(load, pin):
+                output = self.output_of(load)
+                if output:
+                    found += self.scan_loads(output, parity, seen)
         return found
+
+    # The AND with scan_mode ahead of each scan_out pin passes the chain in
+    # scan mode
+    def is_scan_gate(self, name, pin):
+        if not self.cells[name].startswith("sg13g2_and2_") or pin not in ("A", "B"):
+            return False
+        other = self.pins[name].get("B" if pin == "A" else "A")
+        source, port = self.source_of(other) if other else (None, None)
+        return source is None and self.alias.get(port, port) == "scan_mode"
 
     def source_of(self, net):
         while net in self.drivers:
