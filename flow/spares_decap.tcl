@@ -95,6 +95,7 @@ set groups 0
 set spare_count 0
 set group_points {}
 set fixed {}
+set spare_cells {}
 
 proc add_group {px py} {
   global block groups spare_count group_points spare_gates spare_flop fixed
@@ -105,6 +106,7 @@ proc add_group {px py} {
     set net [odb::dbNet_create $block ${prefix}_$level]
     [$tie findITerm $tie_pin] connect $net
     lappend fixed $tie
+    lappend ::spare_cells $tie
     place_at $tie $px $py
     dict set ties $level $net
   }
@@ -120,6 +122,7 @@ proc add_group {px py} {
       lappend fixed $inst
     }
     place_at $inst [expr {$px + $offset}] $py
+    lappend ::spare_cells $inst
     set offset [expr {$offset + 3.0}]
     incr spare_count
   }
@@ -196,6 +199,12 @@ foreach inst $fixed {
 }
 detailed_placement
 check_placement -verbose
+
+# Later legalization split one group of run 8 across rows, so the spares
+# keep their legal places from here on.
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # ============================================================================
 # Reports and checkpoint
