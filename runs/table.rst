@@ -6,8 +6,10 @@ hold are the placed figures at the slow corner with ideal clocks, 5 % OCV and
 the 0.26 ns and 0.05 ns uncertainties. Overflow is the global placement
 overflow at its last timing-driven update (about 0.19 in every run). The
 final overflow was 0.100 in run 4 and 0.099 in run 5. Area is the placed
-standard-cell area without fill and decap. No run has reached routing yet, so
-there is no DRC count. Runs 1 to 4 have four write engines and run 5 has two.
+standard-cell area without fill and decap. No run has finished detailed
+routing yet, so only run 8 has a DRC count, the router's own. Runs 1 to 4
+have four write engines and runs 5 to 8 have two. Runs 7 and 8 differ in
+what their columns hold, as described below the table.
 
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)  Commit
@@ -19,6 +21,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 5    placement           -0.261     -4.3       -0.590     0.192     n/a    899,687     not committed
 6    placement (CI)      -0.261     -4.3       -0.590     0.192     n/a    899,687     a0d2fda
 7    global route        -5.424     -863.9     -0.952     18        n/a    n/a         a0d2fda
+8    detailed route      -0.931     -55.4      -0.193     0         52615  1,033,881   31fb11b
+     (stopped)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -36,3 +40,10 @@ those of run 5, which was made on the same RTL before it was committed.
 Run 7 took run 5's placement through the clock tree, spares, decap and
 global route and was stopped in the repair after global route; it is
 described in backend_trial.rst. Its overflow column is the global route's.
+
+Run 8 went from synthesis through global route with no overflow and was
+stopped in detailed routing after its second pass; its figures are those
+after global route (slow corner setup, fast corner hold, routed estimates),
+the DRC column holds the router's markers after the second pass, and the
+area is the sign-off placement check's cell area. It is described in
+full_pass.rst, with the sign-off run on its globally routed database.

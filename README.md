@@ -10,44 +10,64 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_place.png" width="320" alt="placed nvmc, run 5">
+<img src="runs/nvmc_grt.png" width="320" alt="nvmc after global route, run 8">
 
-Placed design of run 5: eight SRAM columns east and west of the central spine,
-the fuse keep-out at the north-east corner, bank pins on the south and north
-edges.
+Run 8 after global route, with the rows filled: eight SRAMs in columns east
+and west of the central spine, the fuse keep-out at the north-east corner,
+bank pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the reference and
-Murphi models, the constraints for the three modes and the flow through
-placement are complete, and CI holds them (see below). The back-end stages
-(clock tree, spares and decap, routing, fill, GDS) exist as scripts, but no
-routed database has been made yet, so the full `signoff` run has not been made
-and `signoff/pending` does not exist yet. The open targets are marked in the
-table below.
+The block is **not signed off**. The RTL is frozen (see below). Run 8 took
+the netlist through spares, decap, the clock tree and global route with no
+overflow, but its detailed route did not converge: the first pass left
+93,952 router markers, mostly shorts on Metal1 and Metal2, and no clean
+routed database, filled GDS or final netlist exists yet. The sign-off run
+was therefore made on the globally routed database of run 8, where every
+check that reads the netlist, the placement or the grid ran and passed, and
+the checks that need detailed routes (routing, antenna, parasitics, timing,
+power, IR drop, DRC, LVS) could not run. Each miss stands in
+`signoff/pending` with its figure, and `runs/full_pass.rst` gives the cause
+and the next step.
+
+**RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
+change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+**Die outline.** 52 % utilization (placed cells with spares, macros, over the
+core less the fuse keep-out, grown for scan, placement, the tree and repair
+as the specification derives it) gives a die of 2,181.60 x 1,818.18 um,
+3,966,541 um2. The flow derives exactly that outline from the frozen
+netlist and keeps it fixed.
 
 The table below gives the targets against the measured results. Each figure
-names the run that made it and the commit of the RTL it was made on.
+names the run that made it. Runs 5 to 8 used the frozen RTL; run 8 used the
+flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload, commit 219916a |
-| AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc, 219916a |
-| Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program, 219916a |
-| Bench runs | all pass | 11 of 11 (2 and 4 engines) | `signoff --only design,bench`, 219916a |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 17 of 20 | `signoff --only mutants`, 9e4dd57 |
-| Placed cells | about 31,000 planned, 62,000 ceiling | 51,181 (two engines) | run 5, runs/engines.rst |
-| Utilization | 52 % | 50.0 % (plan's definition), 47.6 % (sign-off figure) | run 5 |
-| Die | 1.2:1 from 52 % | 2,181.6 x 1,818.2 um | run 5 |
+| Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload |
+| AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc |
+| Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program |
+| Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 8's database |
+| Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI |
+| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database |
+| Equivalence, RTL match, gate simulation | pass | equiv 6 of 6, gatesim 22 of 22 | sign-off on run 8's globally routed database |
+| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 8's globally routed database |
+| Placed cells | about 31,000 planned, 62,000 ceiling | 51,181 placed, 57,618 logic cells after global route | runs 5 and 8 |
+| Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
 | Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns | run 5 |
-| Setup and hold after the tree, all modes and corners | met | func: setup -0.674 ns (slow), hold +0.067 ns (fast) after the tree; -5.4 ns at global route | run 7, open |
-| Port-register clock arrivals (DR-8) | sign-off window | inside in func and shift (flow report) | run 7; sign-off clocks check not run |
-| Netlist structure and clock-domain crossings | clean | structure 7 of 7, crossings 10 of 10 in all modes | `signoff --only structure,crossings` on run 7's clock-tree database, 207b885 |
+| Timing after the tree, func | met | setup -0.865 ns (slow), hold -0.079 ns (fast) | run 8, flow report |
+| Timing at global route | met | setup -0.931 ns (slow), hold -0.193 ns (fast) | run 8, flow estimate; open |
+| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift (flow report) | run 8 after the tree; sign-off clocks check not run |
+| Global route | no overflow | 0 overflows, 7.13 m of wire | run 8 |
+| Detailed route | no marker | 93,952 markers after the first pass | run 8; open |
+| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 8, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 3.05 % (229 groups), farthest 79.5 um | run 8, scripts/check_spares.tcl |
+| Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
 | Static IR drop | 1.6 % at the workload | not run | open |
 | Current density | 70 % of the DC limit at 1.25 x | not run | open |
-| Decap | 8 % of cell area, every 100 um square | 9.98 %, 266 of 266 squares | run 7, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 2.84 % (229 groups), farthest 78.4 um | run 7, scripts/check_spares.tcl |
-| DRC, LVS, density windows on the filled GDS | clean | not run | open |
+| DRC, LVS on the filled GDS | clean | not run | open |
 
 ## Build and test
 
