@@ -142,8 +142,27 @@ detailed routing (0.65 on Metal2, 0.5 on Metal3 and 0.15 above, Metal1 at
 0.5, clocks on Metal3 to Metal5) was tried on the same clock-tree database.
 It could not place the demand in what was left and ended after 30 rounds
 with 11,698 overflows, spread over every layer (4,013 on Metal2, 4,405 on
-Metal4), and -9.5 ns on the routed estimates. It was stopped there. The
-next run needs a reserve between the two on Metal2 and Metal3.
+Metal4), and -9.5 ns on the routed estimates. It was stopped there. Two reserves in between were then judged at global
+route on the same database:
+
+=====================================================  ========  =========
+Setting                                                Overflow  WNS (ns)
+=====================================================  ========  =========
+Metal2 to Metal5 only, reserves 0.3, 0.2, 0.05, 0.05   791       -9.574
+Metal1 at 0.5, then 0.35, 0.25, 0.1, 0.1               1,736     -8.366
+=====================================================  ========  =========
+
+In both, most overflowing tiles lie at x 0 to 800 um and y 500 to 700 um,
+over and beside the west column's PB0, while the die as a whole used a third
+of its tracks. That is where the AXI4 address, response and write-data pins
+enter from the west edge, and where PB0's and PB1's pin edges face the same
+100 um channel. The nets that cross the column there have Metal5 alone over
+the SRAMs and the channel's horizontal tracks beside them, so the global
+router can meet the demand only by taking nearly every Metal2 and Metal3
+track, which the detailed router then cannot use. The cause is therefore in
+the floorplan: the next run widens the channels at the AXI4 pin mouths of
+the west column, or brings those pins nearer the spine, before any further
+routing setting is tried.
 
 Sign-off on the globally routed database
 ----------------------------------------

@@ -28,7 +28,11 @@ check that reads the netlist, the placement or the grid ran and passed, and
 the checks that need detailed routes (routing, antenna, parasitics, timing,
 power, IR drop, DRC, LVS) could not run. Each miss stands in
 `signoff/pending` with its figure, and `runs/full_pass.rst` gives the cause
-and the next step.
+and the next step. Global-route trials place the cause in the floorplan: the
+demand gathers over and beside the west column's PB0, where the AXI4 pins
+enter from the west edge and two SRAM pin edges share one channel, so the
+router could clear the overflow only by filling Metal2 and Metal3 beyond
+what the detailed router can use.
 
 **RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
 change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
