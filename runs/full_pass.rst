@@ -106,9 +106,9 @@ Metal1 at 27.2 %, against the kit's 35 % global minimum.
 Detailed route
 --------------
 
-The first detailed route of the globally routed database was stopped after
-its second pass, 86 minutes in. The router's own summaries showed it far from
-converging:
+The first detailed route of the globally routed database (rows filled with
+decap) was stopped after its second pass, 86 minutes in, when it was clear
+that it could not finish in time for a sign-off run:
 
 .. code-block:: text
 
@@ -119,23 +119,36 @@ converging:
    [INFO DRT-0199]   Number of violations = 52615.      (second pass, 36 min)
    Short            11224      1  21386      1   4086    561      2   1077
 
-Most markers were shorts and spacing on Metal2 and Metal1, with 7.1 m of
-wire, in a route whose global usage was only 39 % on Metal2 and 43 % on
-Metal3. Global route had been allowed 90 % of the Metal2 tracks and every
-Metal3 track to remove the overflow at the west column, so its guides packed
-those layers far beyond what the detailed router can use beside the cell
-pins. A copy of the database with plain fill cells in place of the row decap
-(run 8b below) ended its first pass with 65,383 markers:
+Run 8b routed a copy of the same database with plain fill cells in place of
+the row decap, bounded to five passes (``-droute_end_iter 4``), on seven
+threads beside the other runs:
+
+=====  =========  ==========
+Pass   Markers    Time (min)
+=====  =========  ==========
+1      65,383     43
+2      34,550     39
+3      31,979     38
+4      1,657      17
+5      274        11
+=====  =========  ==========
 
 .. code-block:: text
 
-   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
-   Metal Spacing     1832      0   7822      0    254      0    246      0     54
-   Short             2455    226  25693    132  10548     12    804     20   1704
+   Viol/Layer      Metal1 Metal2 Metal3 Metal4 Metal5
+   Metal Spacing        3     58     15      8      5
+   Short               11     78     56     30     10
 
-The decap's Metal1 thus caused most of the Metal1 markers (19,443 shorts
-against 2,455), but the Metal2 shorts (25,693 against 26,889) stayed, which
-points at the global route's Metal2 reserve.
+The router thus converges in its later passes, which work on the marked
+regions only. The decap's Metal1 caused most of the first pass's Metal1
+markers (19,443 shorts against 2,455), while the Metal2 shorts (25,693
+against 26,889) came from the global route, which had been allowed 90 % of
+the Metal2 tracks and every Metal3 track to clear the overflow at the west
+column. The 274 markers left are shorts and spacing, mostly on Metal2 and
+Metal3, which more passes would clear. Run 8b differs from the committed
+flow in its row cells (fill, not decap) and its pass limit, so its
+database is a measurement, and the flow's own detailed route has still to
+be run to the end.
 
 A global route with the reserves that the kit's flow notes recommend for
 detailed routing (0.65 on Metal2, 0.5 on Metal3 and 0.15 above, Metal1 at
@@ -212,11 +225,42 @@ was corrected. The spare check found one group split by the legalization of
 the tree and the repair, and the spare stage now fixes the groups in place.
 The current-density check needs the IR run's files.
 
+Sign-off on run 8b's routed database
+------------------------------------
+
+The checks that need wires were run on run 8b's database
+(``signoff run signoff/nvmc.toml -D stage=8b_drt --only routing,antenna,
+parasitics,corners,slack,clocks,electrical,power,ir``), with the database
+copied to ``build/nvmc/8b_drt.odb``. It has no ECO and no second antenna
+repair, so its misses are those that the ECO stage is written for.
+
+.. code-block:: text
+
+   OPEN  antenna      388 nets break an antenna rule: net24262 on Metal3 at g_pb[1]...u_macro/A_DIN[39] (ratio 204.04, at most 200.00) ...
+   PASS  parasitics   (failed only on its pending row, since removed)
+   OPEN  electrical   slew/func/slow_1p08V_125C: 93 pins over; worst _58007_/A1 4.935 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 59 pins over; worst place22004/X 498.1 fF (at most 300)
+   PASS  corners      (failed only on its pending row, since removed)
+   OPEN  slack        setup/func/slow_1p08V_125C: -3.0089 ns, u_axi_slave.fifo_head[0]$_DFFE_PN0P_/Q to s_axi_rlast$_DFFE_PN0P_/D; 1110 of 16896 endpoints miss
+                      hold/func/slow_1p08V_125C: -0.40488 ns, bank2_rdata[4] to cap_data[356]$_DFF_PN0_/D; 13 of 16883 endpoints miss
+                      hold/func/fast_1p32V_m40C: -0.23068 ns, ...diff[95]$_DFFE_PN0P_/Q to g_rq[0]...u_macro/A_DIN[21]; 104 of 16883 endpoints miss
+   PASS  power        (failed only on its pending row, since removed)
+   PASS  ir           (failed only on its pending row, since removed); VDD 0.22 %, VSS 0.23 % worst static drop
+
+The worst setup path is the one that global route already showed: the
+AXI4 read FIFO's head pointer fans out through single-strength gates to the
+RID, RDATA and RLAST registers, and the routed wires made it 2 ns worse than
+the estimate. Shift mode meets setup and misses hold by 0.22 ns at the fast
+corner on the same bank read-data inputs. The project's current-density
+check could not place 113,841 of the 987,209 segments of the IR run's files
+on the database's wires, so it failed without a figure.
+
 Not run
 -------
 
-No detailed route converged, so there is no final netlist, SPEF or filled
-GDS, and the ECO stage, the fill windows, DRC, LVS, antennas on wires,
-timing on extracted parasitics, power and IR drop are not measured. The
+The flow's own detailed route was not run to its end, so there is no final
+netlist, SPEF or filled GDS, and the ECO stage, the fill windows, DRC and
+LVS are not measured. Timing, power and IR drop were measured only on run
+8b's database, which the flow would not produce as it stands. The
 ECO stage's port buffering was tried only on a copy of the globally routed
 database.

@@ -23,6 +23,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 7    global route        -5.424     -863.9     -0.952     18        n/a    n/a         a0d2fda
 8    detailed route      -0.931     -55.4      -0.193     0         52615  1,033,881   31fb11b
      (stopped)
+8b   detailed route,     -3.009     -267.6     -0.231     0         274    1,033,881   31fb11b
+     five passes
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -45,5 +47,9 @@ Run 8 went from synthesis through global route with no overflow and was
 stopped in detailed routing after its second pass; its figures are those
 after global route (slow corner setup, fast corner hold, routed estimates),
 the DRC column holds the router's markers after the second pass, and the
-area is the sign-off placement check's cell area. It is described in
-full_pass.rst, with the sign-off run on its globally routed database.
+area is the sign-off placement check's cell area. Run 8b routed a copy of
+run 8's globally routed database with plain fill in the rows, bounded to
+five passes; its timing is sign-off's on the extracted database (setup at
+the slow corner, hold at the fast one), and its DRC column the router's
+markers after the fifth pass. Both are described in full_pass.rst, with the
+sign-off runs on their databases.

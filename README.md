@@ -20,19 +20,19 @@ bank pins on the south and north edges.
 
 The block is **not signed off**. The RTL is frozen (see below). Run 8 took
 the netlist through spares, decap, the clock tree and global route with no
-overflow, but its detailed route did not converge: the first pass left
-93,952 router markers, mostly shorts on Metal1 and Metal2, and no clean
-routed database, filled GDS or final netlist exists yet. The sign-off run
-was therefore made on the globally routed database of run 8, where every
-check that reads the netlist, the placement or the grid ran and passed, and
-the checks that need detailed routes (routing, antenna, parasitics, timing,
-power, IR drop, DRC, LVS) could not run. Each miss stands in
-`signoff/pending` with its figure, and `runs/full_pass.rst` gives the cause
-and the next step. Global-route trials place the cause in the floorplan: the
-demand gathers over and beside the west column's PB0, where the AXI4 pins
-enter from the west edge and two SRAM pin edges share one channel, so the
-router could clear the overflow only by filling Metal2 and Metal3 beyond
-what the detailed router can use.
+overflow. Its detailed route was stopped after two passes (52,615 router
+markers) for time; run 8b routed a copy with plain fill in the rows, bounded
+to five passes, and ended with 274 markers. No flow-made routed database,
+final netlist or filled GDS exists yet. The sign-off run was made on run
+8's globally routed database, where every check that reads the netlist, the
+placement or the grid passed, and the checks that need wires were then run
+on run 8b's database (see the table). Each miss stands in `signoff/pending`
+with its figure, and `runs/full_pass.rst` gives the causes and the next
+step. Global-route trials place the routing difficulty in the floorplan:
+the demand gathers over and beside the west column's PB0, where the AXI4
+pins enter from the west edge and two SRAM pin edges share one channel, so
+the router could clear the overflow only by filling Metal2 and Metal3
+beyond what the detailed router uses easily.
 
 **RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
 change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
@@ -63,14 +63,17 @@ flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 | Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns | run 5 |
 | Timing after the tree, func | met | setup -0.865 ns (slow), hold -0.079 ns (fast) | run 8, flow report |
 | Timing at global route | met | setup -0.931 ns (slow), hold -0.193 ns (fast) | run 8, flow estimate; open |
+| Timing after detailed route, every mode and corner | met | setup -3.009 ns (func, slow), hold -0.405 ns (slow), -0.231 ns (fast); no ECO yet | sign-off on run 8b's database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 93 pins over slew, 59 over capacitance (slow corner) | sign-off on run 8b's database; open |
+| Antennas | none | 388 nets over the ratio (worst about 230 against 200) | sign-off on run 8b's database; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift (flow report) | run 8 after the tree; sign-off clocks check not run |
 | Global route | no overflow | 0 overflows, 7.13 m of wire | run 8 |
-| Detailed route | no marker | 93,952 markers after the first pass | run 8; open |
+| Detailed route | no marker | 52,615 markers after two passes (run 8, stopped); 274 after five (run 8b) | runs 8 and 8b; open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 8, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 3.05 % (229 groups), farthest 79.5 um | run 8, scripts/check_spares.tcl |
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
-| Static IR drop | 1.6 % at the workload | not run | open |
-| Current density | 70 % of the DC limit at 1.25 x | not run | open |
+| Static IR drop | 1.6 % at the workload | VDD 0.22 %, VSS 0.23 % (sign-off ir passes) | sign-off on run 8b's database |
+| Current density | 70 % of the DC limit at 1.25 x | not judged: the own check could not place 113,841 of 987,209 segments | scripts/check_current_density.py on run 8b's IR files; open |
 | DRC, LVS on the filled GDS | clean | not run | open |
 
 ## Build and test
