@@ -246,8 +246,16 @@ repair, so its misses are those that the ECO stage is written for.
                       hold/func/fast_1p32V_m40C: -0.23068 ns, ...diff[95]$_DFFE_PN0P_/Q to g_rq[0]...u_macro/A_DIN[21]; 104 of 16883 endpoints miss
    PASS  power        (failed only on its pending row, since removed)
    PASS  ir           (failed only on its pending row, since removed); VDD 0.22 %, VSS 0.23 % worst static drop
+   OPEN  routing      rules/Short/Metal2: 73, rules/Short/Metal3: 52, rules/Metal_Spacing/Metal2: 57 and 8 more rules; 93 shorts
+   OPEN  clocks       port_skew/func/slow_1p08V_125C/clk: 0.75495 ns (at most 0.5), u_axi_slave.fifo_q[334]$_DFFE_PN0P_/CLK at 4.424, mean 3.669; 56 of 3496 port registers over
+                      slew/func/typ_1p20V_25C: 258.96 ps (at most 150), u_axi_slave.fifo_q[1128]$_DFFE_PN0P_/CLK; 5 of 7850 pins over
+   figures: wire_length_um=6.0748e+06 power_mw=68.701 setup_slack_ns=-3.0089 hold_slack_ns=-0.40488
 
-The worst setup path is the one that global route already showed: the
+The clock tree's leaves at the AXI4 read FIFO, which had been inside the
+port-register window after the tree (worst +0.408 ns), reach 0.755 ns
+after the mean once routed, so the FIFO's leaf clusters need tighter
+balance or the FIFO registers fewer loads per leaf. The worst setup path is
+the one that global route already showed: the
 AXI4 read FIFO's head pointer fans out through single-strength gates to the
 RID, RDATA and RLAST registers, and the routed wires made it 2 ns worse than
 the estimate. Shift mode meets setup and misses hold by 0.22 ns at the fast

@@ -66,7 +66,8 @@ flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 | Timing after detailed route, every mode and corner | met | setup -3.009 ns (func, slow), hold -0.405 ns (slow), -0.231 ns (fast); no ECO yet | sign-off on run 8b's database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 93 pins over slew, 59 over capacitance (slow corner) | sign-off on run 8b's database; open |
 | Antennas | none | 388 nets over the ratio (worst about 230 against 200) | sign-off on run 8b's database; open |
-| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift (flow report) | run 8 after the tree; sign-off clocks check not run |
+| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (flow report); after routing 56 of 3,496 clk port registers over, worst 0.755 ns against 0.5 | run 8 after the tree; sign-off clocks on run 8b; open |
+| Power at the workload | none | 68.7 mW | sign-off power on run 8b's database |
 | Global route | no overflow | 0 overflows, 7.13 m of wire | run 8 |
 | Detailed route | no marker | 52,615 markers after two passes (run 8, stopped); 274 after five (run 8b) | runs 8 and 8b; open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 8, scripts/check_decap.tcl |
@@ -74,6 +75,7 @@ flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
 | Static IR drop | 1.6 % at the workload | VDD 0.22 %, VSS 0.23 % (sign-off ir passes) | sign-off on run 8b's database |
 | Current density | 70 % of the DC limit at 1.25 x | not judged: the own check could not place 113,841 of 987,209 segments | scripts/check_current_density.py on run 8b's IR files; open |
+| Routing checker | no marker | 175 shorts and 87 spacing markers | sign-off routing on run 8b's database; open |
 | DRC, LVS on the filled GDS | clean | not run | open |
 
 ## Build and test
