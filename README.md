@@ -71,7 +71,7 @@ flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 | Global route | no overflow | 0 overflows, 7.13 m of wire | run 8 |
 | Detailed route | no marker | 52,615 markers after two passes (run 8, stopped); 274 after five (run 8b) | runs 8 and 8b; open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 8, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 3.05 % (229 groups), farthest 79.5 um | run 8, scripts/check_spares.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 3.05 % (229 groups), farthest 79.5 um after placing; one group split by the later legalization | run 8, scripts/check_spares.tcl; open |
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
 | Static IR drop | 1.6 % at the workload | VDD 0.22 %, VSS 0.23 % (sign-off ir passes) | sign-off on run 8b's database |
 | Current density | 70 % of the DC limit at 1.25 x | not judged: the own check could not place 113,841 of 987,209 segments | scripts/check_current_density.py on run 8b's IR files; open |
