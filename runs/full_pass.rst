@@ -145,18 +145,18 @@ markers (19,443 shorts against 2,455), while the Metal2 shorts (25,693
 against 26,889) came from the global route, which had been allowed 90 % of
 the Metal2 tracks and every Metal3 track to clear the overflow at the west
 column. The 274 markers left are shorts and spacing, mostly on Metal2 and
-Metal3, which more passes would clear. Run 8b differs from the committed
+Metal3, which are left to further passes and the ECO stage's reroute. Run 8b differs from the committed
 flow in its row cells (fill, not decap) and its pass limit, so its
 database is a measurement, and the flow's own detailed route has still to
 be run to the end.
 
-A global route with the reserves that the kit's flow notes recommend for
-detailed routing (0.65 on Metal2, 0.5 on Metal3 and 0.15 above, Metal1 at
+A global route with the reserves that sign-off's closing notes give for
+large IHP blocks (0.65 on Metal2, 0.5 on Metal3 and 0.15 above, Metal1 at
 0.5, clocks on Metal3 to Metal5) was tried on the same clock-tree database.
 It could not place the demand in what was left and ended after 30 rounds
 with 11,698 overflows, spread over every layer (4,013 on Metal2, 4,405 on
-Metal4), and -9.5 ns on the routed estimates. It was stopped there. Two reserves in between were then judged at global
-route on the same database:
+Metal4), and -9.5 ns on the routed estimates. It was stopped there. Two
+reserves in between were then judged at global route on the same database:
 
 =====================================================  ========  =========
 Setting                                                Overflow  WNS (ns)
