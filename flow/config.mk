@@ -34,7 +34,8 @@ DIE_SIZE ?= 2181.60 1818.18
 
 PLACE_DENSITY ?= 0.60
 
-# Metal1 carries signals too, as the specification allows: with Metal2 to
-# Metal5 alone, global route left 18 overflows at the spine edge of the west
-# SRAM column, and with Metal1 open it left none (runs record, run 7).
-SIGNAL_LAYERS ?= Metal1-Metal5
+# Signals are routed on Metal2 to Metal5, and Metal1 holds the cell pins,
+# rails and row decap. With Metal1 open as well, the router's first pass on
+# run 8 left 29,476 Metal1 markers among the row decap (of 93,952), and on
+# run 8's tree Metal2 to Metal5 alone routed globally without overflow.
+SIGNAL_LAYERS ?= Metal2-Metal5

@@ -13,8 +13,10 @@ set report_dir $::env(REPORT_DIR)
 # Detailed route
 # ============================================================================
 
+# The router's passes are bounded so that the stage ends in a few hours.
+# Markers left after the last pass are reported to sign-off.
 set route_args [list \
-  -droute_end_iter 64 \
+  -droute_end_iter 12 \
   -or_seed 7 \
   -output_drc $report_dir/6_2_drc.rpt \
   -verbose 1]

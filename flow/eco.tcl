@@ -104,7 +104,7 @@ if {[violated] || $open_ports > 0} {
   global_route -end_incremental
 
   detailed_route \
-    -droute_end_iter 64 \
+    -droute_end_iter 12 \
     -or_seed 7 \
     -output_drc $::env(REPORT_DIR)/6_4_eco_drc.rpt \
     -verbose 1

@@ -11,6 +11,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Sign-off wants a buffer at every signal port. Added after routing they
+# cost a reroute of every edge, so they go in ahead of placement. Ports under
+# case analysis (scan_mode, scan_en) are left to their buffer trees.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

@@ -17,15 +17,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 # Global route
 # ============================================================================
 
-# Metal1 carries signals too. Its tracks are shared with the cell pins and
-# rails, so half of them are held back, and Metal2, which reaches every pin,
-# keeps a tenth. With Metal2 to Metal5 alone 18 overflows stayed at the
-# spine edge of the west SRAM column. With Metal1 open, clocks on Metal3 to
-# Metal5 and the stock reserve of 0.15 on those layers there were 92 at the
-# same place, and with no reserve above Metal2 there were none.
-set_global_routing_layer_adjustment Metal1 0.5
-set_global_routing_layer_adjustment Metal2 0.1
-set_global_routing_layer_adjustment Metal3 0.0
+# Metal2 reaches every pin, and the router's first pass left most of its
+# shorts there on run 8 (26,889 of 93,952 markers with a tenth held back),
+# so it keeps 0.15 and Metal3 0.05. Larger reserves overflowed, over nets
+# that must run around an SRAM of the west column.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
