@@ -14,6 +14,7 @@ import sys
 SCALE = 1.25
 SHARE = 0.70
 BUCKET_UM = 20.0
+VIA_REACH_UM = 10.0
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -84,6 +85,39 @@ foreach net [$block getNets] {{
     }}
   }}
 }}
+
+# Cell and macro supply pins carry the solver's last segments to each
+# instance, so their shapes count as wires of the net.
+foreach inst [$block getInsts] {{
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach iterm [$inst getITerms] {{
+    set net [$iterm getNet]
+    if {{$net eq "NULL" || $net eq "" || [$net getSigType] ni {{POWER GROUND}}}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {{
+      foreach box [$mpin getGeometry] {{
+        set layer [$box getTechLayer]
+        if {{$layer eq "NULL" || $layer eq "" || [$layer getType] ne "ROUTING"}} continue
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        if {{$orient in {{MY R180}}}} {{
+          lassign [list [expr {{$width - $x2}}] [expr {{$width - $x1}}]] x1 x2
+        }} elseif {{$orient ni {{R0 MX}}}} {{
+          error "supply pin of [$inst getName] in orientation $orient"
+        }}
+        if {{$orient in {{MX R180}}}} {{
+          lassign [list [expr {{$height - $y2}}] [expr {{$height - $y1}}]] y1 y2
+        }}
+        puts $out "wire [$net getName] [$layer getName] [expr {{$x1 + $origin_x}}] [expr {{$y1 + $origin_y}}] [expr {{$x2 + $origin_x}}] [expr {{$y2 + $origin_y}}]"
+      }}
+    }}
+  }}
+}}
 close $out
 """
 
@@ -105,6 +139,18 @@ class Index:
             if x1 - 1e-3 <= x <= x2 + 1e-3 and y1 - 1e-3 <= y <= y2 + 1e-3:
                 found.append((box, item))
         return found
+
+    def nearest(self, key, x, y, radius):
+        best = None
+        reach = int(radius // BUCKET_UM) + 1
+        for i in range(int(x // BUCKET_UM) - reach, int(x // BUCKET_UM) + reach + 1):
+            for j in range(int(y // BUCKET_UM) - reach, int(y // BUCKET_UM) + reach + 1):
+                for box, item in self.buckets.get((key, i, j), []):
+                    x1, y1, x2, y2 = box
+                    distance = max(x1 - x, x - x2, 0.0) + max(y1 - y, y - y2, 0.0)
+                    if distance <= radius and (best is None or distance < best[0]):
+                        best = (distance, box, item)
+        return [best[1:]] if best else []
 
 
 def read_shapes(path):
@@ -156,6 +202,14 @@ def check_net(net, path, wires, vias, limits, cuts, worst, faults):
                 for (bx1, by1, bx2, by2), _ in wires.at((net, layer0), x0, y0):
                     if bx1 - 1e-3 <= x1 <= bx2 + 1e-3 and by1 - 1e-3 <= y1 <= by2 + 1e-3:
                         widths.append(by2 - by1 if abs(y1 - y0) < abs(x1 - x0) else bx2 - bx1)
+                # A segment from one shape into an overlapping one (an L-shaped
+                # pin, a pin on a rail) takes the narrowest of the shapes at
+                # its two ends
+                if not widths:
+                    ends = wires.at((net, layer0), x0, y0) + wires.at((net, layer0), x1, y1)
+                    if wires.at((net, layer0), x0, y0) and wires.at((net, layer0), x1, y1):
+                        for (bx1, by1, bx2, by2), _ in ends:
+                            widths.append(min(bx2 - bx1, by2 - by1))
                 # Inside a via stack the segment runs on the via's own metal
                 if not widths:
                     for cut in {cut for pair, cut in cuts.items() if layer0 in pair}:
@@ -181,7 +235,12 @@ def check_net(net, path, wires, vias, limits, cuts, worst, faults):
                 faults.append(f"{cut} has no DCCURRENTDENSITY")
                 continue
             upper = (layer1, x1, y1) if cuts.get((layer0, layer1)) else (layer0, x0, y0)
-            arrays = vias.at((net, cut), upper[1], upper[2])
+            lower = (layer0, x0, y0) if upper[0] == layer1 else (layer1, x1, y1)
+            arrays = vias.at((net, cut), upper[1], upper[2]) or vias.at((net, cut), lower[1], lower[2])
+            # The solver joins a via to grid nodes beside it on each layer,
+            # so a via between the two nodes is taken when neither lies on it
+            if not arrays:
+                arrays = vias.nearest((net, cut), (x0 + x1) / 2, (y0 + y1) / 2, VIA_REACH_UM)
             if not arrays:
                 faults.append(f"{net} {cut} at ({upper[1]:g}, {upper[2]:g}) lies on no via")
                 continue
