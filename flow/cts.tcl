@@ -73,6 +73,10 @@ set tap_root [new_buffer tap_clock_root sg13g2_buf_8 [list [expr {$x_sum / $load
 [$tap_root findITerm A] connect $tck_net
 
 set_placement_padding -global -left 1 -right 1
+
+# Spare groups are fixed where their stage legalized them without padding,
+# so their own padding is dropped or the placement check fails on them.
+set_placement_padding -instances [get_cells spare_*] -left 0 -right 0
 detailed_placement
 
 # ============================================================================
