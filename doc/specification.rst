@@ -542,8 +542,10 @@ the fixed die.
 Columns, spine and channels
 ---------------------------
 
-Signals use Metal1 to Metal5, and the SRAMs block Metal1 to Metal4. Metal5 is
-horizontal, so no signal can cross an SRAM from south to north. Every SRAM is
+Signals may use Metal1 to Metal5, and the SRAMs block Metal1 to Metal4. The
+flow routes signals on Metal2 to Metal5 and leaves Metal1 to the cell pins,
+the rails and the row decap. Metal5 is horizontal, so no signal can cross an
+SRAM from south to north. Every SRAM is
 therefore placed in a west or an east column, and a central spine free of macros
 on every layer carries the four read buses and the encoded lines. The placement
 of run 5 is given below, with the origin at the south-west corner of the die
