@@ -378,12 +378,59 @@ foreach line $built {
 # Verdict
 # ============================================================================
 
-if {[llength $faults]} {
-  puts "check_floorplan: [llength $faults] faults"
-  foreach fault [lrange $faults 0 49] {
+# A known miss names the start of a fault message and its reason. It is
+# printed but does not fail the check, and a known miss that no longer
+# occurs fails the check until its line is removed.
+set known_path [file dirname [info script]]/check_floorplan.known
+set known {}
+if {[file exists $known_path]} {
+  set file [open $known_path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^([^|]+?)\s*\|\s*(\S.*)$} $line -> prefix reason]} {
+      lappend faults "unreadable line in $known_path: $line"
+      continue
+    }
+    lappend known [list $prefix $reason]
+  }
+  close $file
+}
+set unlisted {}
+set listed {}
+foreach fault $faults {
+  set match {}
+  foreach entry $known {
+    if {[string first [lindex $entry 0] $fault] == 0} {
+      set match $entry
+    }
+  }
+  if {$match eq ""} {
+    lappend unlisted $fault
+  } else {
+    lappend listed "$fault ([lindex $match 1])"
+  }
+}
+foreach entry $known {
+  set found 0
+  foreach fault $faults {
+    if {[string first [lindex $entry 0] $fault] == 0} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend unlisted "known miss '[lindex $entry 0]' no longer occurs: remove its line"
+  }
+}
+
+foreach fault $listed {
+  puts "  known miss: $fault"
+}
+if {[llength $unlisted]} {
+  puts "check_floorplan: [llength $unlisted] faults"
+  foreach fault [lrange $unlisted 0 49] {
     puts "  $fault"
   }
-  puts "$passed passed, [llength $faults] failed"
+  puts "$passed passed, [llength $faults] failed, [llength $listed] of them known misses"
   exit 1
 }
-puts "$passed passed, 0 failed"
+puts "$passed passed, [llength $faults] failed, [llength $listed] of them known misses"
