@@ -7,8 +7,8 @@ the 0.26 ns and 0.05 ns uncertainties. Overflow is the global placement
 overflow at its last timing-driven update (about 0.19 in every run). The
 final overflow was 0.100 in run 4 and 0.099 in run 5. Area is the placed
 standard-cell area without fill and decap. No run has finished detailed
-routing yet, so only run 8 has a DRC count, the router's own. Runs 1 to 4
-have four write engines and runs 5 to 8 have two. Runs 7 and 8 differ in
+routing yet, so the DRC column holds the router's own markers. Runs 1 to 4
+have four write engines and runs 5 to 9 have two. Runs 7 to 9 differ in
 what their columns hold, as described below the table.
 
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
@@ -25,6 +25,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)
 8b   detailed route,     -3.009     -267.6     -0.231     0         274    1,033,881   31fb11b
      five passes
+9    detailed route      -0.580     -8.5       -0.232     0         31     n/a         d7f003a
+     (stopped)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -53,3 +55,11 @@ five passes; its timing is sign-off's on the extracted database (setup at
 the slow corner, hold at the fast one), and its DRC column the router's
 markers after the fifth pass. Both are described in full_pass.rst, with the
 sign-off runs on their databases.
+
+Run 9 is ``make signoff`` from a clean checkout, described in run9.rst. Its
+timing columns are the flow's routed estimates after global route and its
+repair (setup at the slow corner, hold at the fast one), its overflow the
+global route's, and its DRC column the router's markers after the first
+detailed route's thirteenth pass, before the antenna repair. It was stopped
+in the detailed-route stage's second route for time, so it has no
+sign-off area figure.

@@ -1,0 +1,169 @@
+Run 9: the flow from a clean checkout
+=====================================
+
+Run 9 is ``make signoff NUM_THREADS=8`` in a fresh clone with an empty build
+folder, started at commit 216db06 (2026-12-21, 04:17). It was the first run
+with signals on Metal2 to Metal5, the port buffers placed before global
+placement and the router's passes bounded to twelve. It stopped once, in the
+clock-tree stage, and was resumed from there after the fix (d7f003a). The
+stages before it were not rebuilt, because their inputs were unchanged in
+content, and commits after d7f003a touched only checks and documents.
+
+1. Changes from run 8
+---------------------
+
+Run 8's first detailed-route pass had left 93,952 markers, of which 29,476
+were on Metal1 among the row decap and 26,889 were Metal2 shorts. The global
+route then had every Metal3 track and nine tenths of the Metal2 tracks to
+use. Global-route trials on run 8's clock-tree database judged the reserves
+before this run:
+
+==========================================================  ========  ===========
+Signal layers and reserves (Metal1, Metal2, Metal3, above)  Overflow  Time (min)
+==========================================================  ========  ===========
+Metal1 to Metal5: 0.5, 0.1, 0, 0 (run 8)                    0         11
+Metal1 to Metal5: 0.4, 0.2, 0.05, 0                         0         4
+Metal1 to Metal5: 0.5, 0.25, 0.1, 0                         stopped   over 15
+Metal1 to Metal5: 0.5, 0.35, 0.2, 0.05 and 0                stopped   over 15
+Metal2 to Metal5: none, 0.15, 0.05, 0                       0         5
+==========================================================  ========  ===========
+
+The two trials with more reserve on Metal2 were still removing overflow
+when they were stopped, after 21 and 16 of their 30 extra rounds. The
+congestion report of run 8's trial on Metal2 to Metal5 with larger reserves
+(791 overflows) shows why: 599 of its 786 entries are tiles of zero capacity
+over the west column's SRAMs, crossed by 22 nets (clock leaves, PB0's BIST
+collar and buffered nets) whose pins lie on both sides of PB0 and which the
+router no longer detoured once the channels beside the column were held
+back.
+Metal2 to Metal5 with 0.15 on Metal2 was chosen. It keeps the router off
+Metal1, where the row decap sits.
+
+The ECO stage had added 1,470 port buffers on a copy of run 8's routed
+database, which would have rerouted every pin edge after routing. The port
+buffers now go in ahead of global placement (``buffer_ports -inputs
+-outputs``), and run 9 placed 1,022 input and 1,304 output buffers.
+
+2. Placement, spares, decap and tree
+------------------------------------
+
+The placement is not run 5's: the port buffers and the new layer setting
+changed it. Its timing on placement estimates was worse than run 5's:
+
+.. code-block:: text
+
+   worst setup slack ns  -1.603       (run 5: -0.261)
+   total negative ns     -82.296      (run 5: -4.320)
+   worst hold slack ns   -0.598       (run 5: -0.590)
+
+The worst paths ran from the BCH decoders into the AXI4 read FIFO over a
+1.36 ns single-strength gate. The floorplan check projected 55.6 % with the
+tree and repair, against the band of 49 to 55 % around 52 %. It is listed as
+a known miss of that check (``scripts/check_floorplan.known``).
+
+The spare stage placed 229 groups (1,603 cells, 2.93 % of 54,698
+instances, farthest row point 80.3 um from a group) and 7,589 decap cells
+(9.98 % of the cell area, in 266 of 266 squares of 100 um), and both checks
+passed. The clock-tree stage first stopped here:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (782).
+    spare_0_inv
+    ...
+   [ERROR DPL-0033] detailed placement checks failed.
+
+All 782 were spare cells, which the spare stage fixes in place after
+legalizing them without padding, while the tree stage sets one site of
+padding on every cell. With the spares' padding set to zero the stage
+passed. After the tree and its repair, setup was +0.033 ns at the slow
+corner and hold +0.060 ns at the fast corner (func, flow estimates), with
+59,221 logic cells.
+
+3. Global route
+---------------
+
+.. code-block:: text
+
+   Metal2          565059        226988           40.17%             0 /  0 /  0
+   Metal3          859880        351421           40.87%             0 /  0 /  0
+   Metal4          710753        126172           17.75%             0 /  0 /  0
+   Metal5          904528        109877           12.15%             0 /  0 /  0
+   Total          3040220        814458           26.79%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:02:34
+
+The routed estimates first read -3.760 ns. Electrical and bounded timing
+repair took that to -0.586 ns (the AXI4 read FIFO's tag to s_axi_rdata,
+with the capturing register clocked 0.76 ns before the launching one), and
+hold repair inserted 693 buffers. After the antenna diodes (299) and the
+row fill the stage ended at -0.580 ns setup (slow) and -0.232 ns hold
+(fast), with 60,140 logic cells, 1,389 ties and 299 diodes.
+
+4. Detailed route
+-----------------
+
+The router's thirteen passes (``-droute_end_iter 12``) took 3 h 3 min on
+8 threads:
+
+=====  =========  ==========  ==============
+Pass   Markers    Time (min)  Run 8b markers
+=====  =========  ==========  ==============
+1      54,748     30          65,383
+2      29,188     29          34,550
+3      27,315     25          31,979
+4      2,751      17          1,657
+5      1,180      8           274
+6      1,120      15
+7      766        7
+8      504        6
+9      305        9
+10     276        8
+11     129        10
+12     107        8
+13     31         11
+=====  =========  ==========  ==============
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54748.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   7590      0    237      0    198      0     44
+   Short                0     85  22130    132   8695     10   1218     16   1722
+   ...
+   [INFO DRT-0199]   Number of violations = 31.
+   Viol/Layer      Metal2 Metal5
+   Metal Spacing       13      0
+   Short               16      2
+
+Metal1 no longer carries markers. Metal2 shorts are still the bulk of the
+first pass (22,130 against 25,693 in run 8b), so the reserve of 0.15 on
+Metal2 did little for them, and the run converged more slowly than 8b from
+its fourth pass on. The wire came to 6.10 m (Metal2 1.58 m, Metal3 2.59 m,
+Metal4 1.07 m, Metal5 0.85 m) with 506,625 vias.
+
+The antenna check after the route then found 343 violations, and one round
+of ``repair_antennas`` cleared them:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 343 antenna violations.
+   [INFO GRT-0015] Inserted 504 diodes.
+   [INFO GRT-0302] Inserted 9 jumpers for 4 nets.
+   [INFO GRT-0015] Inserted 3 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+To make room for the diodes the stage removes every row decap cell and
+fills the rows again afterwards. The second detailed route then started
+from far more markers than the first had ended with (8,804 at nine tenths
+of its first pass, against 31), because the refilled rows put decap Metal1
+where the first route's pin access had been. Only the decap beside the
+diodes needs to give way, and the next change to the stage keeps the rest
+in place.
+
+5. Not done
+-----------
+
+The run was stopped in the second detailed route for time, so run 9 has no
+routed database on disk, no ECO, final netlist, SPEF or GDS, and no
+sign-off or project checks on its wires. ``make signoff`` in the same
+build folder resumes with the detailed-route stage.

@@ -18,21 +18,20 @@ bank pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (see below). Run 8 took
-the netlist through spares, decap, the clock tree and global route with no
-overflow. Its detailed route was stopped after two passes (52,615 router
-markers) for time; run 8b routed a copy with plain fill in the rows, bounded
-to five passes, and ended with 274 markers. No flow-made routed database,
-final netlist or filled GDS exists yet. The sign-off run was made on run
-8's globally routed database, where every check that reads the netlist, the
-placement or the grid passed, and the checks that need wires were then run
-on run 8b's database (see the table). Each miss stands in `signoff/pending`
-with its figure, and `runs/full_pass.rst` gives the causes and the next
-step. Global-route trials place the routing difficulty in the floorplan:
-the demand gathers over and beside the west column's PB0, where the AXI4
-pins enter from the west edge and two SRAM pin edges share one channel, so
-the router could clear the overflow only by filling Metal2 and Metal3
-beyond what the detailed router uses easily.
+The block is **not signed off**, and no filled GDS exists yet. Run 9 is
+`make signoff` from a clean checkout (commit 216db06, resumed at d7f003a
+after a fix in the clock-tree stage). It placed the port buffers before
+global placement, routed signals on Metal2 to Metal5, met setup and hold on
+the flow's estimates after the tree, routed globally with no overflow
+(-0.580 ns setup, -0.232 ns hold after repair) and ended its first detailed
+route with 31 router markers after 13 passes. The antenna check then found
+343 violations, and repair cleared them with 507 diodes and 9 jumpers. The
+reroute that follows was still running when the run had to be stopped for
+time, so the ECO stage, the final views, the GDS and the sign-off run on
+run 9 remain to be done, and `make signoff` resumes from run 9's stage files
+where they are kept. Sign-off's figures on routed wires still come from run
+8b, an earlier variant. Each miss stands in `signoff/pending` with its
+figure, and `runs/run9.rst` and `runs/full_pass.rst` give the causes.
 
 **RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
 change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
@@ -45,8 +44,10 @@ as the specification derives it) gives a die of 2,181.60 x 1,818.18 um,
 netlist and keeps it fixed.
 
 The table below gives the targets against the measured results. Each figure
-names the run that made it. Runs 5 to 8 used the frozen RTL; run 8 used the
+names the run that made it. Runs 5 to 9 used the frozen RTL. Run 8 used the
 flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
+Run 9 used the flow at d7f003a, and the own checks' figures on run 8b's
+files come from the scripts at dd40782.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,23 +59,24 @@ flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 | Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database |
 | Equivalence, RTL match, gate simulation | pass | equiv 6 of 6, gatesim 22 of 22 | sign-off on run 8's globally routed database |
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 8's globally routed database |
-| Placed cells | about 31,000 planned, 62,000 ceiling | 51,181 placed, 57,618 logic cells after global route | runs 5 and 8 |
+| Placed cells | about 31,000 planned, 62,000 ceiling | 60,140 logic cells, 1,389 ties and 299 diodes after global route (2,326 of the logic cells are port buffers) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
-| Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns | run 5 |
-| Timing after the tree, func | met | setup -0.865 ns (slow), hold -0.079 ns (fast) | run 8, flow report |
-| Timing at global route | met | setup -0.931 ns (slow), hold -0.193 ns (fast) | run 8, flow estimate; open |
+| Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns (run 5); -1.603 ns with the port buffers placed (run 9) | runs 5 and 9; open |
+| Projected utilization (floorplan check) | 52 % within 3 points | 55.6 % (placed 50.8 % with the tree and repair allowance), a listed known miss | run 9 and CI; open |
+| Timing after the tree, func | met | setup +0.033 ns (slow), hold +0.060 ns (fast) | run 9, flow report |
+| Timing at global route | met | setup -0.580 ns (slow), hold -0.232 ns (fast) | run 9, flow estimate; open |
 | Timing after detailed route, every mode and corner | met | setup -3.009 ns (func, slow), hold -0.405 ns (slow), -0.231 ns (fast); no ECO yet | sign-off on run 8b's database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 93 pins over slew, 59 over capacitance (slow corner) | sign-off on run 8b's database; open |
-| Antennas | none | 388 nets over the ratio (worst about 230 against 200) | sign-off on run 8b's database; open |
+| Antennas | none | 388 nets over the ratio (worst about 230 against 200) on run 8b; in run 9, 343 found after the first detailed route and repaired with 507 diodes, reroute not ended | sign-off on run 8b's database, run 9 flow log; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (flow report); after routing 56 of 3,496 clk port registers over, worst 0.755 ns against 0.5 | run 8 after the tree; sign-off clocks on run 8b; open |
 | Power at the workload | none | 68.7 mW | sign-off power on run 8b's database |
-| Global route | no overflow | 0 overflows, 7.13 m of wire | run 8 |
-| Detailed route | no marker | 52,615 markers after two passes (run 8, stopped); 274 after five (run 8b) | runs 8 and 8b; open |
-| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 8, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 3.05 % (229 groups), farthest 79.5 um after placing; one group split by the later legalization | run 8, scripts/check_spares.tcl; open |
+| Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
+| Detailed route | no marker | 31 router markers after 13 passes (54,748 after the first); antenna reroute not ended | run 9; open |
+| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 9, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.93 % (229 groups), farthest 80.3 um after placing; not yet checked on a final database | run 9, scripts/check_spares.tcl; open |
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
 | Static IR drop | 1.6 % at the workload | VDD 0.22 %, VSS 0.23 % (sign-off ir passes) | sign-off on run 8b's database |
-| Current density | 70 % of the DC limit at 1.25 x | not judged: the own check could not place 113,841 of 987,209 segments | scripts/check_current_density.py on run 8b's IR files; open |
+| Current density | 70 % of the DC limit at 1.25 x | 38.8 % worst (VSS Metal1 rail piece), all 987,209 segments placed | scripts/check_current_density.py on run 8b's IR files; open until run on a final database |
 | Routing checker | no marker | 175 shorts and 87 spacing markers | sign-off routing on run 8b's database; open |
 | DRC, LVS on the filled GDS | clean | not run | open |
 
@@ -94,17 +96,48 @@ It runs `signoff run signoff/nvmc.toml --only lock,design,bench,coverage,goals,m
 the Python model's tests, the flow through placement (which fails on an unconstrained
 endpoint, an SDC constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. It takes about 20 minutes on 15 cores.
+`scripts/check_floorplan.tcl`. The floorplan check's listed known misses
+(`scripts/check_floorplan.known`) are printed and do not fail it, and a
+listed miss that no longer occurs does. It takes about 20 minutes on 15
+cores (17.5 minutes at commit 7c4e3b5 with `NUM_THREADS=4`).
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global and detailed
 route, the ECO stage, the final views and the filled GDS), then runs the
-whole `signoff run signoff/nvmc.toml` and `make checks`. It takes several
-hours.
+whole `signoff run signoff/nvmc.toml` and `make checks`. Run 9 took about
+1 h 15 min from synthesis to the end of global route and 3 h 3 min for the
+first detailed route on 8 threads, so a whole run takes well over six
+hours. Each stage writes its database, and a stage is redone
+only when the content of its inputs changes, so an interrupted run resumes
+from its last finished stage.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
 checks: scan shift, reset X check, spares, decap, current density, taps).
+
+## Known weaknesses
+
+- The testbench fails from a random initial state (Verilator's
+  `+verilator+rand+reset+2`) on about 60 % of seeds (24 of 40 for
+  test=workload), while sign-off's bench and gate simulations pass. Two
+  causes were found by simulation. The gated engine, decoder and test
+  clocks need not tick while the reset is held, and a two-state start can
+  hold the core reset low from time zero with no falling edge, so the
+  asynchronous clear of those registers is never evaluated. This is a
+  simulation artifact, since the clear is level-sensitive in silicon, and
+  it disappears with Verilator's `--x-initial-edge`. Separately, the
+  assertions at `rtl/nvmc_page_buffer.sv` lines 538 to 542 (and single ones
+  in the AXI4 slave and the read path) judge registers before their
+  synchronous reset has acted, and fire at the first clock edges. A patch
+  tried on a copy (reset guards on those assertions, the reset ORed into
+  the three clock-gate enables, the bench's resets starting high) passed
+  190 of 190 random-start runs. It is not applied, because the RTL is
+  frozen and no flow run has been made with it.
+- Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
+  give, and mutant 30 is argued equivalent at the ports without a proof.
+- After the antenna repair, the detailed-route stage removes all row decap
+  and fills the rows again, which gave the second route 8,804 markers in
+  its first pass where the first route had ended with 31 (run 9).
 
 ## Layout of the repository
 
