@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# detail_route.tcl : detailed route and antenna check
+# detail_route.tcl : first detailed route
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/backend.tcl
@@ -14,46 +14,14 @@ set report_dir $::env(REPORT_DIR)
 # ============================================================================
 
 # The router's passes are bounded so that the stage ends in a few hours.
-# Markers left after the last pass are reported to sign-off.
-set route_args [list \
+# Markers left after the last pass are reported to sign-off. The route is
+# written as a stage of its own, since it took 3 hours in run 9 and the
+# antenna repair that follows reroutes for another hour.
+detailed_route \
   -droute_end_iter 12 \
   -or_seed 7 \
-  -output_drc $report_dir/6_2_drc.rpt \
-  -verbose 1]
-detailed_route {*}$route_args
+  -output_drc $report_dir/6_2_route_drc.rpt \
+  -verbose 1
 
-# ============================================================================
-# Antennas
-# ============================================================================
-
-# Diodes need free sites, so the row decap gives way while they are placed
-# and fills the rows again before the router's second pass.
-set block [ord::get_db_block]
-if {[check_antennas -report_file $report_dir/6_2_antennas_first.rpt] > 0} {
-  foreach inst [$block getInsts] {
-    if {[string match ROWDECAP_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  detailed_route {*}$route_args
-}
-
-# The router's patches are lost at parasitic extraction, so the database and
-# the DEF are written first.
-write_db $::env(OUT_DIR)/6_2_drt.odb
-write_def $::env(OUT_DIR)/6_2_drt.def
-
-# ============================================================================
-# Checks and reports
-# ============================================================================
-
-check_antennas -report_file $report_dir/6_2_antennas.rpt
-
-extract_routed $::env(OUT_DIR)/6_2_drt.spef
-report_stage drt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/6_2_drt_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/6_2_drt_paths.rpt
+write_db $::env(OUT_DIR)/6_2_route.odb
+check_antennas -report_file $report_dir/6_2_route_antennas.rpt

@@ -23,8 +23,11 @@ $(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_2_spares_decap.odb FORCE
 $(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
-$(BACKEND_BUILD)/drt.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
+$(BACKEND_BUILD)/route.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON),)
+
+$(BACKEND_BUILD)/drt.stamp: $(BACKEND_BUILD)/6_2_route.odb FORCE
+	$(call stamp,$< flow/antenna.tcl $(BACKEND_COMMON),)
 
 $(BACKEND_BUILD)/fill.stamp: $(BACKEND_BUILD)/6_2_drt.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(BACKEND_COMMON),)
@@ -53,8 +56,11 @@ $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
 $(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt.stamp
 	$(call logged,$(OPENROAD) flow/global_route.tcl,6_1_grt)
 
+$(BACKEND_BUILD)/6_2_route.odb: $(BACKEND_BUILD)/route.stamp
+	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_route)
+
 $(BACKEND_BUILD)/6_2_drt.odb: $(BACKEND_BUILD)/drt.stamp
-	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_drt)
+	$(call logged,$(OPENROAD) flow/antenna.tcl,6_2_drt)
 
 $(BACKEND_BUILD)/6_3_fill.odb: $(BACKEND_BUILD)/fill.stamp
 	$(call logged,$(OPENROAD) flow/fill.tcl,6_3_fill)

@@ -153,17 +153,39 @@ of ``repair_antennas`` cleared them:
    [INFO GRT-0012] Found 0 antenna violations.
 
 To make room for the diodes the stage removes every row decap cell and
-fills the rows again afterwards. The second detailed route then started
-from far more markers than the first had ended with (8,804 at nine tenths
-of its first pass, against 31), because the refilled rows put decap Metal1
-where the first route's pin access had been. Only the decap beside the
-diodes needs to give way, and the next change to the stage keeps the rest
-in place.
+fills the rows again afterwards. The second detailed route then worked
+over the whole die again, and it took six passes and 55 minutes to come
+back to 241 markers:
+
+=====  =========  ==========
+Pass   Markers    Time (min)
+=====  =========  ==========
+1      13,345     14
+2      2,039      13
+3      1,619      4
+4      393        9
+5      295        8
+6      241        7
+=====  =========  ==========
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13345.
+   Viol/Layer      Metal1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0    753      0     42      0    255      0      9
+   Short                0   2240     10   4275      8   2272     21    845
+
+Its first pass had no Metal1 markers, so the refilled decap is not what
+the router had to clear. Each reroute of the whole die costs about an hour
+here, and the ECO stage adds another.
 
 5. Not done
 -----------
 
-The run was stopped in the second detailed route for time, so run 9 has no
-routed database on disk, no ECO, final netlist, SPEF or GDS, and no
-sign-off or project checks on its wires. ``make signoff`` in the same
-build folder resumes with the detailed-route stage.
+Run 9 was stopped in that second route, during its seventh pass, for time.
+It has no routed database on disk, no ECO, final netlist, SPEF or GDS, and
+no sign-off or project checks on its wires. The first route (3 hours) and
+the antenna repair with its reroute are now separate stages
+(``6_2_route.odb``, then ``6_2_drt.odb``), so that a run stopped after the
+first route keeps it. ``make signoff`` in run 9's build folder resumes with
+the first of them.

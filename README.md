@@ -26,10 +26,11 @@ the flow's estimates after the tree, routed globally with no overflow
 (-0.580 ns setup, -0.232 ns hold after repair) and ended its first detailed
 route with 31 router markers after 13 passes. The antenna check then found
 343 violations, and repair cleared them with 507 diodes and 9 jumpers. The
-reroute that follows was still running when the run had to be stopped for
-time, so the ECO stage, the final views, the GDS and the sign-off run on
-run 9 remain to be done, and `make signoff` resumes from run 9's stage files
-where they are kept. Sign-off's figures on routed wires still come from run
+reroute that follows was at 241 markers after six passes when the run had to
+be stopped for time, so the ECO stage, the final views, the GDS and the
+sign-off run on run 9 remain to be done. The first detailed route and the
+antenna repair are now separate stages, and `make signoff` resumes from run
+9's stage files where they are kept. Sign-off's figures on routed wires still come from run
 8b, an earlier variant. Each miss stands in `signoff/pending` with its
 figure, and `runs/run9.rst` and `runs/full_pass.rst` give the causes.
 
@@ -71,7 +72,7 @@ files come from the scripts at dd40782.
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (flow report); after routing 56 of 3,496 clk port registers over, worst 0.755 ns against 0.5 | run 8 after the tree; sign-off clocks on run 8b; open |
 | Power at the workload | none | 68.7 mW | sign-off power on run 8b's database |
 | Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
-| Detailed route | no marker | 31 router markers after 13 passes (54,748 after the first); antenna reroute not ended | run 9; open |
+| Detailed route | no marker | 31 router markers after 13 passes (54,748 after the first); antenna reroute at 241 after 6 passes, stopped | run 9; open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.93 % (229 groups), farthest 80.3 um after placing; not yet checked on a final database | run 9, scripts/check_spares.tcl; open |
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
@@ -102,8 +103,8 @@ listed miss that no longer occurs does. It takes about 20 minutes on 15
 cores (17.5 minutes at commit 7c4e3b5 with `NUM_THREADS=4`).
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
-power grid, placement, spares and decap, clock tree, global and detailed
-route, the ECO stage, the final views and the filled GDS), then runs the
+power grid, placement, spares and decap, clock tree, global route, the
+first detailed route, antenna repair with its reroute, the ECO stage, the final views and the filled GDS), then runs the
 whole `signoff run signoff/nvmc.toml` and `make checks`. Run 9 took about
 1 h 15 min from synthesis to the end of global route and 3 h 3 min for the
 first detailed route on 8 threads, so a whole run takes well over six
@@ -135,9 +136,11 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
   frozen and no flow run has been made with it.
 - Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
   give, and mutant 30 is argued equivalent at the ports without a proof.
-- After the antenna repair, the detailed-route stage removes all row decap
-  and fills the rows again, which gave the second route 8,804 markers in
-  its first pass where the first route had ended with 31 (run 9).
+- The antenna repair after the first detailed route sends the whole die
+  through the router again: in run 9 its first pass had 13,345 markers
+  where the first route had ended with 31, and it needed six passes (55
+  minutes) to come back to 241. The detailed route takes 3 hours on 8
+  threads, mostly in Metal2 and Metal3 shorts of its first three passes.
 
 ## Layout of the repository
 
