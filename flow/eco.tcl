@@ -75,7 +75,24 @@ if {[violated] || $open_ports > 0} {
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.02 -max_utilization 75 -max_iterations 3000
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+
+  # Cells that the repair left where they were and as they were are locked
+  # while the new and resized cells are legalized, so that only their nets
+  # need routing again; they are placed again afterwards.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # The rows take decap again ahead of the router, which then keeps its
   # wires clear of the decap's Metal1.
