@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# antenna.tcl : antenna repair on the routed database
+# antenna.tcl : antenna check on the first detailed route
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/backend.tcl
@@ -9,32 +9,11 @@ read_routed_constraints
 
 set report_dir $::env(REPORT_DIR)
 
-# ============================================================================
-# Antennas
-# ============================================================================
-
-# Diodes need free sites, so the row decap gives way while they are placed
-# and fills the rows again before the router's second pass.
-set block [ord::get_db_block]
-if {[check_antennas -report_file $report_dir/6_2_antennas_first.rpt] > 0} {
-  foreach inst [$block getInsts] {
-    if {[string match ROWDECAP_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  detailed_route \
-    -droute_end_iter 12 \
-    -or_seed 7 \
-    -output_drc $report_dir/6_2_drc.rpt \
-    -verbose 1
-}
-
-# The router's patches are lost at parasitic extraction, so the database and
-# the DEF are written first.
+# Each repair after routing reruns the router's passes over the whole die
+# (about an hour on run 9), and the incremental global route before it
+# took 11 minutes on a copy of run 8b's routed database, so the diodes are
+# put in by the ECO stage, together with the timing repair, under one
+# route. This stage reports the antennas and the first route's timing.
 write_db $::env(OUT_DIR)/6_2_drt.odb
 write_def $::env(OUT_DIR)/6_2_drt.def
 
@@ -46,5 +25,6 @@ check_antennas -report_file $report_dir/6_2_antennas.rpt
 
 extract_routed $::env(OUT_DIR)/6_2_drt.spef
 report_stage drt
+report_cells drt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/6_2_drt_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_dir/6_2_drt_paths.rpt

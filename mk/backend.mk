@@ -33,7 +33,7 @@ $(BACKEND_BUILD)/fill.stamp: $(BACKEND_BUILD)/6_2_drt.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(BACKEND_COMMON),)
 
 $(BACKEND_BUILD)/eco.stamp: $(BACKEND_BUILD)/6_3_fill.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/eco.tcl flow/routed_repair.tcl $(BACKEND_COMMON) $(SDC_FILES),)
 
 $(BACKEND_BUILD)/final.stamp: $(BACKEND_BUILD)/6_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND_COMMON),)
@@ -107,11 +107,16 @@ gds:          $(BACKEND_BUILD)/6_final.gds
 # Sign-off
 # ============================================================================
 
-# Sign-off and the project's checks both run, and either failing fails
+# Sign-off and the project's checks both run, and either failing fails. The
+# checks of the layout alone run beside sign-off, in a log of their own.
 signoff: final gds
 	status=0; \
+	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(CHECK_LAYOUT_TARGETS)" \
+	  > $(LOGS)/checks_layout.log 2>&1 & layout=$$!; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	wait $$layout || status=1; \
+	cat $(LOGS)/checks_layout.log; \
+	$(MAKE) --no-print-directory check-current-density || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(BACKEND_SAVED_GOAL)

@@ -14,6 +14,10 @@ CHECK_CONFIG  ?= signoff/$(TOP).toml
 CHECK_TARGETS := check-scan-shift check-reset-xcheck check-spares check-decap \
                  check-current-density check-taps
 
+# Checks that read only the layout, run beside sign-off by make signoff;
+# the current density check reads sign-off's IR files and comes after it.
+CHECK_LAYOUT_TARGETS := $(filter-out check-current-density,$(CHECK_TARGETS))
+
 .PHONY: checks $(CHECK_TARGETS)
 
 # ============================================================================
