@@ -179,13 +179,126 @@ Its first pass had no Metal1 markers, so the refilled decap is not what
 the router had to clear. Each reroute of the whole die costs about an hour
 here, and the ECO stage adds another.
 
-5. Not done
------------
+5. Resumed: one repair and one route after the first route
+----------------------------------------------------------
 
 Run 9 was stopped in that second route, during its seventh pass, for time.
-It has no routed database on disk, no ECO, final netlist, SPEF or GDS, and
-no sign-off or project checks on its wires. The first route (3 hours) and
-the antenna repair with its reroute are now separate stages
-(``6_2_route.odb``, then ``6_2_drt.odb``), so that a run stopped after the
-first route keeps it. ``make signoff`` in run 9's build folder resumes with
-the first of them.
+Two changes followed. The first route became a stage of its own
+(``6_2_route.odb``, a8fa46e), so that it is kept once written. The antenna
+stage now only checks, and the ECO stage puts in the diodes and repairs
+timing together, locks every unchanged cell while the new and resized ones
+are legalized, and routes once with nine passes (``-droute_end_iter 8``;
+the first route's 12 gives 13) (b4af6ca). A trial of the
+ECO procedure up to its detailed route, on a copy of run 8b's routed
+database, inserted 599 diodes and 8 jumpers, took setup from -1.793 ns to
+-0.045 ns with 226 hold buffers, moved 1,922 cells and left 3,778 nets to
+route again; its incremental global route took 11 minutes.
+
+The run was resumed in run 9's build folder from its global-route
+database: ``make signoff NUM_THREADS=12`` at a8fa46e (10:25), which made
+the first route again, and, once that had ended, ``make -j2 signoff
+NUM_THREADS=12`` at b4af6ca (13:23) from the antenna stage on. No stage
+before the first route was redone.
+
+The first route came out as before: 31 markers after 13 passes, 6.10 m of
+wire and 506,625 vias, now in 2 h 55 min on 12 threads against 3 h 3 min
+on 8. Only the first four passes ran faster (28, 26, 16 and 15 minutes);
+the later ones are held by a few regions and took 6 to 16 minutes each. The
+antenna check again found 343 nets.
+
+The extracted timing of the first route (flow, both corners loaded):
+
+.. code-block:: text
+
+   drt         slow wns  -1.332 tns   -35.953 hold  -0.053  fast wns   1.554 tns     0.000 hold  -0.087
+
+The worst path runs from the AXI4 read FIFO's head pointer through a
+single-strength NOR gate (``_69676_``, 2.525 ns into its buffer tree) to
+``s_axi_rdata[39]``.
+
+The ECO stage:
+
+.. code-block:: text
+
+   eco: 343 antenna violations, 31 signal ports without a buffer
+   [INFO GRT-0015] Inserted 504 diodes.
+   [INFO GRT-0302] Inserted 5 jumpers for 4 nets.
+   [INFO GRT-0015] Inserted 5 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+   [INFO RSZ-0027] Inserted 30 sg13g2_buf_4 input buffers.
+   [INFO RSZ-0028] Inserted 1304 sg13g2_buf_4 output buffers.
+   [INFO RSZ-0094] Found 281 endpoints with setup violations.
+       final |       0 |      81 |        0 |      0 |    52 |    +0.0% |    0.021 |      -14.6 |        0.0 |      0 | s_axi_rdata\[40\]$_DFFE_PN0P_/D
+   [INFO RSZ-0032] Inserted 203 hold buffers.
+   eco: 67786 unchanged cells locked for legalization
+   eco: 3301 nets to route again
+
+Thirty-one ports had lost their buffer, most of them inputs whose buffer
+the repair after global route had removed (its move list begins with
+UnbufferMove). ``buffer_ports`` then buffered those 30 inputs, but also all
+1,304 outputs again, which already had one, so each output now passes two
+buffers. The whole incremental step, from reading the database to the
+router's start, took 8 minutes. The route:
+
+=====  =========  ==========
+Pass   Markers    Time (min)
+=====  =========  ==========
+1      33,631     15
+2      6,884      11
+3      5,688      5
+4      2,043      19
+5      1,428      12
+6      1,221      11
+7      1,148      12
+8      1,032      9
+9      975        23
+=====  =========  ==========
+
+The route took 1 h 58 min and left 975 markers (Metal2 358, Metal3 223,
+Metal4 181, Metal5 213; shorts 821, spacing 154), with 6.34 m of wire
+(6.10 m before) and 529,277 vias. The flow's antenna check after it found
+79 nets over the ratio (343 before the repair). The stage ended with
+61,696 logic cells, 1,389 ties and 808 diodes.
+
+The repair made timing worse, not better:
+
+.. code-block:: text
+
+   eco_before  slow wns  -1.332 tns   -35.953 hold  -0.053  fast wns   1.554 tns     0.000 hold  -0.087
+   eco         slow wns  -3.212 tns  -340.813 hold  -0.802  fast wns   1.502 tns     0.000 hold  -0.914
+
+Two causes show in the final paths. First, the repair read the extracted
+parasitics of the routed nets, but had no estimate for the nets it made
+(``EST-0027: no estimated parasitics. Using wire load models``), so it
+judged them without wire: the new single-strength buffer ``fanout30262``
+on the FIFO head pointer drives 0.412 pF once routed and takes 2.06 ns,
+and the worst path (``u_axi_slave.fifo_head[3]`` to ``s_axi_rdata[40]``)
+is now -3.212 ns. Second, a clock net was routed again: the tree buffer
+``clkbuf_7_32_0_core_clk_regs`` now drives 0.77 pF (its neighbours about
+0.05 to 0.12 pF), and the leaf ``clkbuf_leaf_205_core_clk_regs`` behind it
+takes 1.59 ns, so the ``s_axi_rdata`` registers on that leaf are clocked
+1.45 ns after the mean at the slow corner (1.18 ns at the fast one), which
+gives the hold and removal misses. The flow's port-register report after
+the final stage:
+
+.. code-block:: text
+
+   port registers clk      slow   3495  mean 3.392 ns  worst +1.450 ns (s_axi_rdata[126]$_DFFE_PN0P_)  window 0.500 ns  OUTSIDE
+   port registers clk      fast   3495  mean 1.508 ns  worst +1.179 ns (s_axi_rdata[126]$_DFFE_PN0P_)  window 0.500 ns  OUTSIDE
+
+Which cell change put the clock net on the list of nets to route again was
+not traced. For the next run the ECO stage needs parasitic estimates for
+the nets it makes (a global-route estimate after ``-end_incremental``, then
+a second, bounded repair), should leave clock nets off that list unless a
+clock cell itself changed, and should buffer only the ports without one
+(``insert_buffer``) instead of calling ``buffer_ports``.
+
+6. Final views, GDS and sign-off
+--------------------------------
+
+The final stage wrote the database, DEF, netlist and SPEF, and the GDS
+stage streamed the DEF and filled it (418 tiles) by 15:48. The layout
+picture is ``nvmc_run9.png``.
+
+The whole sign-off run (``signoff run signoff/nvmc.toml``) started at 15:48
+with the layout checks beside it.

@@ -10,11 +10,11 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_grt.png" width="320" alt="nvmc after global route, run 8">
+<img src="runs/nvmc_run9.png" width="320" alt="nvmc after detailed route and ECO, run 9">
 
-Run 8 after global route, with the rows filled: eight SRAMs in columns east
-and west of the central spine, the fuse keep-out at the north-east corner,
-bank pins on the south and north edges.
+Run 9 after detailed route, the ECO stage and the row fill: eight SRAMs in
+columns east and west of the central spine, the fuse keep-out at the
+north-east corner, bank pins on the south and north edges.
 
 ## Status
 
@@ -104,13 +104,17 @@ cores (17.5 minutes at commit 7c4e3b5 with `NUM_THREADS=4`).
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
-first detailed route, antenna repair with its reroute, the ECO stage, the final views and the filled GDS), then runs the
-whole `signoff run signoff/nvmc.toml` and `make checks`. Run 9 took about
-1 h 15 min from synthesis to the end of global route and 3 h 3 min for the
-first detailed route on 8 threads, so a whole run takes well over six
-hours. Each stage writes its database, and a stage is redone
-only when the content of its inputs changes, so an interrupted run resumes
-from its last finished stage.
+first detailed route, the antenna check, the ECO stage, the final views and
+the filled GDS), then runs the whole `signoff run signoff/nvmc.toml` with
+the project's layout checks beside it, and the current density check on
+sign-off's IR files after it. The ECO stage puts in the antenna diodes and
+repairs timing on the routed database, legalizes only the new and resized
+cells and routes once, since every route after a repair reruns the
+router's passes over the whole die. Run 9 took about 1 h 15 min from
+synthesis to the end of global route and 3 h 3 min for the first detailed
+route on 8 threads, so a whole run takes over six hours. Each stage writes
+its database, and a stage is redone only when the content of its inputs
+changes, so an interrupted run resumes from its last finished stage.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
@@ -136,11 +140,15 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
   frozen and no flow run has been made with it.
 - Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
   give, and mutant 30 is argued equivalent at the ports without a proof.
-- The antenna repair after the first detailed route sends the whole die
-  through the router again: in run 9 its first pass had 13,345 markers
-  where the first route had ended with 31, and it needed six passes (55
-  minutes) to come back to 241. The detailed route takes 3 hours on 8
-  threads, mostly in Metal2 and Metal3 shorts of its first three passes.
+- Every detailed route after a repair works over the whole die again: in
+  run 9 the ECO stage's route (3,301 nets touched, 509 diodes) began at
+  33,631 markers where the first route had ended at 31, and the first
+  route itself takes about 3 hours, mostly in Metal2 and Metal3 shorts of
+  its first four passes; its later passes are held by a few regions.
+- The ECO stage buffers ports with `buffer_ports`, which buffers every
+  output again although each already has a buffer from placement: in run 9
+  it was called for 31 ports whose buffer the repair after global route had
+  removed, and added a second buffer to all 1,304 outputs.
 
 ## Layout of the repository
 
