@@ -274,9 +274,11 @@ judged them without wire: the new single-strength buffer ``fanout30262``
 on the FIFO head pointer drives 0.412 pF once routed and takes 2.06 ns,
 and the worst path (``u_axi_slave.fifo_head[3]`` to ``s_axi_rdata[40]``)
 is now -3.212 ns. Second, a clock net was routed again: the tree buffer
-``clkbuf_7_32_0_core_clk_regs`` now drives 0.77 pF (its neighbours about
-0.05 to 0.12 pF), and the leaf ``clkbuf_leaf_205_core_clk_regs`` behind it
-takes 1.59 ns, so the ``s_axi_rdata`` registers on that leaf are clocked
+``clkbuf_7_32_0_core_clk_regs`` now drives 0.77 pF in the flow's
+extraction and 0.86 pF in sign-off's (its neighbours about 0.05 to
+0.12 pF; ``clkbuf_7_33_0_core_clk_regs`` beside it 0.41 pF), and the leaf
+``clkbuf_leaf_205_core_clk_regs`` behind it takes 1.59 ns (1.92 ns in
+sign-off's slow corner), so the ``s_axi_rdata`` registers on that leaf are clocked
 1.45 ns after the mean at the slow corner (1.18 ns at the fast one), which
 gives the hold and removal misses. The flow's port-register report after
 the final stage:

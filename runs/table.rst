@@ -6,8 +6,7 @@ hold are the placed figures at the slow corner with ideal clocks, 5 % OCV and
 the 0.26 ns and 0.05 ns uncertainties. Overflow is the global placement
 overflow at its last timing-driven update (about 0.19 in every run). The
 final overflow was 0.100 in run 4 and 0.099 in run 5. Area is the placed
-standard-cell area without fill and decap. No run has finished detailed
-routing yet, so the DRC column holds the router's own markers. Runs 1 to 4
+standard-cell area without fill and decap. The DRC column holds the router's own markers. Runs 1 to 4
 have four write engines and runs 5 to 9 have two. Runs 7 to 9 differ in
 what their columns hold, as described below the table.
 
@@ -27,6 +26,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      five passes
 9    detailed route      -0.580     -8.5       -0.232     0         31     n/a         d7f003a
      (stopped)
+9    sign-off (GDS)      -4.190     n/a        -0.934     0         975    n/a         b4af6ca
+     (resumed)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -57,9 +58,12 @@ markers after the fifth pass. Both are described in full_pass.rst, with the
 sign-off runs on their databases.
 
 Run 9 is ``make signoff`` from a clean checkout, described in run9.rst. Its
-timing columns are the flow's routed estimates after global route and its
+first row gives the flow's routed estimates after global route and its
 repair (setup at the slow corner, hold at the fast one), its overflow the
 global route's, and its DRC column the router's markers after the first
-detailed route's thirteenth pass, before the antenna repair. It was stopped
-in the detailed-route stage's second route for time, so it has no
-sign-off area figure.
+detailed route's thirteenth pass, before the antenna repair; it was
+stopped there for time. The second row is the same run resumed through the
+ECO stage, the final views, the GDS and sign-off: its timing is sign-off's
+on the final database (setup at the slow corner, the worst hold of all
+corners, which is also at the slow one), its DRC column the router's
+markers after the ECO stage's route, and its area sign-off's cell area.

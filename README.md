@@ -18,21 +18,40 @@ north-east corner, bank pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**, and no filled GDS exists yet. Run 9 is
-`make signoff` from a clean checkout (commit 216db06, resumed at d7f003a
-after a fix in the clock-tree stage). It placed the port buffers before
-global placement, routed signals on Metal2 to Metal5, met setup and hold on
-the flow's estimates after the tree, routed globally with no overflow
-(-0.580 ns setup, -0.232 ns hold after repair) and ended its first detailed
-route with 31 router markers after 13 passes. The antenna check then found
-343 violations, and repair cleared them with 507 diodes and 9 jumpers. The
-reroute that follows was at 241 markers after six passes when the run had to
-be stopped for time, so the ECO stage, the final views, the GDS and the
-sign-off run on run 9 remain to be done. The first detailed route and the
-antenna repair are now separate stages, and `make signoff` resumes from run
-9's stage files where they are kept. Sign-off's figures on routed wires still come from run
-8b, an earlier variant. Each miss stands in `signoff/pending` with its
-figure, and `runs/run9.rst` and `runs/full_pass.rst` give the causes.
+The block is **not signed off**. Run 9 is `make signoff` from a clean
+checkout, the first to reach a filled GDS and a complete sign-off report in
+every mode (func, mbist, shift) and corner. It started at commit 216db06
+with an empty build folder, was resumed at d7f003a after a fix in the
+clock-tree stage, and, after it had been stopped in the antenna reroute,
+again at a8fa46e (first detailed route made again) and b4af6ca (antenna
+check, fill, ECO, final views, GDS, sign-off and the project's checks), each
+time from its last finished stage. Its figures below come from those
+commits; `runs/run9.rst` tells the run and `runs/run9_paths.rst` gives the
+worst path of every mode and corner.
+
+On run 9's final database and GDS, sign-off passed lock, design, size,
+bench, structure, placement, coverage, parasitics, corners, crossings,
+equiv, grid, gatesim, macros, exceptions, constrained, power, sdc,
+mutants, ir and rtl, and left open (each in `signoff/pending` with its
+figure):
+
+- routing: 946 markers (796 shorts, 150 spacing) after the ECO stage's route;
+- antenna: nets over the ratio after the ECO stage's route (79 in the flow's check);
+- slack: setup -4.190 ns (func and mbist, slow corner), hold -0.934 ns (slow),
+  -0.882 ns (typical), -0.808 ns (fast) in every mode;
+- clocks: port-register arrivals outside the window, 11 of 27 items;
+- electrical: slew and capacitance, 16 of 28 items;
+- lvs: 11 of 12 items (the extracted layout carries the routing shorts);
+- drc: not all of its decks had ended when this was written;
+- record: runs/signoff.csv is not written yet.
+
+The ECO stage made timing worse (flow: -1.332 ns setup and -0.087 ns hold
+before it, -3.212 ns and -0.914 ns after it), because its repair judged the
+nets it made without wire and a clock leaf net was routed again; the next
+run needs the changes named in `runs/run9.rst`. The project's own checks
+on the final database passed: scan shift through all 16 chains, reset X
+check (RTL and final netlist), spares, decap and taps; current density
+had not run on run 9 when this was written.
 
 **RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
 change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
@@ -55,31 +74,31 @@ files come from the scripts at dd40782.
 | Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload |
 | AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc |
 | Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program |
-| Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 8's database |
-| Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI |
-| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database |
-| Equivalence, RTL match, gate simulation | pass | equiv 6 of 6, gatesim 22 of 22 | sign-off on run 8's globally routed database |
-| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 8's globally routed database |
-| Placed cells | about 31,000 planned, 62,000 ceiling | 60,140 logic cells, 1,389 ties and 299 diodes after global route (2,326 of the logic cells are port buffers) | run 9, flow report |
+| Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 9's final database |
+| Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI (sign-off coverage passes on run 9's) |
+| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database (mutants passes on run 9's) |
+| Equivalence, RTL match, gate simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's final database |
+| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
+| Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
 | Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns (run 5); -1.603 ns with the port buffers placed (run 9) | runs 5 and 9; open |
 | Projected utilization (floorplan check) | 52 % within 3 points | 55.6 % (placed 50.8 % with the tree and repair allowance), a listed known miss | run 9 and CI; open |
 | Timing after the tree, func | met | setup +0.033 ns (slow), hold +0.060 ns (fast) | run 9, flow report |
-| Timing at global route | met | setup -0.580 ns (slow), hold -0.232 ns (fast) | run 9, flow estimate; open |
-| Timing after detailed route, every mode and corner | met | setup -3.009 ns (func, slow), hold -0.405 ns (slow), -0.231 ns (fast); no ECO yet | sign-off on run 8b's database; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 93 pins over slew, 59 over capacitance (slow corner) | sign-off on run 8b's database; open |
-| Antennas | none | 388 nets over the ratio (worst about 230 against 200) on run 8b; in run 9, 343 found after the first detailed route and repaired with 507 diodes, reroute not ended | sign-off on run 8b's database, run 9 flow log; open |
-| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (flow report); after routing 56 of 3,496 clk port registers over, worst 0.755 ns against 0.5 | run 8 after the tree; sign-off clocks on run 8b; open |
-| Power at the workload | none | 68.7 mW | sign-off power on run 8b's database |
+| Timing at global route | met | setup -0.580 ns (slow), hold -0.232 ns (fast); after the first detailed route -1.332 ns and -0.087 ns (extracted) | run 9, flow reports; open |
+| Timing after detailed route, every mode and corner | met | setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | sign-off on run 9's final database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
+| Antennas | none | 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | run 9, flow checks; open |
+| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
+| Power at the workload | none | see sign-off power (passes) | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
-| Detailed route | no marker | 31 router markers after 13 passes (54,748 after the first); antenna reroute at 241 after 6 passes, stopped | run 9; open |
-| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares | run 9, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 2.93 % (229 groups), farthest 80.3 um after placing; not yet checked on a final database | run 9, scripts/check_spares.tcl; open |
+| Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
+| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares; on the final database 266 of 266 squares (the check counts the row decap too) | run 9, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
-| Static IR drop | 1.6 % at the workload | VDD 0.22 %, VSS 0.23 % (sign-off ir passes) | sign-off on run 8b's database |
+| Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
 | Current density | 70 % of the DC limit at 1.25 x | 38.8 % worst (VSS Metal1 rail piece), all 987,209 segments placed | scripts/check_current_density.py on run 8b's IR files; open until run on a final database |
-| Routing checker | no marker | 175 shorts and 87 spacing markers | sign-off routing on run 8b's database; open |
-| DRC, LVS on the filled GDS | clean | not run | open |
+| Routing checker | no marker | 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
+| DRC, LVS on the filled GDS | clean | DRC: not all decks had ended when this table was written; LVS: 11 of 12 items | sign-off on run 9's filled GDS; open |
 
 ## Build and test
 
