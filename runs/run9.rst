@@ -302,5 +302,76 @@ The final stage wrote the database, DEF, netlist and SPEF, and the GDS
 stage streamed the DEF and filled it (418 tiles) by 15:48. The layout
 picture is ``nvmc_run9.png``.
 
-The whole sign-off run (``signoff run signoff/nvmc.toml``) started at 15:48
-with the layout checks beside it.
+The whole sign-off run (``signoff run signoff/nvmc.toml -j 12``) started at
+15:48 with the layout checks beside it and ended at 17:38, most of it in
+drc (6,502 s) and routing (3,640 s). Its lines:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 53 s
+   OPEN  antenna      0 of 1 items passed, 198 s
+   OPEN  electrical   12 of 28 items passed, 262 s
+   OPEN  slack        46 of 57 items passed, 275 s
+   PASS  gatesim      22 of 22 items passed, 714 s
+   OPEN  clocks       16 of 27 items passed, 1200 s
+   PASS  power        5 of 5 items passed, 1206 s
+   PASS  mutants      2 of 2 items passed, 1797 s
+   PASS  ir           2 of 2 items passed, 2085 s
+   OPEN  lvs          11 of 12 items passed, 2867 s
+   OPEN  routing      4 of 13 items passed, 3640 s
+   OPEN  drc          3 of 15 items passed, 6502 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN nvmc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every failing check was under a row of ``signoff/pending`` at the time
+(the rows then still gave run 8b's figures); the rows now give run 9's.
+The open items:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C fail -4.1897 ns (at least 0), u_axi_slave.fifo_head[3]$_DFFE_PN0P_/Q to s_axi_rdata[40]$_DFFE_PN0P_/D; 1103 of 16897 endpoints miss, by 747.6 ns in all
+   hold/func/fast_1p32V_m40C fail -0.80852 ns (at least 0), u_axi_slave.fifo_q[56]$_DFFE_PN0P_/Q to u_axi_slave.fifo_q[1132]$_DFFE_PN0P_/SCD; 186 of 16883 endpoints miss, by 39.12 ns in all
+   port_skew/func/slow_1p08V_125C/clk fail 1.5972 ns (at most 0.5), s_axi_rdata[126]$_DFFE_PN0P_/CLK at 5.122, mean 3.525; 265 of 3495 port registers over
+   slew/func/typ_1p20V_25C fail 2182 ps (at most 150), s_axi_rdata[58]$_DFFE_PN0P_/CLK; 9 of 7850 pins over
+   slew/func/slow_1p08V_125C fail 129 pins over; worst _56543_/B 5.267 ns (at most 2.507), ANTENNA_5/A 5.248 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C fail 92 pins over; worst _69691_/Y 493.8 fF (at most 300), fanout30255/X 481.2 fF (at most 300)
+   port_buffers fail 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+   nets fail 79 nets break an antenna rule: scan_mode_tree_2_0 on Metal3 at scan_mode_buf_1_2/A (ratio 226.17, at most 200.00), ...
+   shorts fail 56 shorts: VDD [spare_64_mux2/VDD (1289.76, 432.81)] with VSS [spare_64_mux2/VSS (1289.76, 432.81)] with _06435_ ...
+   rule/M2.b fail 57 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+   rule/M2.j fail 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+   rule/M2Fil.h fail 9 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+
+The drc items besides these are M3.b (10), M3.j, M3Fil.h (4), M4.b (23),
+M4.j, M4Fil.b (1), M5.a (2), M5.b (8) and M2Fil.b (1): the spacing items
+lie at the router's markers, and the density items say that the fill in
+the GDS stage leaves Metal2 to Metal4 too sparse, which the first full pass
+had not yet measured. The worst path of every mode and corner is in
+``run9_paths.rst``. Sign-off's figures: 63,893 placed cells, cell area
+1,094,980 um2, utilization 52.6 %, 6.34 m of wire, 74.3 mW at the workload,
+IR drop 0.24 % (VDD) and 0.26 % (VSS).
+
+The project's checks on the final database, beside sign-off, all passed:
+
+.. code-block:: text
+
+   scan_shift: PASS 0011 flush through 16 chains, lengths 250..498, 7718 flops, 18 synchronizer stages outside, 7459 cleared by the reset pins
+   reset_xcheck: PASS no X or Z on RTL, 40 control output bits, 20 clk cycles after all three resets
+   reset_xcheck: PASS no X or Z on build/nvmc/6_final.odb, 40 control output bits, 20 clk cycles after all three resets
+   check_spares: PASS 229 groups, 1603 spares = 2.57 % of 62298 instances, farthest row point 80.3 um from a group (26401 points)
+   check_decap: PASS 114613 decap cells, 1363404 um2 = 124.51 % of 1094980 um2, 266 of 266 squares of 100.0 um hold decap (130 mostly macro or keep-out)
+   check_taps: PASS 5 TopMetal2 taps on each of 2 supply nets, 10 sources in signoff/nvmc.toml, nearest 436.3 um from the fuse keep-out
+
+The decap check counts the row decap (filler_placement with decap cells)
+with the spread decap, so its share exceeds 100 %; it does not show the
+8 % of spread decap alone, which the spare stage's check had measured at
+9.98 %.
+
+After sign-off, the current density check on its IR files:
+
+.. code-block:: text
+
+   check_current_density: PASS worst 55.3 % of the DC limit at 1.25 x the current (VSS Metal1 0.26 um wide at (539.59, 510.795)), 2370772 segments of 2 nets
+
+``make signoff`` ended with status 0; from the restart at the antenna
+stage it took 4 h 18 min (``make -j2``, 12 threads).

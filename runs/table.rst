@@ -26,7 +26,7 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      five passes
 9    detailed route      -0.580     -8.5       -0.232     0         31     n/a         d7f003a
      (stopped)
-9    sign-off (GDS)      -4.190     n/a        -0.934     0         975    n/a         b4af6ca
+9    sign-off (GDS)      -4.190     -747.6     -0.934     0         975    1,094,980   b4af6ca
      (resumed)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 

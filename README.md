@@ -19,7 +19,7 @@ north-east corner, bank pins on the south and north edges.
 ## Status
 
 The block is **not signed off**. Run 9 is `make signoff` from a clean
-checkout, the first to reach a filled GDS and a complete sign-off report in
+checkout, the first to reach a filled GDS and a sign-off run on it in
 every mode (func, mbist, shift) and corner. It started at commit 216db06
 with an empty build folder, was resumed at d7f003a after a fix in the
 clock-tree stage, and, after it had been stopped in the antenna reroute,
@@ -29,20 +29,25 @@ time from its last finished stage. Its figures below come from those
 commits; `runs/run9.rst` tells the run and `runs/run9_paths.rst` gives the
 worst path of every mode and corner.
 
-On run 9's final database and GDS, sign-off passed lock, design, size,
-bench, structure, placement, coverage, parasitics, corners, crossings,
-equiv, grid, gatesim, macros, exceptions, constrained, power, sdc,
-mutants, ir and rtl, and left open (each in `signoff/pending` with its
-figure):
+The whole sign-off run on run 9's final database and filled GDS ended
+**SIGNOFF OPEN**: 22 checks passed (lock, design, size, bench, structure,
+placement, coverage, parasitics, corners, crossings, equiv, grid, gatesim,
+macros, exceptions, constrained, power, sdc, mutants, ir, rtl, goals), four
+had nothing to judge (frozen, rebuilt, levels, faults), and eight are open,
+each in `signoff/pending` with its figure:
 
 - routing: 946 markers (796 shorts, 150 spacing) after the ECO stage's route;
-- antenna: nets over the ratio after the ECO stage's route (79 in the flow's check);
-- slack: setup -4.190 ns (func and mbist, slow corner), hold -0.934 ns (slow),
-  -0.882 ns (typical), -0.808 ns (fast) in every mode;
-- clocks: port-register arrivals outside the window, 11 of 27 items;
-- electrical: slew and capacitance, 16 of 28 items;
-- lvs: 11 of 12 items (the extracted layout carries the routing shorts);
-- drc: not all of its decks had ended when this was written;
+- antenna: 79 nets over the ratio (worst 245 against 200);
+- drc: 12 of 15 items, the router's markers and a metal fill that leaves
+  Metal2 to Metal4 under their global density and Metal2 and Metal3 under
+  their coverage in some 800 um windows;
+- lvs: 56 shorts in the extracted layout, among them VDD to VSS at a spare cell;
+- slack: setup -4.190 ns (func and mbist, slow corner; 1,103 endpoints),
+  hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode;
+- clocks: clk port registers up to 1.597 ns after the mean (window 0.5 ns),
+  and 9 clock pins over the slew limit;
+- electrical: 129 pins over the slew limit, 92 over the capacitance limit,
+  and 16 scan outputs without a port buffer;
 - record: runs/signoff.csv is not written yet.
 
 The ECO stage made timing worse (flow: -1.332 ns setup and -0.087 ns hold
@@ -50,8 +55,9 @@ before it, -3.212 ns and -0.914 ns after it), because its repair judged the
 nets it made without wire and a clock leaf net was routed again; the next
 run needs the changes named in `runs/run9.rst`. The project's own checks
 on the final database passed: scan shift through all 16 chains, reset X
-check (RTL and final netlist), spares, decap and taps; current density
-had not run on run 9 when this was written.
+check (RTL and final netlist), spares, decap and taps, and after sign-off
+the current density check on its IR files (worst 55.3 % of the DC limit at
+1.25 times the workload current, against 70 %).
 
 **RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
 change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
@@ -66,8 +72,9 @@ netlist and keeps it fixed.
 The table below gives the targets against the measured results. Each figure
 names the run that made it. Runs 5 to 9 used the frozen RTL. Run 8 used the
 flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
-Run 9 used the flow at d7f003a, and the own checks' figures on run 8b's
-files come from the scripts at dd40782.
+Run 9 used the flow at d7f003a up to global route, a8fa46e for the first
+detailed route and b4af6ca from the antenna check on, with the sign-off
+configuration and the project's checks of b4af6ca.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -89,16 +96,16 @@ files come from the scripts at dd40782.
 | Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
 | Antennas | none | 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | run 9, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
-| Power at the workload | none | see sign-off power (passes) | sign-off power on run 9's final database |
+| Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
 | Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
 | Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares; on the final database 266 of 266 squares (the check counts the row decap too) | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
-| Density (Activ, GatPoly, Metal1) | 35 %, 15 %, 35 % global | 36.9 %, 24.5 %, 38.7 % before routing metal | GDS trial on run 8's tree database |
+| Density | kit's global and 800 um window rules | Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows of 800 um; no other density rule fails | sign-off drc on run 9's filled GDS; open |
 | Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
-| Current density | 70 % of the DC limit at 1.25 x | 38.8 % worst (VSS Metal1 rail piece), all 987,209 segments placed | scripts/check_current_density.py on run 8b's IR files; open until run on a final database |
+| Current density | 70 % of the DC limit at 1.25 x | 55.3 % worst (VSS Metal1 0.26 um wide), 2,370,772 segments of 2 nets | scripts/check_current_density.py on run 9's IR files |
 | Routing checker | no marker | 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
-| DRC, LVS on the filled GDS | clean | DRC: not all decks had ended when this table was written; LVS: 11 of 12 items | sign-off on run 9's filled GDS; open |
+| DRC, LVS on the filled GDS | clean | DRC: 12 of 15 items fail (spacing at the router's markers; Metal2 to Metal4 density); LVS: 56 shorts | sign-off on run 9's filled GDS; open |
 
 ## Build and test
 
@@ -168,6 +175,17 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
   output again although each already has a buffer from placement: in run 9
   it was called for 31 ports whose buffer the repair after global route had
   removed, and added a second buffer to all 1,304 outputs.
+
+- The GDS stage's metal fill leaves Metal2, Metal3 and Metal4 under the
+  kit's global density of 35 %, and Metal2 and Metal3 under 25 % in some
+  800 um windows (sign-off drc on run 9); the fill was only measured on
+  the front-end layers before.
+- The sixteen scan outputs reach their port with no buffer (sign-off
+  electrical port_buffers on run 9), and the extracted layout of run 9 has
+  a VDD to VSS short at a spare cell among its 56 shorts.
+- scripts/check_decap.tcl counts the row decap with the spread decap, so
+  on a final database it reads over 100 % and no longer shows the spread
+  decap's share alone.
 
 ## Layout of the repository
 
