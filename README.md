@@ -52,7 +52,7 @@ each in `signoff/pending` with its figure:
 
 The ECO stage made timing worse (flow: -1.332 ns setup and -0.087 ns hold
 before it, -3.212 ns and -0.914 ns after it), because its repair judged the
-nets it made without wire and a clock leaf net was routed again; the next
+nets it made without wire and two clock nets were routed again; the next
 run needs the changes named in `runs/run9.rst`. The project's own checks
 on the final database passed: scan shift through all 16 chains, reset X
 check (RTL and final netlist), spares, decap and taps, and after sign-off
