@@ -109,12 +109,17 @@ place:     $(BUILD)/4_place.odb $(BUILD)/4_place.png
 # Checks
 # ============================================================================
 
-.PHONY: check-floorplan signoff-design signoff-early
+.PHONY: check-floorplan signoff-design signoff-goals signoff-early
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 signoff-design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,goals,mutants --out build/signoff/ci_bench -j $(NUM_THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench -j $(NUM_THREADS)
+
+# The outline goals are measured on the placed database, and the throughput
+# goals by the bench, so both run again beside the placement check.
+signoff-goals: $(BUILD)/4_place.odb
+	signoff run signoff/$(TOP).toml --only bench,placement,goals -D stage=4_place --out build/signoff/ci_goals -j $(NUM_THREADS)
 
 signoff-early: $(BUILD)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/4_place.odb --out build/signoff/ci_early -j $(NUM_THREADS)
@@ -128,6 +133,7 @@ signoff-early: $(BUILD)/4_place.odb
 .PHONY: ci ci-flow
 ci-flow: place units
 	$(MAKE) signoff-early
+	$(MAKE) signoff-goals
 	$(MAKE) check-floorplan
 
 ci:

@@ -100,3 +100,18 @@ min    = 1.0
 figure = "write_cycles_per_word"
 value  = "bench_write_cycles * bench_write_engines / bench_write_lines"
 max    = 40.0
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3947000.0                  # 2,181.60 x 1,818.18 um from 52 % utilization, frozen with the RTL
+max    = 3967000.0
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.18
+max    = 1.22
