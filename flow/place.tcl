@@ -122,6 +122,29 @@ dict for {root flops} $domains {
   incr flop_count [llength $flops]
 }
 
+# The scan ports are connected only here, after buffer_ports, so each gets
+# its port buffer at the pin, as every other signal port has.
+proc port_buffer {port direction inst_name net_name} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $inst_name]
+  set inner [odb::dbNet_create $block $net_name]
+  if {$direction eq "input"} {
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect [$port getNet]
+  }
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set margin [expr {10 * $dbu}]
+  set x [expr {min(max([$pin xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 # Serpentine order, cut into chains of equal length
 set chain 0
 set lite_chains [expr {max(1, round($chains * [llength [dict get $domains lite_clk]] / double($flop_count)))}]
@@ -138,7 +161,7 @@ dict for {root flops} $domains {
   set length [expr {int(ceil([llength $ordered] / double($count)))}]
   for {set first 0} {$first < [llength $ordered]} {incr first $length} {
     set members [lrange $ordered $first [expr {$first + $length - 1}]]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [port_buffer [$block findBTerm "scan_in\[$chain\]"] input "scan_in_buffer_$chain" "scan_in_chain_$chain"]
     foreach flop $members {
       [$flop findITerm SCD] connect $previous
       set previous [[$flop findITerm Q] getNet]
@@ -163,7 +186,7 @@ dict for {root flops} $domains {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$gate findITerm X] connect $net
+    [$gate findITerm X] connect [port_buffer $port output "scan_out_buffer_$chain" "scan_out_gated_$chain"]
     $gate setLocation {*}[[lindex $members end] getLocation]
     $gate setPlacementStatus PLACED
     puts "scan chain $chain: $root, [llength $members] flops"
