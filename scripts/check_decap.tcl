@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# check_decap.tcl : decap share and spread over the rows
+# check_decap.tcl : spread decap share and reach over the rows
 # ----------------------------------------------------------------------------
 # Arguments reach openroad through the environment \
 CHECK_ARGS="$*" exec openroad -no_splash -threads 1 -exit "$0"
@@ -8,10 +8,15 @@ CHECK_ARGS="$*" exec openroad -no_splash -threads 1 -exit "$0"
 set min_share    0.08
 set square       100.0
 set min_row_part 0.5
+set row_prefix   ROWDECAP_
 
 proc fail {message} {
   puts "check_decap: FAIL $message"
   exit 1
+}
+
+proc percent {value} {
+  return [format %.2f [expr {100 * $value}]]
 }
 
 set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
@@ -23,35 +28,52 @@ if {[catch {read_db $database} message]} {
   fail "cannot read $database: $message"
 }
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+if {$block eq "NULL"} {
+  fail "$database holds no block"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# ============================================================================
-# Share of standard-cell area
-# ============================================================================
-
-# Standard-cell area counts placed cells without fill and decap, as the
-# utilization of the floorplan does.
 set core [$block getCoreArea]
+if {[$core dx] == 0 || [$core dy] == 0} {
+  fail "$database has no core area"
+}
+if {[llength [$block getRows]] == 0} {
+  fail "$database has no rows"
+}
+
+# ============================================================================
+# Decap by origin
+# ============================================================================
+
+# The spare and decap stage spreads decap along the rows at a set share, and
+# global route fills the free sites with decap under the ROWDECAP_ prefix.
+# Only the spread decap is judged, because the row decap is removed wherever
+# the ECO stage needs room and so holds no share by design.
 set origin_x [expr {[$core xMin] / double($dbu)}]
 set origin_y [expr {[$core yMin] / double($dbu)}]
-set columns  [expr {int(ceil(([$core xMax] - [$core xMin]) / double($dbu) / $square))}]
-set lines    [expr {int(ceil(([$core yMax] - [$core yMin]) / double($dbu) / $square))}]
+set columns  [expr {int(ceil([$core dx] / double($dbu) / $square))}]
+set lines    [expr {int(ceil([$core dy] / double($dbu) / $square))}]
 
-set cell_area  0.0
-set decap_area 0.0
-set decap_count 0
+set cell_area 0.0
+foreach kind {spread row} {
+  set decap_area($kind)  0.0
+  set decap_count($kind) 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set name [$master getName]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   if {[string match sg13g2_decap_* $name]} {
-    set decap_area [expr {$decap_area + $area}]
-    incr decap_count
-    set box [$inst getBBox]
-    set column [expr {int((([$box xMin] + [$box xMax]) / 2.0 / $dbu - $origin_x) / $square)}]
-    set line   [expr {int((([$box yMin] + [$box yMax]) / 2.0 / $dbu - $origin_y) / $square)}]
-    set holds($column,$line) 1
+    set kind [expr {[string match $row_prefix* [$inst getName]] ? "row" : "spread"}]
+    set decap_area($kind) [expr {$decap_area($kind) + $area}]
+    incr decap_count($kind)
+    if {$kind eq "spread"} {
+      set box [$inst getBBox]
+      set column [expr {int((([$box xMin] + [$box xMax]) / 2.0 / $dbu - $origin_x) / $square)}]
+      set line   [expr {int((([$box yMin] + [$box yMax]) / 2.0 / $dbu - $origin_y) / $square)}]
+      set holds($column,$line) 1
+    }
   } elseif {![string match sg13g2_fill_* $name]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -59,20 +81,26 @@ foreach inst [$block getInsts] {
 if {$cell_area == 0.0} {
   fail "$database has no standard cells"
 }
-set share [expr {$decap_area / $cell_area}]
+if {$decap_count(spread) == 0} {
+  fail "$database holds no spread decap ($decap_count(row) row decap cells, not judged)"
+}
+
+foreach kind {spread row} {
+  set share($kind) [expr {$decap_area($kind) / $cell_area}]
+}
 
 set faults {}
-if {$share < $min_share} {
-  lappend faults "decap is [format %.2f [expr {100 * $share}]] % of the standard-cell area, [expr {100 * $min_share}] % required"
+if {$share(spread) < $min_share} {
+  lappend faults "spread decap is [percent $share(spread)] % of the standard-cell area, [expr {100 * $min_share}] % required"
 }
 
 # ============================================================================
 # Squares of rows
 # ============================================================================
 
-# Rows stop at the macros' halos and at the keep-out, so a square whose row
-# area is under half of its area within the core is mostly macro or keep-out
-# and is not judged.
+# Rows stop at the macros' halos and at the keep-out. A square whose row area
+# is under half of its area within the core is mostly macro or keep-out, so it
+# is counted apart and not judged.
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x1 [expr {[$box xMin] / double($dbu) - $origin_x}]
@@ -90,31 +118,42 @@ foreach row [$block getRows] {
   }
 }
 
-set core_width  [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-set judged 0
-set skipped 0
+set core_width  [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set judged  0
+set partial 0
+set partial_held 0
 set empty {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set line 0} {$line < $lines} {incr line} {
+    set key $column,$line
+    if {![info exists rows_in($key)]} continue
     set width  [expr {min($core_width, ($column + 1) * $square) - $column * $square}]
     set height [expr {min($core_height, ($line + 1) * $square) - $line * $square}]
-    set rows_area [expr {[info exists rows_in($column,$line)] ? $rows_in($column,$line) : 0.0}]
-    if {$rows_area < $min_row_part * $width * $height} {
-      incr skipped
+    if {$rows_in($key) < $min_row_part * $width * $height} {
+      incr partial
+      incr partial_held [info exists holds($key)]
       continue
     }
     incr judged
-    if {![info exists holds($column,$line)]} {
+    if {![info exists holds($key)]} {
       lappend empty [format "(%.0f, %.0f)" [expr {$origin_x + $column * $square}] [expr {$origin_y + $line * $square}]]
     }
   }
 }
+if {$judged == 0} {
+  fail "$database has no square of $square um that is mostly rows"
+}
 if {[llength $empty]} {
-  lappend faults "[llength $empty] of $judged squares hold no decap, first at [join [lrange $empty 0 4] {, }]"
+  lappend faults "[llength $empty] of $judged squares hold no spread decap, first at [join [lrange $empty 0 4] {, }]"
 }
 
-set figures "$decap_count decap cells, [format %.0f $decap_area] um2 = [format %.2f [expr {100 * $share}]] % of [format %.0f $cell_area] um2, [expr {$judged - [llength $empty]}] of $judged squares of $square um hold decap ($skipped mostly macro or keep-out)"
+# ============================================================================
+# Verdict
+# ============================================================================
+
+puts "check_decap: row decap $decap_count(row) cells, [format %.0f $decap_area(row)] um2 = [percent $share(row)] % of the standard-cell area (information, not judged)"
+set figures "spread decap $decap_count(spread) cells, [format %.0f $decap_area(spread)] um2 = [percent $share(spread)] % of [format %.0f $cell_area] um2, [expr {$judged - [llength $empty]}] of $judged squares of $square um hold spread decap ($partial partly rows, $partial_held of them with spread decap)"
 if {[llength $faults]} {
   foreach fault $faults {
     puts "  $fault"
