@@ -45,6 +45,15 @@ check-taps:
 	sh scripts/check_taps.tcl $(CHECK_DB) $(CHECK_CONFIG)
 
 # ============================================================================
+# Utilization report
+# ============================================================================
+
+# Reports both definitions on CHECK_DB and judges nothing
+.PHONY: utilization
+utilization:
+	sh scripts/utilization.tcl $(CHECK_DB) $(CHECK_SIGNOFF)
+
+# ============================================================================
 # All checks
 # ============================================================================
 
