@@ -706,9 +706,50 @@ at the workload.
 Size
 ----
 
-The limit is 62,000 placed cells. Placement of run 5 gives 51,181 cells, and
-the clock tree and timing repair have added 15 % to 20 % to the cell count in
-this kit.
+The block is built with two write engines, so it holds eight SRAM macros
+(946,210 µm²) on a die of 2,181.60 × 1,818.18 µm (3.97 mm²). The locked limits
+plan 62,000 cells, and sign-off holds the synthesized netlist, buffers and ties
+aside, to 1.5 times that figure. Run 9 synthesized 54,816 cells, of which
+42,356 count against the limit of 93,000.
+
+The cells of run 9 after each stage are given below. The counts leave out fill
+and decap and take in spares, ties and antenna diodes, and the utilization is
+the one defined for the die size (over the core less the keep-out).
+
+===================================  ======  ===============  ===========
+Stage                                Cells   Area (µm²)       Utilization
+===================================  ======  ===============  ===========
+Placement, port buffers included     53,303  927,870          50.8 %
+Spares and decap                     56,293  966,190          51.8 %
+Clock tree and its repair            60,610  1,052,719        54.1 %
+Global route                         61,828  1,068,998        54.6 %
+Final, after the ECO stage           63,893  1,094,980        55.3 %
+===================================  ======  ===============  ===========
+
+The final database holds the kinds of cells listed below.
+
+==================================  ======  ==========
+Kind                                Cells   Area (µm²)
+==================================  ======  ==========
+Logic, scan flip-flops included     42,365  814,357
+Buffers and delay cells             15,803  189,668
+Clock tree, clock gates and muxes   1,925   48,221
+Tie cells                           931     6,757
+Spare groups (229)                  2,061   31,578
+Antenna diodes                      808     4,398
+Total                               63,893  1,094,980
+==================================  ======  ==========
+
+Sign-off's placement check counts the same 63,893 cells and reads 52.6 %,
+because it divides by the whole core. From placement to the final database
+the cell count grew by 20 % and the cell area by 18 %. The final area is
+12.6 % above the 972,863 µm² projected for the die size, mainly because of
+the port buffers (2,326 placed before global placement and 1,334 added in
+the ECO stage) and the buffers and hold cells of timing repair, so the die
+runs at 55.3 % in place of 52 %. ``make utilization`` prints both figures and
+the kinds of cells for any database (``CHECK_DB``). The AXI4 read FIFO and
+the clock tree are being reworked, so these figures will change with the next
+run.
 
 Verification
 ============
