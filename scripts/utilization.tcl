@@ -28,11 +28,6 @@ if {$block eq "NULL"} {
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc um2 {box} {
-  global dbu
-  return [expr {[$box dx] / double($dbu) * [$box dy] / double($dbu)}]
-}
-
 # ============================================================================
 # Cells by kind
 # ============================================================================
@@ -112,7 +107,7 @@ if {$count(logic) == 0} {
 # stand there, and sign-off takes the whole core.
 set die  [$block getDieArea]
 set core [$block getCoreArea]
-set core_area [um2 $core]
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
 if {$core_area == 0.0} {
   fail "$database has no core area"
 }
@@ -172,9 +167,13 @@ foreach line [split $listing \n] {
   }
 }
 set digest [lindex [exec sha256sum $database] 0]
-set source "on another database"
+set source "on no database"
 foreach {path judged_digest} $judged {
-  set source [expr {$judged_digest eq $digest ? "on this database ($path)" : "on $path, not this database"}]
+  if {$judged_digest eq $digest} {
+    set source "on this database ($path)"
+    break
+  }
+  set source "on $path, not this database"
 }
 puts [format "  %-16s %6.2f %%  %d cells, %.0f um2 of cells, %s" "sign-off report" $reported $reported_cells $reported_area $source]
 exit 0
