@@ -21,8 +21,8 @@ Settings, status and the program command are reached through an AXI4-Lite
 register file that runs at half the core clock.
 
 The block is built in IHP SG13G2 as one flat level named ``nvmc`` on a die of
-2,181.60 × 1,818.18 µm, with eight SRAM macros and 51,181 standard cells at
-placement (run 5 in ``runs/``). The core clock is 115 MHz at the slow corner
+2,181.60 × 1,818.18 µm, with eight SRAM macros and 63,893 cells in run 9's final
+database (``runs/``). The core clock is 115 MHz at the slow corner
 (1.08 V, 125 °C). The ports, registers and protocols are
 specified in the interface document, and this document describes how the
 block meets them.

@@ -362,10 +362,11 @@ The project's checks on the final database, beside sign-off, all passed:
    check_decap: PASS 114613 decap cells, 1363404 um2 = 124.51 % of 1094980 um2, 266 of 266 squares of 100.0 um hold decap (130 mostly macro or keep-out)
    check_taps: PASS 5 TopMetal2 taps on each of 2 supply nets, 10 sources in signoff/nvmc.toml, nearest 436.3 um from the fuse keep-out
 
-The decap check counts the row decap (filler_placement with decap cells)
-with the spread decap, so its share exceeds 100 %; it does not show the
-8 % of spread decap alone, which the spare stage's check had measured at
-9.98 %.
+The decap check as run here counted the row decap (filler_placement with
+decap cells) with the spread decap, so its share exceeded 100 %. It has
+since been changed to judge the spread decap alone: on this database it
+reads 8.80 % of the standard-cell area in 266 of 266 squares, with the row
+decap on a line of its own.
 
 After sign-off, the current density check on its IR files:
 

@@ -99,7 +99,7 @@ configuration and the project's checks of b4af6ca.
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
 | Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
-| Decap | 8 % of cell area, every 100 um square | 9.98 % before the row fill, 266 of 266 squares; on the final database 266 of 266 squares (the check counts the row decap too) | run 9, scripts/check_decap.tcl |
+| Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows of 800 um; no other density rule fails | sign-off drc on run 9's filled GDS; open |
 | Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
@@ -183,9 +183,6 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
 - The sixteen scan outputs reach their port with no buffer (sign-off
   electrical port_buffers on run 9), and the extracted layout of run 9 has
   a VDD to VSS short at a spare cell among its 56 shorts.
-- scripts/check_decap.tcl counts the row decap with the spread decap, so
-  on a final database it reads over 100 % and no longer shows the spread
-  decap's share alone.
 
 ## Layout of the repository
 
