@@ -49,9 +49,12 @@ FORCE:
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.stamp
 
-# Runs a tool into its log and shows the end of the log when it fails
+# Runs a tool into its log and shows the end of the log when it fails. Each
+# step's wall time is appended to logs/times.txt for the run record.
 define logged
-	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+	start=$$(date +%s); \
+	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt
 endef
 
 FLOW_COMMON := flow/common.tcl flow/config.mk

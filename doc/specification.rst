@@ -652,7 +652,16 @@ Activ and GatPoly fill outside the rows are added in the GDS and must pass
 every density window, including the 800 µm windows that hold the keep-out.
 
 Every signal port is driven by, or drives, one buffer placed beside its pin.
-The ECO stage inserts the buffers that the placed netlist lacks.
+The buffers are inserted before global placement, and those of the scan ports,
+which are connected only when the chains are stitched, at stitching. The ECO
+stage after routing adds no port buffer and reports any port that lacks one.
+
+The ECO stage repairs the routed and extracted design in up to three rounds.
+Each round adds antenna diodes, resizes cells for setup, adds hold delay cells
+beside their loads, legalizes only the new and resized cells, and routes again
+only the nets on them. Clock nets that no repair touched keep their global
+route, and the next round starts from the extraction of the last. A round that
+finds no antenna, timing, slew or capacitance miss ends the stage.
 
 Budgets
 =======

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# routed_repair.tcl : antenna and timing repair on a routed database, with
-# one detailed route for both (sourced by antenna.tcl and eco.tcl)
+# routed_repair.tcl : one round of repair on a routed database
 # ----------------------------------------------------------------------------
 
 proc violated {} {
@@ -9,15 +8,19 @@ proc violated {} {
       return 1
     }
   }
-  return 0
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
 # Signal ports whose net reaches anything but one buffer or hold delay cell.
-# Antenna diodes and tie cells (constant ports) are left out.
+# Antenna diodes are left out, and so are constant ports (a tie cell), whose
+# net never switches, and the scan_en and scan_mode ports, which drive their
+# own buffer trees. The placement stage buffers every other port, so a port
+# counted here is reported, not repaired: buffer_ports would buffer every
+# port a second time.
 proc unbuffered_ports {} {
-  set count 0
+  set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk lite_clk tck}} continue
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk lite_clk tck scan_en scan_mode}} continue
     set masters {}
     foreach iterm [[$bterm getNet] getITerms] {
       set name [[[$iterm getInst] getMaster] getName]
@@ -25,10 +28,11 @@ proc unbuffered_ports {} {
         lappend masters $name
       }
     }
-    if {[llength $masters] == 1 && [regexp {^sg13g2_(buf_|dlygate|tie)} [lindex $masters 0]]} continue
-    incr count
+    if {[lsearch -regexp $masters {^sg13g2_tie}] >= 0} continue
+    if {[llength $masters] == 1 && [regexp {^sg13g2_(buf_|dlygate)} [lindex $masters 0]]} continue
+    lappend names [$bterm getName]
   }
-  return $count
+  return $names
 }
 
 proc placement_snapshot {} {
@@ -39,14 +43,64 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-# One round of repair and routing. The parasitics of the routed database
-# must be read before. Returns the number of nets routed again, or -1 when
+# Guides of every clock net, to be put back where the incremental global
+# route moved a clock net that no repair touched. In run 9 it rerouted the
+# nets under clkbuf_7_32_0 and clkbuf_7_33_0 around the congestion of the
+# new cells (43 guides became 137, 0.28 pF became 0.72 pF), although no cell
+# on them had changed.
+proc clock_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set guides [$net getName] $boxes
+  }
+  return $guides
+}
+
+proc guide_key {boxes} {
+  set keys {}
+  foreach entry $boxes {
+    lassign $entry layer via_layer box
+    lappend keys [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $keys]
+}
+
+proc restore_clock_guides {saved touched} {
+  set block [ord::get_db_block]
+  set restored {}
+  dict for {name boxes} $saved {
+    if {[dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    set now {}
+    foreach guide [$net getGuides] {
+      lappend now [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if {[guide_key $now] eq [guide_key $boxes]} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $boxes {
+      lassign $entry layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    lappend restored $name
+  }
+  return $restored
+}
+
+# One round of repair and routing, on a database whose extracted parasitics
+# have been read. Returns the number of nets routed again, or -1 when
 # nothing needed repair and the database is unchanged.
 proc routed_repair {label antennas end_iter drc_report} {
   set block [ord::get_db_block]
   set open_ports [unbuffered_ports]
-  puts "$label: $antennas antenna violations, $open_ports signal ports without a buffer"
-  if {$antennas == 0 && $open_ports == 0 && ![violated]} {
+  puts "$label: $antennas antenna violations, [llength $open_ports] signal ports without a buffer $open_ports"
+  if {$antennas == 0 && ![violated]} {
     puts "$label: nothing to repair"
     return -1
   }
@@ -63,19 +117,25 @@ proc routed_repair {label antennas end_iter drc_report} {
   # Diodes go in first and read the routed wires; the router connects them
   # within the nets' existing guides, so their nets keep their wires.
   if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   }
   set before [placement_snapshot]
+  set saved_guides [clock_guides]
 
+  # The repair reads the extraction, and a net that it creates has none, so
+  # it is judged without wire (EST-0027, which run 9's port buffers and
+  # fanout repair showed). Setup repair therefore only resizes cells and
+  # swaps pins, which keeps every net and its extraction, and hold repair
+  # adds delay cells beside their loads, whose short new nets read
+  # pessimistic for hold. Buffers of the electrical repair are judged on the
+  # next round's extraction. The global route's estimate is no substitute:
+  # on run 9 it read setup 0.83 ns better and hold 0.41 ns worse than the
+  # extraction.
   global_route -start_incremental
-
-  # Sign-off wants a buffer at every port that switches.
-  if {$open_ports > 0} {
-    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-  }
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0.02 -max_utilization 75 -max_iterations 3000
-  repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 5
+  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_utilization 75 -max_iterations 3000
+  repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 2
 
   # Cells that the repair left where they were and as they were are locked
   # while the new and resized cells are legalized, so that only their nets
@@ -112,13 +172,20 @@ proc routed_repair {label antennas end_iter drc_report} {
       }
     }
   }
+  set clock_nets 0
   dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
     if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "$label: [dict size $touched] nets to route again"
+  puts "$label: [dict size $touched] nets to route again, $clock_nets of them clock nets"
   global_route -end_incremental
+
+  set restored [restore_clock_guides $saved_guides $touched]
+  puts "$label: guides of [llength $restored] untouched clock nets put back $restored"
 
   # With no diode and no net touched, the wires stand as they were.
   if {$antennas == 0 && [dict size $touched] == 0} {

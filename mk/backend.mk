@@ -65,8 +65,21 @@ $(BACKEND_BUILD)/6_2_drt.odb: $(BACKEND_BUILD)/drt.stamp
 $(BACKEND_BUILD)/6_3_fill.odb: $(BACKEND_BUILD)/fill.stamp
 	$(call logged,$(OPENROAD) flow/fill.tcl,6_3_fill)
 
+# Up to three rounds of repair, each routed and extracted; a round that finds
+# nothing to repair writes a .clean mark and ends them.
 $(BACKEND_BUILD)/6_4_eco.odb: $(BACKEND_BUILD)/eco.stamp
-	$(call logged,$(OPENROAD) flow/eco.tcl,6_4_eco)
+	rm -f $(BACKEND_BUILD)/6_4_eco_*.clean
+	input=6_3_fill; \
+	for round in 1 2 3; do \
+	  output=6_4_eco_$$round; \
+	  start=$$(date +%s); \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl \
+	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
+	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  input=$$output; \
+	  if [ -e $(BACKEND_BUILD)/$$output.clean ]; then break; fi; \
+	done; \
+	for suffix in def spef odb; do cp $(BACKEND_BUILD)/$$input.$$suffix $(BACKEND_BUILD)/6_4_eco.$$suffix; done
 
 $(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/final.stamp
 	$(call logged,$(OPENROAD) flow/final.tcl,6_final)
@@ -109,11 +122,15 @@ gds:          $(BACKEND_BUILD)/6_final.gds
 
 # Sign-off and the project's checks both run, and either failing fails. The
 # checks of the layout alone run beside sign-off, in a log of their own.
+# Sign-off writes its main figures to runs/signoff.csv, which is committed
+# with the run's record.
 signoff: final gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(CHECK_LAYOUT_TARGETS)" \
 	  > $(LOGS)/checks_layout.log 2>&1 & layout=$$!; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) || status=1; \
+	start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(NUM_THREADS) --record || status=1; \
+	echo "signoff $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
 	wait $$layout || status=1; \
 	cat $(LOGS)/checks_layout.log; \
 	$(MAKE) --no-print-directory check-current-density || status=1; \
