@@ -169,14 +169,27 @@ module nvmc
   logic               engines_run;
   logic               dec_clk_en;
   logic               test_clk_en;
+  logic               core_in_reset;
+  logic               engine_gate_enable;
+  logic               dec_gate_enable;
+  logic               test_gate_enable;
   logic [ENGINES-1:0] engine_clk;
   logic               dec_clk;
   logic               test_clk;
 
+  // Every gate is held open during a core reset, so that a register behind
+  // it is clocked through the reset even when the enable was low. The
+  // synchronous reset opens the gates because it changes only after a clock
+  // edge, never while the gate latch closes.
+  assign core_in_reset      = ~core_rst_s_n;
+  assign engine_gate_enable = engines_run | core_in_reset;
+  assign dec_gate_enable    = dec_clk_en | core_in_reset;
+  assign test_gate_enable   = test_clk_en | core_in_reset;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_gate
     nvmc_clock_gate u_engine_clock_gate (
       .clk     (core_clk),
-      .enable  (engines_run),
+      .enable  (engine_gate_enable),
       .scan_en (scan_en),
       .gclk    (engine_clk[e])
     );
@@ -184,14 +197,14 @@ module nvmc
 
   nvmc_clock_gate u_dec_clock_gate (
     .clk     (core_clk),
-    .enable  (dec_clk_en),
+    .enable  (dec_gate_enable),
     .scan_en (scan_en),
     .gclk    (dec_clk)
   );
 
   nvmc_clock_gate u_test_clock_gate (
     .clk     (core_clk),
-    .enable  (test_clk_en),
+    .enable  (test_gate_enable),
     .scan_en (scan_en),
     .gclk    (test_clk)
   );
@@ -244,7 +257,7 @@ module nvmc
     .prog_nak          (prog_nak),
     .evt_page_done     (evt_page_done),
     .evt_hardfail      (evt_hardfail),
-    .core_in_reset     (~core_rst_s_n),
+    .core_in_reset     (core_in_reset),
     .core_status       (core_status),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)

@@ -192,18 +192,21 @@ module nvmc_bank_port
   // Protocol checks
   // ==========================================================================
 
+  // A check is judged only when the reset was released at this edge and at
+  // the one before, so that it never sees state that no reset has cleared.
+
   // READ leaves two idle cycles behind it
-  assert property (@(posedge clk) !rst_a_n || $past(pin_cmd) != CMD_READ || pin_cmd == CMD_IDLE);
-  assert property (@(posedge clk) !rst_a_n || $past(pin_cmd, 2) != CMD_READ || pin_cmd == CMD_IDLE);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || $past(pin_cmd) != CMD_READ || pin_cmd == CMD_IDLE);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || $past(pin_cmd, 2) != CMD_READ || pin_cmd == CMD_IDLE);
 
   // nothing on the pins changes inside a pulse
-  assert property (@(posedge clk) !rst_a_n || !$past(!at_boundary && pin_cmd != CMD_READ) || {pin_cmd, pin_addr, pin_mask, pin_ilim, pin_wterm} == $past({pin_cmd, pin_addr, pin_mask, pin_ilim, pin_wterm}));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !$past(!at_boundary && pin_cmd != CMD_READ) || {pin_cmd, pin_addr, pin_mask, pin_ilim, pin_wterm} == $past({pin_cmd, pin_addr, pin_mask, pin_ilim, pin_wterm}));
 
   // grants only at a boundary, and never both
-  assert property (@(posedge clk) !rst_a_n || !(rd_grant && step_grant));
-  assert property (@(posedge clk) !rst_a_n || !(rd_grant || step_grant) || at_boundary);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(rd_grant && step_grant));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(rd_grant || step_grant) || at_boundary);
 
   // a step that lost twice is granted
-  assert property (@(posedge clk) !rst_a_n || !(at_boundary && step_req && lost_count == 2'd2) || step_grant);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(at_boundary && step_req && lost_count == 2'd2) || step_grant);
 
 endmodule

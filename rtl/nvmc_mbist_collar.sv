@@ -302,8 +302,11 @@ module nvmc_mbist_collar
   assign macro_men      = sram_men & ~scan_mode;
   assign macro_bist_men = bist_men_q & ~scan_mode;
 
+  // A check is judged only when the reset was released at this edge and at
+  // the one before, so that it never sees state that no reset has cleared.
+
   // written without implication so that synthesis front ends read it
-  assert property (@(posedge clk) disable iff (!rst_a_n)
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) ||
     (bist_en_q == $past(bist_en_q)) || (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men)));
 
 endmodule

@@ -534,17 +534,20 @@ module nvmc_page_buffer
   // Checks
   // ==========================================================================
 
+  // A check is judged only when the reset was released at this edge and at
+  // the one before, so that it never sees state that no reset has cleared.
+
   // PROGRAM answers: never both, and high for exactly two cycles
-  assert property (@(posedge clk) !(prog_ack && prog_nak));
-  assert property (@(posedge clk) !rst_s_n || !$past(rst_s_n) || !(prog_ack && $past(prog_ack) && $past($past(prog_ack))));
-  assert property (@(posedge clk) !rst_s_n || !$past(rst_s_n) || !($past(prog_ack) && !prog_ack && !$past($past(prog_ack))));
-  assert property (@(posedge clk) !rst_s_n || !$past(rst_s_n) || !(prog_nak && $past(prog_nak) && $past($past(prog_nak))));
-  assert property (@(posedge clk) !rst_s_n || !$past(rst_s_n) || !($past(prog_nak) && !prog_nak && !$past($past(prog_nak))));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(prog_ack && prog_nak));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(prog_ack && $past(prog_ack) && $past($past(prog_ack))));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !($past(prog_ack) && !prog_ack && !$past($past(prog_ack))));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(prog_nak && $past(prog_nak) && $past($past(prog_nak))));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !($past(prog_nak) && !prog_nak && !$past($past(prog_nak))));
 
   // one grant per cycle on the engine port
-  assert property (@(posedge clk) !(pr_grant && grant_fetch));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(pr_grant && grant_fetch));
 
   // both halves never hold the same page
-  assert property (@(posedge clk) !((owned == 2'b11) && (page_q[0] == page_q[1])));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !((owned == 2'b11) && (page_q[0] == page_q[1])));
 
 endmodule

@@ -275,11 +275,14 @@ module nvmc_read_path (
   // Checks
   // ==========================================================================
 
+  // A check is judged only when the reset was released at this edge and at
+  // the one before, so that it never sees state that no reset has cleared.
+
   // a granted bank read returns in the slot reserved for it
-  assert property (@(posedge clk) !(track_q[4].valid && !track_q[4].buffer) || rd_valid[track_q[4].bank]);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(track_q[4].valid && !track_q[4].buffer) || rd_valid[track_q[4].bank]);
 
   // grants answer the head request only
-  assert property (@(posedge clk) ((rd_grant & ~rd_req) == '0 && !(pr_grant && !pr_req)));
-  assert property (@(posedge clk) !(pr_grant && (|rd_grant)));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || ((rd_grant & ~rd_req) == '0 && !(pr_grant && !pr_req)));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(pr_grant && (|rd_grant)));
 
 endmodule

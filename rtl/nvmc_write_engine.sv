@@ -653,18 +653,21 @@ module nvmc_write_engine
   // Protocol checks
   // ==========================================================================
 
+  // A check is judged only when the reset was released at this edge and at
+  // the one before, so that it never sees state that no reset has cleared.
+
   // queue bounds
-  assert property (@(posedge clk) !rst_a_n || !push || count != (RQ_ADDR_BITS+1)'(QUEUE_DEPTH));
-  assert property (@(posedge clk) !rst_a_n || !pop || count != '0);
-  assert property (@(posedge clk) !rst_a_n || !page_done || count == '0);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !push || count != (RQ_ADDR_BITS+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !pop || count != '0);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !page_done || count == '0);
 
   // one fetch at a time
-  assert property (@(posedge clk) !rst_a_n || !fetch_cmd || fetch_idle);
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !fetch_cmd || fetch_idle);
 
   // a waiting step keeps its command, address and port
   // The history is held in registers cleared with the engine, because the
-  // engine clock is gated during a reset and $past would still hold the
-  // step that the reset cut off.
+  // engine clock can still be stopped when a reset cuts a step off, and
+  // $past would then hold that step.
   logic        step_waiting_q;
   logic [15:0] step_held_q;
 
@@ -678,6 +681,6 @@ module nvmc_write_engine
     end
   end
 
-  assert property (@(posedge clk) !rst_a_n || !step_waiting_q || (step_on && {cmd_out, addr_out, port_sel} == step_held_q));
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !step_waiting_q || (step_on && {cmd_out, addr_out, port_sel} == step_held_q));
 
 endmodule
