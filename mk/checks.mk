@@ -12,9 +12,9 @@ CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_CONFIG  ?= signoff/$(TOP).toml
 
 CHECK_TARGETS := check-scan-shift check-reset-xcheck check-spares check-decap \
-                 check-current-density check-taps
+                 check-current-density check-taps check-gated-resets
 
-# Checks that read only the layout, run beside sign-off by make signoff;
+# Checks that need no sign-off results, run beside sign-off by make signoff;
 # the current density check reads sign-off's IR files and comes after it.
 CHECK_LAYOUT_TARGETS := $(filter-out check-current-density,$(CHECK_TARGETS))
 
@@ -43,6 +43,25 @@ check-current-density:
 
 check-taps:
 	sh scripts/check_taps.tcl $(CHECK_DB) $(CHECK_CONFIG)
+
+# The committed table must match the one written from the current netlist.
+check-gated-resets: $(CHECK_BUILD)/1_synth.v
+	$(GATED_RESETS) --table $(CHECK_WORK)/gated_resets.rst --expect doc/gated_resets.rst
+
+# ============================================================================
+# Registers behind clock gates
+# ============================================================================
+
+GATED_RESETS_MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+GATED_RESETS_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(GATED_RESETS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+GATED_RESETS = python3 scripts/gated_resets.py $(CHECK_BUILD)/1_synth.v --design design.json \
+  $(addprefix --liberty ,$(GATED_RESETS_LIBERTY)) --hold scan_mode=0 --hold scan_en=0
+
+.PHONY: gated-resets-table
+gated-resets-table: $(CHECK_BUILD)/1_synth.v
+	$(GATED_RESETS) --table doc/gated_resets.rst
 
 # ============================================================================
 # All checks
