@@ -418,6 +418,48 @@ With ``scan_mode`` high each synchronizer passes its reset pin straight
 through, and its stages are not scan flip-flops, so a shifted value never
 resets a domain.
 
+Clock gates in reset
+~~~~~~~~~~~~~~~~~~~~
+
+Four clock gates (``nvmc_clock_gate``) stop parts of the core while they are
+idle. They are listed below with the enable that opens each one in operation.
+
+=====================  ================  ========================================  ====================================
+Gate                   Enable            Open in operation while                   Registers behind it
+=====================  ================  ========================================  ====================================
+g_engine_gate[0], [1]  ``engines_run``   a half is owned or an engine is busy      write engine 0, write engine 1
+u_dec_clock_gate       ``dec_clk_en``    a line is in the decoder stages           the four decoders of the read path
+u_test_clock_gate      ``test_clk_en``   a test is requested or busy, or a log     memory BIST controller, RRAM test
+                                         entry is read                             engine
+=====================  ================  ========================================  ====================================
+
+While ``rst_s_n`` of the clk domain is asserted every gate is held open, because
+its enable is ORed with the inverted ``rst_s_n`` in the top level. Each register
+behind a gate is therefore clocked from the second clk edge of a core reset
+until the release. The gates are opened by ``rst_s_n`` and not by ``rst_a_n``
+because ``rst_s_n`` changes only after a clock edge, so the enable never changes
+while the gate latch closes.
+
+Every register behind a gate is cleared asynchronously by ``rst_a_n``, which
+needs no clock edge in silicon. The open gate matters in two cases. A register
+with a synchronous reset behind a gate that stays closed would keep its old
+value through the reset, in silicon as well as in simulation. A two-state
+simulation started from random state sees no falling edge on a reset that is
+already low, so it clears even an asynchronously reset register only at a clock
+edge. ``scripts/gated_resets.py`` reads the synthesized netlist and lists every
+register behind a gate, with its reset and the state of its gate during that
+reset. It fails when a synchronously reset register can see a closed gate, and
+``make check-gated-resets`` also fails while the committed table
+(``doc/gated_resets.rst``, written by ``make gated-resets-table``) differs from
+the current netlist.
+
+A core reset must hold ``rst_n`` low for at least two lite_clk periods, as
+given under Crossings. That also covers the gates, which open at the second clk
+edge of the reset. The assertions in the RTL are judged only at a clock edge at
+which ``rst_a_n`` was released at that edge and at the one before, so that none
+of them judges state that a reset has not yet cleared, including the first edge
+of a simulation.
+
 Modes
 -----
 
