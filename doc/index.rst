@@ -18,3 +18,4 @@ clock.
    interface
    integration
    design_review
+   gated_resets

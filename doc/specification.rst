@@ -907,6 +907,9 @@ Current density                            under 70 % of the DC limit at 1.25 ti
                                            workload, from the IR reports
 Supply taps                                five TopMetal2 taps per rail, none over the
                                            keep-out
+Registers behind clock gates               no synchronously reset register behind a gate
+                                           that can be closed during its reset, on the
+                                           synthesized netlist
 =========================================  ==================================================
 
 Figures that rest on an abstract or typical-only SRAM model are marked as
