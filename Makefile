@@ -138,6 +138,7 @@ ci-flow: place units
 	$(MAKE) signoff-early
 	$(MAKE) signoff-goals
 	$(MAKE) check-floorplan
+	$(MAKE) check-gated-resets
 
 ci:
 	$(MAKE) -k -j 2 signoff-design model-test ci-flow
