@@ -90,8 +90,9 @@ interface nvmc_axi_bus (
   bit write_aw_done;
   longint write_b_cycle;
 
-  // set while the slave is in reset: drop everything in flight
-  bit stop;
+  // Set while the slave is in reset, to drop everything in flight. It starts
+  // set, so nothing is judged until the power-up reset is released.
+  bit stop = 1'b1;
 
   function automatic void clear_stats();
     first_beat_cycle = -1;
@@ -130,7 +131,6 @@ interface nvmc_axi_bus (
     write_gap_percent = 0;
     write_aw_done     = 1'b0;
     write_b_cycle     = 0;
-    stop              = 1'b0;
     clear_stats();
   end
 

@@ -28,13 +28,21 @@ module nvmc_tb;
   logic clk;
   logic lite_clk;
   logic tck;
-  logic rst_n;
-  logic lite_rst_n;
-  logic trst_n;
-  logic scan_mode;
+  logic scan_mode = 1'b0;
   bit   tck_hold;
   bit   lite_skip;
   int   lite_phase;
+
+  // Each reset starts released and is asserted in the first time step. The
+  // falling edge is needed because a simulated flip-flop takes its
+  // asynchronous clear only on that edge, and one behind a gated clock would
+  // otherwise keep its random start value through the reset.
+  logic rst_n      = 1'b1;
+  logic lite_rst_n = 1'b1;
+  logic trst_n     = 1'b1;
+
+  // no port is judged before the power-up reset is released
+  bit ports_judged = 1'b0;
 
   // lite_clk toggles on every rising edge of clk in the same time step, so
   // both trees see their edges together; skipping one toggle moves lite_clk
@@ -62,9 +70,8 @@ module nvmc_tb;
 
   // tck_hold stops tck low, and tck resumes in its old phase
   initial begin
-    tck       = 1'b0;
-    tck_hold  = 1'b0;
-    scan_mode = 1'b0;
+    tck      = 1'b0;
+    tck_hold = 1'b0;
     #(3.3);
     forever begin
       #(20.0);
@@ -423,53 +430,55 @@ module nvmc_tb;
     monitor_clear();
   end
 
-  // Pins are looked at in the middle of each cycle.
+  // Pins are looked at in the middle of each cycle, from the power-up release.
   always @(negedge clk) begin
     pulse_t     record;
     bank_read_t read;
     logic [2:0] command;
     int         pulsing;
 
-    pulsing = 0;
-    for (int b = 0; b < 4; b++) begin
-      command = bank_cmd[b];
-      if (trace_banks && command != CMD_IDLE) begin
-        $display("cycle %0d: bank %0d cmd %0d line %0d mask 0x%044h", cycle, b, command, bank_addr[b], bank_mask[b]);
+    if (ports_judged) begin
+      pulsing = 0;
+      for (int b = 0; b < 4; b++) begin
+        command = bank_cmd[b];
+        if (trace_banks && command != CMD_IDLE) begin
+          $display("cycle %0d: bank %0d cmd %0d line %0d mask 0x%044h", cycle, b, command, bank_addr[b], bank_mask[b]);
+        end
+        if (pulse_open[b] && command != open_pulse[b].cmd) begin
+          pulse_log.push_back(open_pulse[b]);
+          pulse_open[b] = 1'b0;
+        end
+        if (command == CMD_SET || command == CMD_RESET || command == CMD_FORM) begin
+          pulsing++;
+        end
+        if (pulse_open[b]) begin
+          open_pulse[b].width++;
+        end else if (command == CMD_SET || command == CMD_RESET || command == CMD_FORM) begin
+          record.bank   = b;
+          record.cycle  = cycle;
+          record.cmd    = command;
+          record.line   = int'(bank_addr[b]);
+          record.width  = 1;
+          record.mask   = bank_mask[b];
+          record.ilim   = bank_ilim[b];
+          record.wterm  = bank_wterm[b];
+          open_pulse[b] = record;
+          pulse_open[b] = 1'b1;
+          commands++;
+          if (first_command < 0) first_command = cycle;
+        end
+        if (command == CMD_READ) begin
+          read.bank  = b;
+          read.cycle = cycle;
+          read.line  = int'(bank_addr[b]);
+          read_log.push_back(read);
+          last_read = cycle;
+          commands++;
+          if (first_command < 0) first_command = cycle;
+        end
       end
-      if (pulse_open[b] && command != open_pulse[b].cmd) begin
-        pulse_log.push_back(open_pulse[b]);
-        pulse_open[b] = 1'b0;
-      end
-      if (command == CMD_SET || command == CMD_RESET || command == CMD_FORM) begin
-        pulsing++;
-      end
-      if (pulse_open[b]) begin
-        open_pulse[b].width++;
-      end else if (command == CMD_SET || command == CMD_RESET || command == CMD_FORM) begin
-        record.bank   = b;
-        record.cycle  = cycle;
-        record.cmd    = command;
-        record.line   = int'(bank_addr[b]);
-        record.width  = 1;
-        record.mask   = bank_mask[b];
-        record.ilim   = bank_ilim[b];
-        record.wterm  = bank_wterm[b];
-        open_pulse[b] = record;
-        pulse_open[b] = 1'b1;
-        commands++;
-        if (first_command < 0) first_command = cycle;
-      end
-      if (command == CMD_READ) begin
-        read.bank  = b;
-        read.cycle = cycle;
-        read.line  = int'(bank_addr[b]);
-        read_log.push_back(read);
-        last_read = cycle;
-        commands++;
-        if (first_command < 0) first_command = cycle;
-      end
+      if (pulsing > pulsing_max) pulsing_max = pulsing;
     end
-    if (pulsing > pulsing_max) pulsing_max = pulsing;
   end
 
   // AR handshakes and last R beats, judged as the bus judges them
@@ -478,8 +487,8 @@ module nvmc_tb;
 
   always @(negedge clk) begin
     #1;
-    if (axi.arvalid && axi.arready) ar_accepts.push_back(cycle);
-    if (axi.rvalid && axi.rready && axi.rlast) burst_ends.push_back(cycle);
+    if (ports_judged && axi.arvalid && axi.arready) ar_accepts.push_back(cycle);
+    if (ports_judged && axi.rvalid && axi.rready && axi.rlast) burst_ends.push_back(cycle);
   end
 
   // waits until bank b carries a pulse of cmd at line (the bank line)
@@ -513,11 +522,7 @@ module nvmc_tb;
   end
 
   // Two synchronizer edges after release the domain is still held in reset.
-  bit reset_checks;
-
-  initial begin
-    reset_checks = 1'b0;
-  end
+  bit reset_checks = 1'b0;
 
   always @(negedge clk) begin
     if (reset_checks && (!rst_n || core_edges_after_reset <= 2)) begin
@@ -932,9 +937,9 @@ module nvmc_tb;
   // Resets
   // ==========================================================================
 
-  // all three resets, then an AXI read and a register read in the first cycle
-  // after release
-  task automatic reset_all();
+  // All three resets, then an AXI read and a register read in the first cycle
+  // after release. The power-up reset judges no port before its release.
+  task automatic reset_all(input bit power_up = 1'b0);
     logic [31:0] id;
 
     reset_checks = 1'b0;
@@ -942,14 +947,32 @@ module nvmc_tb;
     lite_rst_n = 1'b0;
     trst_n     = 1'b0;
     axi.abort();
-    repeat (6) @(negedge clk);
-    banks_checking(1'b1);
-    reset_checks = 1'b1;
+
+    // Six clk cycles cover three lite_clk periods. Three rising edges of tck
+    // clear the synchronous stages of the TAP reset synchronizer as well.
+    fork
+      repeat (6) @(negedge clk);
+      repeat (3) @(posedge tck);
+    join
+    @(negedge clk);
+    if (!power_up) begin
+      banks_checking(1'b1);
+      reset_checks = 1'b1;
+    end
     #1;
+
+    // release
     rst_n      = 1'b1;
     lite_rst_n = 1'b1;
     trst_n     = 1'b1;
+    if (power_up) begin
+      ports_judged = 1'b1;
+      banks_checking(1'b1);
+      reset_checks = 1'b1;
+    end
     axi.resume();
+
+    // first accesses
     axi.read(array_address(0), 1);
     reg_read(REG_ID, id);
     if (id !== 32'h4E56_4D43) begin
@@ -3023,9 +3046,11 @@ module nvmc_tb;
   // ==========================================================================
 
   initial begin
+    // power-up reset
     rst_n      = 1'b0;
     lite_rst_n = 1'b0;
     trst_n     = 1'b0;
+
     scoreboard_clear();
     settings_default();
     bch_self_test();
@@ -3051,7 +3076,7 @@ module nvmc_tb;
       default:       watchdog_cycles = 40000;
     endcase
 
-    reset_all();
+    reset_all(1'b1);
     read_engines();
     watchdog_cycles = watchdog_cycles * 4 / engines;
     run_started = 1'b1;
