@@ -784,6 +784,42 @@ throughput figures are held to the goals of the limits. The read figure
 engines it is 10,240 × 2 / 512 = 40 at the nominal profile. The testbench runs
 on the block built with either engine count.
 
+At power-up the testbench drives every reset high at time 0 and asserts it in
+the same time step. A simulated flip-flop takes its asynchronous clear only at
+the falling edge of the reset, and a register behind a clock gate that stays
+closed in reset would otherwise keep whatever value the simulator started it
+with. The resets are held for six clk cycles and three rising edges of tck and
+are released together. No port is judged before that release.
+
+Random-start runs
+-----------------
+
+A simulator that starts every register at 0 hides a register that no reset
+reaches. ``make random-start`` therefore builds the testbench once under
+Verilator with ``--x-assign unique --x-initial unique`` and runs it with
+``+verilator+rand+reset+2 +verilator+seed+N``, so every register, variable and
+SRAM word that no reset or initializer sets starts from a value of its own. The
+seed also changes the random data of the testbench. The runs and seeds are
+listed below.
+
+=====================================================  ========
+Runs                                                   Seeds
+=====================================================  ========
+test=workload, reset_core, reset_lite, crossing, tap   1 to 16
+every other run of the testbench                       1 to 8
+=====================================================  ========
+
+Up to NUM_THREADS runs go at a time. A run passes when the simulator exits with
+0 and the last line of the testbench is BENCH PASS. The target prints one line
+for each run with its test, seed and verdict, then the count of runs passed. It
+fails when any run fails or leaves no result, and when the testbench cannot be
+built. Its work folder is ``build/random_start``.
+
+The SRAMs are simulated by the models of the kit. The clock gate and clock
+multiplexer cells are modelled from their Liberty functions in
+``tb/nvmc_kit_cells.sv``, because the kit's Verilog models take their inputs
+through the delayed nets of timing checks, which Verilator leaves undriven.
+
 Sign-off
 --------
 
