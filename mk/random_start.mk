@@ -85,7 +85,7 @@ $(RANDOM_START_WORK)/runs/%.result:
 	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; fi; \
 	detail=""; \
 	if [ $$verdict = fail ]; then \
-	  detail="  exit $$status, $$(grep -m 1 -E 'ERROR|Error|BENCH FAIL' $$log | cut -c 1-100 || true)"; \
+	  detail="  exit $$status: $$({ grep -m 1 -E 'ERROR|Error|BENCH FAIL' $$log || tail -n 1 $$log; } | cut -c 1-100 || true)"; \
 	fi; \
 	printf '%-12s  seed %-3s  %s%s\n' $$test $$seed $$verdict "$$detail" > $@
 
