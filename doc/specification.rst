@@ -123,10 +123,7 @@ Line requests enter a two-entry queue at the spine. Its head raises the bank or
 page-buffer read, and a grant removes it from the queue. The AXI4 slave sees
 only whether the queue has a free entry, which is a register, so the bank
 arbitration at the die edges is never in the same cycle path as the AXI4 burst
-logic. The R channel holds nine beats behind the R register, because a beat is
-handed over eight cycles after its line is issued. The slave issues a line only while at
-most eight beats are unanswered, so one line per cycle continues with
-``rready`` held high and no beat is lost under backpressure.
+logic.
 
 The capture register of each bank port sits within 100 µm of the bank's pins,
 and the transport register carries the line to the spine in a full cycle. The
@@ -142,6 +139,42 @@ and one old one. The read path judges the page of each line request when it
 issues it. A request already directed to a half is answered from that half even
 if the page finishes meanwhile, because the half is not freed until the read
 has taken its data.
+
+R channel
+---------
+
+Returned beats wait in a nine-entry FIFO behind the R register. A beat is
+handed over eight cycles after its line is issued, and the slave issues a line
+only while at most eight beats are unanswered, so one line per cycle continues
+with ``rready`` held high and no beat is lost under backpressure. The R
+register loads the arriving beat when the FIFO is empty, and the beat at the
+head of the FIFO otherwise.
+
+Every arriving beat is written at the tail, whether it is pushed or goes
+straight to the R register, and only the tail pointer and the count follow
+``rready``. The returned line reaches the FIFO and the R register without a
+gate, because decoder stage 2 ends late in its cycle and the read data of an
+error beat are not defined at the port.
+
+The read side is built so that no register drives more than about 30 loads.
+The head pointer is one-hot and is kept in five copies, one for each 27-bit
+slice of the 135-bit beat (128 data bits, the response, ``rlast`` and the ID).
+Each copy and its own empty flag select the slice through a nine-way AND-OR
+and a two-way choice ahead of the R register. Each copy is updated from its
+own value, so synthesis cannot merge the copies, and an assertion checks that
+they agree. The registers of the R channel are listed below.
+
+=================  ========  ===================================================
+Register           Bits      Content
+=================  ========  ===================================================
+``fifo_q``         9 × 135   beats waiting behind the R register
+``fifo_tail``      9         one-hot write pointer
+``fifo_count``     4         beats held in the FIFO
+``slice_head_q``   5 × 9     one-hot read pointer, one copy for each slice
+``slice_empty_q``  5         FIFO empty, one copy for each slice
+``r_beat_q``       135       R register (``rdata``, ``rresp``, ``rlast``, ``rid``)
+``r_valid_q``      1         ``rvalid``
+=================  ========  ===================================================
 
 Error correction
 ----------------

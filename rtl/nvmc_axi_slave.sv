@@ -357,69 +357,117 @@ module nvmc_axi_slave (
     logic [3:0]   id;
   } beat_t;
 
-  logic                          arrive;
-  beat_t                         arrive_beat;
-  beat_t                         fifo_q [FIFO_DEPTH];
-  localparam int FIFO_INDEX_BITS = $clog2(FIFO_DEPTH);
+  localparam int BEAT_BITS       = $bits(beat_t);
   localparam int FIFO_COUNT_BITS = $clog2(FIFO_DEPTH + 1);
 
-  logic [FIFO_INDEX_BITS-1:0]    fifo_head;
-  logic [FIFO_INDEX_BITS-1:0]    fifo_tail;
-  logic [FIFO_COUNT_BITS-1:0]    fifo_count;
-  logic                          fifo_empty;
-  logic                          r_valid_q;
-  beat_t                         r_beat_q;
-  logic                          r_pop;
-  logic                          r_load;
-  logic                          fifo_push;
-  logic                          fifo_pop;
+  // The read select is kept in one copy per slice of the beat (135 = 5 x 27
+  // bits), so that no select register drives more than about 30 loads. The
+  // copies hold the same value, and each is fed back from its own output so
+  // that synthesis does not merge them.
+  localparam int SLICES     = 5;
+  localparam int SLICE_BITS = BEAT_BITS / SLICES;
 
-  assign arrive                = tag_pop;
-  assign arrive_beat.data      = tag_head.real_line ? ret_data : '0;
-  assign arrive_beat.resp      = tag_head.real_line ? (ret_err ? RESP_SLVERR : RESP_OKAY) : tag_head.resp;
-  assign arrive_beat.last      = tag_head.last;
-  assign arrive_beat.id        = tag_head.id;
+  logic                       arrive;
+  beat_t                      arrive_beat;
+  beat_t                      fifo_q [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0]      fifo_tail;
+  logic [FIFO_COUNT_BITS-1:0] fifo_count;
+  logic                       fifo_empty;
+  logic                       fifo_last_entry;
+  logic                       fifo_push;
+  logic                       fifo_pop;
+  logic [FIFO_DEPTH-1:0]      slice_head_q [SLICES];
+  logic [SLICES-1:0]          slice_empty_q;
+  logic                       r_valid_q;
+  beat_t                      r_beat_q;
+  logic                       r_pop;
+  logic                       r_load;
 
-  function automatic logic [FIFO_INDEX_BITS-1:0] fifo_step(input logic [FIFO_INDEX_BITS-1:0] index);
-    return (index == FIFO_INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : index + 1'b1;
+  // Data of an error beat are not defined at the port, so the returned line
+  // is taken ungated to keep the decoder output one gate from the FIFO.
+  assign arrive           = tag_pop;
+  assign arrive_beat.data = ret_data;
+  assign arrive_beat.resp = tag_head.real_line ? (ret_err ? RESP_SLVERR : RESP_OKAY) : tag_head.resp;
+  assign arrive_beat.last = tag_head.last;
+  assign arrive_beat.id   = tag_head.id;
+
+  function automatic logic [FIFO_DEPTH-1:0] fifo_rotate(input logic [FIFO_DEPTH-1:0] pointer);
+    return {pointer[FIFO_DEPTH-2:0], pointer[FIFO_DEPTH-1]};
   endfunction
 
-  assign fifo_empty = fifo_count == '0;
-  assign r_pop      = r_valid_q && s_axi_rready;
-  assign r_load     = !r_valid_q || s_axi_rready;
-  assign fifo_pop   = r_load && !fifo_empty;
-  assign fifo_push  = arrive && !(r_load && fifo_empty);
+  assign fifo_empty      = fifo_count == '0;
+  assign fifo_last_entry = fifo_count == FIFO_COUNT_BITS'(1);
+  assign r_pop           = r_valid_q && s_axi_rready;
+  assign r_load          = !r_valid_q || s_axi_rready;
+  assign fifo_pop        = r_load && !fifo_empty;
+  assign fifo_push       = arrive && !(r_load && fifo_empty);
 
+  // FIFO write
+  // Every arriving beat is written at the tail, and the tail moves only on a
+  // push. This keeps rready out of the write enables of the 1,215 entry bits.
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      r_valid_q  <= 1'b0;
-      r_beat_q   <= '0;
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
+      fifo_tail  <= FIFO_DEPTH'(1);
       fifo_count <= '0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo_q[i] <= '0;
       end
     end else begin
-      if (r_load) begin
-        if (!fifo_empty) begin
-          r_valid_q <= 1'b1;
-          r_beat_q  <= fifo_q[fifo_head];
-        end else if (arrive) begin
-          r_valid_q <= 1'b1;
-          r_beat_q  <= arrive_beat;
-        end else begin
-          r_valid_q <= 1'b0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (arrive && fifo_tail[i]) begin
+          fifo_q[i] <= arrive_beat;
         end
       end
       if (fifo_push) begin
-        fifo_q[fifo_tail] <= arrive_beat;
-        fifo_tail         <= fifo_step(fifo_tail);
-      end
-      if (fifo_pop) begin
-        fifo_head <= fifo_step(fifo_head);
+        fifo_tail <= fifo_rotate(fifo_tail);
       end
       fifo_count <= fifo_count + FIFO_COUNT_BITS'(fifo_push) - FIFO_COUNT_BITS'(fifo_pop);
+    end
+  end
+
+  // R valid
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      r_valid_q <= 1'b0;
+    end else if (r_load) begin
+      r_valid_q <= !fifo_empty || arrive;
+    end
+  end
+
+  // Read select and R register, by slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+
+    logic [SLICE_BITS-1:0] stored;
+    logic                  slice_load;
+
+    always_comb begin
+      stored = '0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        stored = stored | (fifo_q[i][LOW +: SLICE_BITS] & {SLICE_BITS{slice_head_q[s][i]}});
+      end
+    end
+
+    assign slice_load = r_load && (!slice_empty_q[s] || arrive);
+
+    always_ff @(posedge clk or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        slice_head_q[s]  <= FIFO_DEPTH'(1);
+        slice_empty_q[s] <= 1'b1;
+      end else begin
+        if (fifo_pop) begin
+          slice_head_q[s] <= fifo_rotate(slice_head_q[s]);
+        end
+        slice_empty_q[s] <= (slice_empty_q[s] || (fifo_last_entry && fifo_pop)) && !fifo_push;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_a_n) begin
+      if (!rst_a_n) begin
+        r_beat_q[LOW +: SLICE_BITS] <= '0;
+      end else if (slice_load) begin
+        r_beat_q[LOW +: SLICE_BITS] <= slice_empty_q[s] ? arrive_beat[LOW +: SLICE_BITS] : stored;
+      end
     end
   end
 
@@ -570,11 +618,23 @@ module nvmc_axi_slave (
   // Checks
   // ==========================================================================
 
+  // Every check waits for reset, because registers start at random values in
+  // simulation.
+
   // a returned line always belongs to the oldest tag
-  assert property (@(posedge clk) !ret_valid || ((tag_count != '0) && tag_head.real_line));
+  assert property (@(posedge clk) disable iff (!rst_a_n)
+    !ret_valid || ((tag_count != '0) && tag_head.real_line));
 
   // the issue credit keeps the FIFO from overflowing, and the tags fit
-  assert property (@(posedge clk) !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_BITS'(FIFO_DEPTH))));
-  assert property (@(posedge clk) !(slot_fire && !tag_pop && (tag_count == (TAG_BITS + 1)'(TAG_DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_a_n)
+    !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_BITS'(FIFO_DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_a_n)
+    !(slot_fire && !tag_pop && (tag_count == (TAG_BITS + 1)'(TAG_DEPTH))));
+
+  // copies of the read select agree
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_check
+    assert property (@(posedge clk) disable iff (!rst_a_n)
+      $onehot(slice_head_q[s]) && (slice_head_q[s] == slice_head_q[0]) && (slice_empty_q[s] == fifo_empty));
+  end
 
 endmodule
