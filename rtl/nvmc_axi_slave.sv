@@ -360,10 +360,11 @@ module nvmc_axi_slave (
   localparam int BEAT_BITS       = $bits(beat_t);
   localparam int FIFO_COUNT_BITS = $clog2(FIFO_DEPTH + 1);
 
-  // The read select is kept in one copy per slice of the beat (135 = 5 x 27
-  // bits), so that no select register drives more than about 30 loads. The
-  // copies hold the same value, and each is fed back from its own output so
-  // that synthesis does not merge them.
+  // The read side is kept in one copy per slice of the beat (135 = 5 x 27
+  // bits), so that no select register drives more than about 30 loads and
+  // rready meets only one gate before each copy. The copies hold the same
+  // value, and each is fed back from its own output so that synthesis does not
+  // merge them.
   localparam int SLICES     = 5;
   localparam int SLICE_BITS = BEAT_BITS / SLICES;
 
@@ -378,6 +379,7 @@ module nvmc_axi_slave (
   logic                       fifo_pop;
   logic [FIFO_DEPTH-1:0]      slice_head_q [SLICES];
   logic [SLICES-1:0]          slice_empty_q;
+  logic [SLICES-1:0]          slice_valid_q;
   logic                       r_valid_q;
   beat_t                      r_beat_q;
   logic                       r_pop;
@@ -439,7 +441,11 @@ module nvmc_axi_slave (
     localparam int LOW = s * SLICE_BITS;
 
     logic [SLICE_BITS-1:0] stored;
-    logic                  slice_load;
+    logic                  slice_ready;
+    logic                  slice_pop;
+    logic                  slice_push;
+    logic                  take_arrive;
+    logic                  keep;
 
     always_comb begin
       stored = '0;
@@ -448,25 +454,37 @@ module nvmc_axi_slave (
       end
     end
 
-    assign slice_load = r_load && (!slice_empty_q[s] || arrive);
+    assign slice_ready = !slice_valid_q[s] || s_axi_rready;
+    assign slice_pop   = slice_ready && !slice_empty_q[s];
+    assign slice_push  = arrive && !(slice_ready && slice_empty_q[s]);
+    assign take_arrive = slice_ready && slice_empty_q[s] && arrive;
+    assign keep        = !(take_arrive || slice_pop);
 
     always_ff @(posedge clk or negedge rst_a_n) begin
       if (!rst_a_n) begin
         slice_head_q[s]  <= FIFO_DEPTH'(1);
         slice_empty_q[s] <= 1'b1;
+        slice_valid_q[s] <= 1'b0;
       end else begin
-        if (fifo_pop) begin
+        if (slice_pop) begin
           slice_head_q[s] <= fifo_rotate(slice_head_q[s]);
         end
-        slice_empty_q[s] <= (slice_empty_q[s] || (fifo_last_entry && fifo_pop)) && !fifo_push;
+        slice_empty_q[s] <= (slice_empty_q[s] || (fifo_last_entry && slice_pop)) && !slice_push;
+        if (slice_ready) begin
+          slice_valid_q[s] <= !slice_empty_q[s] || arrive;
+        end
       end
     end
 
+    // The load enable is written as an AND-OR with the hold term, so that the
+    // returned line passes one gate level and no enable multiplexer.
     always_ff @(posedge clk or negedge rst_a_n) begin
       if (!rst_a_n) begin
         r_beat_q[LOW +: SLICE_BITS] <= '0;
-      end else if (slice_load) begin
-        r_beat_q[LOW +: SLICE_BITS] <= slice_empty_q[s] ? arrive_beat[LOW +: SLICE_BITS] : stored;
+      end else begin
+        r_beat_q[LOW +: SLICE_BITS] <= (arrive_beat[LOW +: SLICE_BITS] & {SLICE_BITS{take_arrive}})
+                                     | (stored & {SLICE_BITS{slice_pop}})
+                                     | (r_beat_q[LOW +: SLICE_BITS] & {SLICE_BITS{keep}});
       end
     end
   end
@@ -634,7 +652,8 @@ module nvmc_axi_slave (
   // copies of the read select agree
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_check
     assert property (@(posedge clk) disable iff (!rst_a_n)
-      $onehot(slice_head_q[s]) && (slice_head_q[s] == slice_head_q[0]) && (slice_empty_q[s] == fifo_empty));
+      $onehot(slice_head_q[s]) && (slice_head_q[s] == slice_head_q[0]) && (slice_empty_q[s] == fifo_empty)
+      && (slice_valid_q[s] == r_valid_q));
   end
 
 endmodule
