@@ -156,13 +156,16 @@ straight to the R register, and only the tail pointer and the count follow
 gate, because decoder stage 2 ends late in its cycle and the read data of an
 error beat are not defined at the port.
 
-The read side is built so that no register drives more than about 30 loads.
-The head pointer is one-hot and is kept in five copies, one for each 27-bit
-slice of the 135-bit beat (128 data bits, the response, ``rlast`` and the ID).
-Each copy and its own empty flag select the slice through a nine-way AND-OR
-and a two-way choice ahead of the R register. Each copy is updated from its
-own value, so synthesis cannot merge the copies, and an assertion checks that
-they agree. The registers of the R channel are listed below.
+The read side is built so that no register drives more than about 30 loads. The
+head pointer is one-hot and is kept in five copies, one for each 27-bit slice
+of the 135-bit beat (128 data bits, the response, ``rlast`` and the ID). Each
+slice also keeps its own copy of the empty flag and of ``rvalid``, so
+``rready`` drives one gate in each slice rather than a tree over the whole
+beat. The next value of the R register is a single AND-OR of the arriving beat,
+the nine-way AND-OR of the FIFO entries at the head, and the held value, so the
+returned line meets no enable multiplexer on its way in. Each copy is updated
+from its own value, so synthesis cannot merge the copies, and an assertion
+checks that they agree. The registers of the R channel are listed below.
 
 =================  ========  ===================================================
 Register           Bits      Content
@@ -172,6 +175,7 @@ Register           Bits      Content
 ``fifo_count``     4         beats held in the FIFO
 ``slice_head_q``   5 × 9     one-hot read pointer, one copy for each slice
 ``slice_empty_q``  5         FIFO empty, one copy for each slice
+``slice_valid_q``  5         ``rvalid``, one copy for each slice
 ``r_beat_q``       135       R register (``rdata``, ``rresp``, ``rlast``, ``rid``)
 ``r_valid_q``      1         ``rvalid``
 =================  ========  ===================================================
