@@ -141,7 +141,7 @@ ci-flow: place units
 	$(MAKE) check-gated-resets
 
 ci:
-	$(MAKE) -k -j 2 signoff-design model-test ci-flow
+	$(MAKE) -k -j 2 signoff-design model-test ci-flow random-start
 
 .PHONY: model-test
 model-test:

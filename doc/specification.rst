@@ -943,7 +943,8 @@ Up to NUM_THREADS runs go at a time. A run passes when the simulator exits with
 for each run with its test, seed and verdict, then the count of runs passed. It
 fails when any run fails or leaves no result, and when the testbench cannot be
 built. Its work folder is ``build/random_start``. The 128 runs and the build
-take about three minutes with two threads, of which the build is two.
+take about three minutes with two threads, of which the build is two. CI runs
+the target on every landing.
 
 The SRAMs are simulated by the models of the kit. The clock gate and clock
 multiplexer cells are modelled from their Liberty functions in
