@@ -37,6 +37,8 @@ if {![dict exists $corner_names $corner]} {
 lassign [dict get $corner_names $corner] signoff_corner sram_corner
 
 set model   [expr {[llength $arguments] > 2 ? [lindex $arguments 2] : "$views_dir/nvmc_$corner.lib"}]
+# The netlist with physical cells is read because the SPEF joins the antenna
+# diodes to their nets, and a net with a missing diode loses its parasitics.
 set netlist $views_dir/nvmc_phys.v
 set spef    $views_dir/nvmc_$signoff_corner.spef
 set sdc     $views_dir/nvmc_func.sdc
