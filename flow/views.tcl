@@ -65,6 +65,33 @@ lappend lines "VERSION 5.8 ;" "BUSBITCHARS \"\[\]\" ;" "DIVIDERCHAR \"/\" ;" ""
 lappend lines "MACRO $top" "  CLASS BLOCK ;" "  ORIGIN 0 0 ;" "  FOREIGN $top 0 0 ;"
 lappend lines "  SIZE [microns $die_x2] BY [microns $die_y2] ;"
 
+# Antenna areas of the cell pins, summed over each port's net, so that the
+# chip's antenna check sees the gates and diffusion behind every pin
+set handle [open $platform_dir/lef/sg13g2_stdcell.lef]
+set antenna [dict create]
+set master ""
+set pin_name ""
+while {[gets $handle line] >= 0} {
+  if {[regexp {^MACRO (\S+)} $line -> master]} continue
+  if {[regexp {^  PIN (\S+)} $line -> pin_name]} continue
+  if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area]} {
+    dict set antenna $master/$pin_name $kind $area
+  }
+}
+close $handle
+
+proc antenna_area {net kind} {
+  global antenna
+  set total 0.0
+  foreach iterm [$net getITerms] {
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $antenna $key $kind]} {
+      set total [expr {$total + [dict get $antenna $key $kind]}]
+    }
+  }
+  return $total
+}
+
 # Signal pins
 set bterms [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]]
 foreach bterm $bterms {
@@ -73,6 +100,12 @@ foreach bterm $bterms {
   set direction [$bterm getIoType]
   set use [expr {$name in $clock_ports ? "CLOCK" : "SIGNAL"}]
   lappend lines "  PIN $name" "    DIRECTION $direction ;" "    USE $use ;"
+  foreach {kind keyword} {GATE ANTENNAGATEAREA DIFF ANTENNADIFFAREA} {
+    set area [antenna_area [$bterm getNet] $kind]
+    if {$area > 0} {
+      lappend lines [format "    %s %.4f ;" $keyword $area]
+    }
+  }
   foreach bpin [$bterm getBPins] {
     lappend lines "    PORT"
     foreach box [$bpin getBoxes] {

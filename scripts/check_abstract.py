@@ -29,6 +29,9 @@ SUPPLY_LAYER = "TopMetal2"
 TAPS_PER_RAIL = 5
 GRID = 0.0005
 
+# What the chip's antenna check needs behind each pin
+ANTENNA_AREAS = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
+
 
 def fail(message):
     print(f"check_abstract: FAIL {message}")
@@ -93,6 +96,9 @@ def read_lef(path):
                     continue
                 if keyword == "USE":
                     pin["use"] = words[1]
+                    continue
+                if keyword in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and len(words) >= 2:
+                    pin[keyword] = float(words[1])
                     continue
                 if keyword == "SHAPE" or keyword.startswith("ANTENNA"):
                     continue
@@ -272,6 +278,9 @@ def main():
             continue
         if pin["direction"] != direction:
             faults.append(f"pin {name} is {pin['direction']}, the netlist has {direction}")
+        antenna = ANTENNA_AREAS.get(direction)
+        if antenna and pin.get(antenna, 0.0) <= 0.0:
+            faults.append(f"pin {name} has no {antenna}")
         shapes = [shape for port in pin["ports"] for shape in port]
         if not shapes:
             faults.append(f"pin {name} has no shape")

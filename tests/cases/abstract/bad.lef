@@ -12,6 +12,7 @@ MACRO nvmc
   PIN bank0_addr[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT 20.0 0 20.2 0.72 ;
@@ -20,6 +21,7 @@ MACRO nvmc
   PIN bank2_addr[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 1.4136 ;
     PORT
       LAYER Metal2 ;
         RECT 40.0 0 40.2 0.72 ;
@@ -28,6 +30,7 @@ MACRO nvmc
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
+    ANTENNAGATEAREA 0.2262 ;
     PORT
       LAYER Metal3 ;
         RECT 99.28 30.0 100 30.2 ;
@@ -36,6 +39,7 @@ MACRO nvmc
   PIN s_axi_arvalid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAGATEAREA 0.1092 ;
     PORT
       LAYER Metal3 ;
         RECT 0 30.0 0.72 30.2 ;
