@@ -18,10 +18,7 @@ set top   [$block getName]
 # Netlists
 # ============================================================================
 
-set physical {}
-foreach master_name {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp} {
-  lappend physical $master_name
-}
+set physical {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp}
 write_verilog -remove_cells $physical $views_dir/$top.v
 write_verilog -include_pwr_gnd $views_dir/${top}_phys.v
 
@@ -167,7 +164,8 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# A strap is cut around every tap pin that lies on it
+# The taps sit on horizontal TopMetal2 straps, so a strap is cut to the left
+# and right of every tap pin on it
 proc cut_around {strap pins} {
   set pieces [list $strap]
   foreach pin $pins {

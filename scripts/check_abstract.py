@@ -21,13 +21,13 @@ EDGES = [
     ("clk", "east"), ("rst_n", "east"), ("lite_clk", "east"), ("lite_rst_n", "east"),
     ("tck", "east"), ("trst_n", "east"),
 ]
-EDGE_LAYERS = {"south": "Metal2", "north": "Metal2", "west": "Metal3", "east": "Metal3"}
-BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-KEEPOUT_WIDTH = 0.20
+EDGE_LAYERS    = {"south": "Metal2", "north": "Metal2", "west": "Metal3", "east": "Metal3"}
+BLOCK_LAYERS   = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+KEEPOUT_WIDTH  = 0.20
 KEEPOUT_HEIGHT = 0.25
-SUPPLY_LAYER = "TopMetal2"
-TAPS_PER_RAIL = 5
-GRID = 0.0005
+SUPPLY_LAYER   = "TopMetal2"
+TAPS_PER_RAIL  = 5
+GRID           = 0.0005
 
 # What the chip's antenna check needs behind each pin
 ANTENNA_AREAS = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
