@@ -238,6 +238,78 @@ the RTL.
        the synchronous reset of these registers rests on the RTL and the
        bench.
 
+Review of the R channel change
+==============================
+
+The change of the AXI4 slave's R channel for timing (a one-hot head pointer in
+registered copies, one per 27-bit slice, and the returned line written into
+the FIFO without gating) was reviewed against the requirements, the
+specification and the interface description, by working concrete cases
+through it and by simulation. The fault found is listed below.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R3-1
+     - ID 1 reads line 5 and its beat (0xc0de0103c0de0102c0de0101c0de0100)
+       is taken in cycle 13. ID 2 then reads 0x0004_0000, and its DECERR
+       beat in cycle 21 carries the same 128 bits. A FIXED burst from ID 3
+       gets the same data on both SLVERR beats. Before the change these
+       beats read zero. Every error beat that is not an uncorrectable line
+       carries the decoder output of the last line returned, which was read
+       for another ID in 1,013,383 of 1,079,023 such beats of the random
+       run. The AXI4 protocol allows undefined data here, but the block has
+       no ``arprot`` and relies on address filtering ahead of it. Any master
+       that may reach the block can therefore read the line last returned to
+       another master with a malformed or out-of-window burst, without its
+       address. The error data also depends on history, so the testbench
+       cannot check it. Software or a safety monitor that logs the faulting
+       beat will see plausible array data, where zero is the usual answer
+       of a default slave.
+     - high
+     - Error beats read zero again, at no cost on the returned line. The
+       data bits of each slice take the arriving beat under ``take_arrive``
+       and ``tag_head.real_line``, which are both register-derived. Each
+       FIFO entry keeps a real-line bit that is written with the entry and
+       ANDed into the head select of its data bits. The FIFO write stays
+       ungated. The interface description then states that error beats
+       other than uncorrectable ones read zero, and the specification drops
+       the undefined-data reason.
+     - test=latency_ecc, with the read monitor checking zero data on every
+       DECERR beat and on every beat of a refused burst, and one DECERR and
+       one FIXED read directly after a line read for another ID
+     - open
+
+Apart from the data of error beats, the change behaves as the design before
+it, cycle by cycle. The R channel before and after the change was simulated
+side by side, each behind its own read path and decoders, with the same
+stimulus. The bursts were INCR, WRAP and FIXED of 1 to 256 beats and 1 to 32
+bytes, with out-of-window addresses, test ownership switched at random,
+``rready`` held high, high in 95, 50 or 10 % of cycles at random, or low for
+37 cycles in turn, and ``rst_a_n`` asserted in mid-burst. The results are listed below.
+
+==========================================================  ====================================
+Case                                                        Result
+==========================================================  ====================================
+``arready``, line issue, ``rvalid``, ``rid``, ``rresp``,    identical in 4,000,000 cycles
+``rlast`` and ``rdata`` of every other beat                 (8 seeds, 2,247,737 beats)
+FIFO full (9 entries)                                       15 % of cycles, no overflow
+Reset in mid-burst and a read in the first cycle after it   1,313 resets, identical
+Copy agreement and overflow assertions                      no failure
+Slice 3 made to ignore its own ``rvalid`` copy              found after 5,144 cycles
+``signoff`` design and bench                                pass, 16 of 16 bench items
+First beat after the AR handshake, sequential stream        cycle 9, 2,048 lines in 2,047 cycles
+Copies after synthesis of the slave with the flow's steps   kept (45 head, 5 empty, 5 valid)
+==========================================================  ====================================
+
 Runs not yet made
 =================
 

@@ -371,4 +371,10 @@ File                                        Content
 
 The Liberty models cover the func mode only. The mbist and shift modes are
 timed inside the block by sign-off, and the chip times them from the SDC of
-each mode with the netlist and parasitics.
+each mode with the netlist and parasitics. The models carry no OCV derate,
+so the chip applies its own 5 % to their arcs as to its other cells.
+``make views`` checks each model against flat timing of the same corner
+(20 ps tolerance). On run 9 the input arcs agreed within 0.1 ps, and 577
+output arcs at the slow corner missed by up to 99 ps, because their port
+buffers stood up to 244 µm from the pins and the model leaves out that
+wire. The placement stage now puts every port buffer at its pin.

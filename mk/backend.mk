@@ -123,7 +123,7 @@ gds:          $(BACKEND_BUILD)/6_final.gds
 # Sign-off and the project's checks both run, and either failing fails. The
 # checks of the layout alone run beside sign-off, in a log of their own.
 # Sign-off writes its main figures to runs/signoff.csv, which is committed
-# with the run's record.
+# with the run's record. The hand-off views and their checks come last.
 signoff: final gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_TARGETS="$(CHECK_LAYOUT_TARGETS)" \
@@ -134,6 +134,7 @@ signoff: final gds
 	wait $$layout || status=1; \
 	cat $(LOGS)/checks_layout.log; \
 	$(MAKE) --no-print-directory check-current-density || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(BACKEND_SAVED_GOAL)

@@ -94,7 +94,9 @@ $(VIEWS_DIR)/ir_drop.rpt: $(VIEWS_WORK)/final.stamp flow/views_power.tcl $(VIEWS
 
 $(VIEWS_DIR)/current_density.rpt: $(VIEWS_WORK)/final.stamp scripts/check_current_density.py $(VIEWS_IR)
 	$(VIEWS_TIMED) python3 scripts/check_current_density.py $(VIEWS_SIGNOFF)/ir --odb $(VIEWS_BUILD)/6_final.odb \
-	  --work $(VIEWS_WORK)/current_density > $@.partial || { cat $@.partial; exit 1; }
+	  --work $(VIEWS_WORK)/current_density --report $@.layers > $@.partial || { cat $@.partial; exit 1; }
+	cat $@.layers >> $@.partial
+	rm $@.layers
 	mv $@.partial $@
 	cat $@
 

@@ -267,6 +267,7 @@ def main():
     parser.add_argument("--odb", default="build/nvmc/6_final.odb")
     parser.add_argument("--lef", default=f"{FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
     parser.add_argument("--work", default="build/nvmc/checks/current_density")
+    parser.add_argument("--report", help="file for the worst segment of each layer and net")
     arguments = parser.parse_args()
 
     if os.path.isdir(arguments.currents):
@@ -311,6 +312,17 @@ def main():
     over = [entry for entry in worst if entry[0] > SHARE]
     for share, where, amperes in worst[:5]:
         print(f"  {100 * share:6.1f} %  {amperes * 1e3:8.3f} mA  {where}")
+    if arguments.report:
+        layers = {}
+        for entry in worst:
+            net, layer = entry[1].split()[:2]
+            if (net, layer) not in layers:
+                layers[(net, layer)] = entry
+        with open(arguments.report, "w") as file:
+            file.write(f"worst segment of each net and layer, at {SCALE} x the current, "
+                       f"as a share of the DC limit\n")
+            for (net, layer), (share, where, amperes) in sorted(layers.items()):
+                file.write(f"{100 * share:6.1f} %  {amperes * 1e3:8.3f} mA  {where}\n")
     share, where, _ = worst[0]
     figures = (f"worst {100 * share:.1f} % of the DC limit at {SCALE} x the current ({where}), "
                f"{segments} segments of {len(files)} nets")
