@@ -229,11 +229,11 @@ if {$chain != $chains} {
 buffer_tree scan_mode scan_mode_top
 global_connect
 
-# Setup is repaired to a margin of 0.3 ns once the chains are in, which the
-# AXI4 port registers need to stay inside their budgets after the tree. On
-# run 10's netlist this took under a minute (22 cells resized, 17 buffers).
+# Setup is repaired to a margin of 0.4 ns once the chains are in, so that the
+# AXI4 port registers keep the 0.3 ns that their budgets need after the tree
+# through legalization (a margin of 0.3 ns left 0.268 ns on run 10).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -max_utilization 70 -max_iterations 3000
+repair_timing -setup -setup_margin 0.4 -max_utilization 70 -max_iterations 3000
 detailed_placement
 check_placement -verbose
 
