@@ -883,7 +883,8 @@ test=workload       sustained read stream through all four decoders, one line pe
 test=program        page programming at the nominal profile, 40 cycles per line per engine
                     (FIGURE write_lines, write_cycles, and write_engines read from CONFIG)
 test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorrectable
-                    codewords, counters, WRAP bursts, DECERR and SLVERR cases
+                    codewords, counters, WRAP bursts, DECERR and SLVERR cases, zero data
+                    on error beats right behind a line read for another ID
 test=retry          weak bits, retries, queue escalation, hard failure, and a queue holding
                     253 entries when a line fails in all four codewords
 test=inflight       reads of a page in flight before, during and after its sequence and with

@@ -63,6 +63,7 @@ interface nvmc_axi_bus (
     logic [3:0]   id;
     bit           check_data;
     int           line;
+    logic [31:0]  address;
   } beat_t;
 
   request_t requests [$];
@@ -134,13 +135,15 @@ interface nvmc_axi_bus (
     clear_stats();
   end
 
-  // Queues a read burst; the expected beats are taken from the scoreboard now.
+  // Queues a read burst. The expected beats are taken from the scoreboard now,
+  // and every error beat other than an uncorrectable line must read zero.
   function automatic void read(logic [31:0] addr, int len, int mode = READ_CHECK,
                                logic [1:0] burst = INCR, logic [2:0] size = 3'd4,
                                logic [3:0] id = 4'd0);
     request_t request;
     beat_t    beat;
     logic [31:0] address;
+    bit          refused;
 
     request.id    = id;
     request.addr  = addr;
@@ -149,24 +152,34 @@ interface nvmc_axi_bus (
     request.burst = burst;
     requests.push_back(request);
 
+    refused = (burst == FIXED) || (size > 3'd4) ||
+              (burst == WRAP && !(len inside {2, 4, 8, 16}));
+
     for (int i = 0; i < len; i++) begin
       address         = beat_address(addr, len, size, burst, i);
       beat.first      = (i == 0);
       beat.last       = (i == len - 1);
       beat.id         = id;
       beat.line       = int'(address[17:4]);
+      beat.address    = address;
       beat.data       = expected_line[address[17:4]];
       beat.resp       = OKAY;
       beat.check_data = 1'b1;
-      if (mode == READ_SLVERR || burst == FIXED) begin
-        beat.resp       = SLVERR;
-        beat.check_data = 1'b0;
+
+      // responses in the order of the specification's table
+      if (mode == READ_SLVERR) begin
+        beat.resp = SLVERR;
+        beat.data = '0;
       end else if (address >= PB_BASE) begin
-        beat.resp       = DECERR;
-        beat.check_data = 1'b0;
+        beat.resp = DECERR;
+        beat.data = '0;
+      end else if (refused) begin
+        beat.resp = SLVERR;
+        beat.data = '0;
       end else if (expected_resp.exists(int'(address[17:4]))) begin
         beat.resp = expected_resp[int'(address[17:4])];
       end
+
       if (mode == READ_ANY) begin
         beat.resp       = 2'bxx;
         beat.check_data = 1'b0;
@@ -287,7 +300,8 @@ interface nvmc_axi_bus (
           fail($sformatf("RRESP %0d for line %0d, expected %0d", rresp, beat.line, beat.resp));
         end
         if (beat.check_data && rdata !== beat.data) begin
-          fail($sformatf("read of line %0d: expected 0x%032h, seen 0x%032h", beat.line, beat.data, rdata));
+          fail($sformatf("read of 0x%08h, ID %0d, RRESP %0d: expected 0x%032h, seen 0x%032h",
+                         beat.address, beat.id, beat.resp, beat.data, rdata));
         end
       end
     end

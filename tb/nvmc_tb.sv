@@ -1706,6 +1706,14 @@ module nvmc_tb;
     axi.read(array_address(256), 4, READ_CHECK, WRAP, 3'd4, 4'd12);
     axi.read_wait();
 
+    // Error beats right behind a line read for another ID must read zero,
+    // not the line that the R channel returned last.
+    axi.read(array_address(1600), 1, READ_CHECK, INCR, 3'd4, 4'd1);
+    axi.read(PB_BASE, 1, READ_CHECK, INCR, 3'd4, 4'd2);
+    axi.read(array_address(1601), 1, READ_CHECK, INCR, 3'd4, 4'd3);
+    axi.read(array_address(1602), 2, READ_CHECK, FIXED, 3'd4, 4'd4);
+    axi.read_wait();
+
     // Short bursts presented back to back with their own IDs: each AR is
     // taken while the burst before it streams, and the beats follow one
     // another with no gap.
