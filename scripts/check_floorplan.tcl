@@ -317,10 +317,26 @@ proc reaches_port {net port_name} {
   return 0
 }
 
+# The port buffers of scan_in and scan_out are stepped over
+proc past_buffers {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength [$net getBTerms]] > 0 && [llength $loads] == 0} { return $net }
+    if {[llength $loads] != 1} { return $net }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} { return $net }
+    set net [[$buffer findITerm X] getNet]
+  }
+  return $net
+}
+
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set net [$port getNet]
+  set net [past_buffers [$port getNet]]
   set length 0
   set end 0
   while {$length <= [llength $scan_flops]} {
@@ -334,7 +350,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       foreach iterm [$net getITerms] {
         set gate [$iterm getInst]
         if {[[$gate getMaster] getName] ne "sg13g2_and2_1" || [[$iterm getMTerm] getName] ne "A"} continue
-        set out [[$gate findITerm X] getNet]
+        set out [past_buffers [[$gate findITerm X] getNet]]
         foreach bterm [$out getBTerms] {
           if {[$bterm getName] eq "scan_out\[$chain\]" && [reaches_port [[$gate findITerm B] getNet] scan_mode]} {
             set end 1
