@@ -216,7 +216,8 @@ read beat of any other line                                    OKAY, or SLVERR w
                                                                line is uncorrectable (data as read)
 =============================================================  ======================================
 
-Read data of an error beat other than an uncorrectable one are not defined.
+Every read beat with an error response other than an uncorrectable line
+carries zero data (``rdata`` = 0).
 
 Latency and throughput
 ----------------------

@@ -153,8 +153,18 @@ head of the FIFO otherwise.
 Every arriving beat is written at the tail, whether it is pushed or goes
 straight to the R register, and only the tail pointer and the count follow
 ``rready``. The returned line reaches the FIFO and the R register without a
-gate, because decoder stage 2 ends late in its cycle and the read data of an
-error beat are not defined at the port.
+gate, because decoder stage 2 ends late in its cycle.
+
+An error beat arrives with the decoder's last output on the data lines, which
+is the line last returned and may belong to another ID. Its data are therefore
+cleared on the read side. Each FIFO entry keeps a real-line bit, written with
+the entry from the beat's tag, which is set for a line read and clear for an
+error beat. The bit is ANDed into the head select of the 128 data bits of its
+entry, and the tag's real-line flag is ANDed into the load of the arriving beat
+into the data bits of the R register. Both terms come from registers, so the
+returned line still passes one gate. Beats answered DECERR, or SLVERR for a
+refused burst, read zero. A line with an uncorrectable codeword is a line read,
+and its SLVERR beat carries the data as read.
 
 The read side is built so that no register drives more than about 30 loads. The
 head pointer is one-hot and is kept in five copies, one for each 27-bit slice
@@ -173,6 +183,7 @@ Register           Bits      Content
 ``fifo_q``         9 × 135   beats waiting behind the R register
 ``fifo_tail``      9         one-hot write pointer
 ``fifo_count``     4         beats held in the FIFO
+``fifo_line_q``    9         real-line bit, one for each entry
 ``slice_head_q``   5 × 9     one-hot read pointer, one copy for each slice
 ``slice_empty_q``  5         FIFO empty, one copy for each slice
 ``slice_valid_q``  5         ``rvalid``, one copy for each slice

@@ -367,10 +367,12 @@ module nvmc_axi_slave (
   // merge them.
   localparam int SLICES     = 5;
   localparam int SLICE_BITS = BEAT_BITS / SLICES;
+  localparam int DATA_LOW   = BEAT_BITS - 128;
 
   logic                       arrive;
   beat_t                      arrive_beat;
   beat_t                      fifo_q [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0]      fifo_line_q;
   logic [FIFO_DEPTH-1:0]      fifo_tail;
   logic [FIFO_COUNT_BITS-1:0] fifo_count;
   logic                       fifo_empty;
@@ -385,8 +387,9 @@ module nvmc_axi_slave (
   logic                       r_pop;
   logic                       r_load;
 
-  // Data of an error beat are not defined at the port, so the returned line
-  // is taken ungated to keep the decoder output one gate from the FIFO.
+  // The returned line is taken ungated, even for an error beat, to keep the
+  // decoder output one gate from the FIFO. Error beats are cleared on the read
+  // side instead, by the real-line bit of each entry.
   assign arrive           = tag_pop;
   assign arrive_beat.data = ret_data;
   assign arrive_beat.resp = tag_head.real_line ? (ret_err ? RESP_SLVERR : RESP_OKAY) : tag_head.resp;
@@ -409,15 +412,17 @@ module nvmc_axi_slave (
   // push. This keeps rready out of the write enables of the 1,215 entry bits.
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
-      fifo_tail  <= FIFO_DEPTH'(1);
-      fifo_count <= '0;
+      fifo_tail   <= FIFO_DEPTH'(1);
+      fifo_count  <= '0;
+      fifo_line_q <= '0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         fifo_q[i] <= '0;
       end
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         if (arrive && fifo_tail[i]) begin
-          fifo_q[i] <= arrive_beat;
+          fifo_q[i]      <= arrive_beat;
+          fifo_line_q[i] <= tag_head.real_line;
         end
       end
       if (fifo_push) begin
@@ -441,16 +446,27 @@ module nvmc_axi_slave (
     localparam int LOW = s * SLICE_BITS;
 
     logic [SLICE_BITS-1:0] stored;
+    logic [SLICE_BITS-1:0] arrive_select;
+    logic [FIFO_DEPTH-1:0] line_head;
     logic                  slice_ready;
     logic                  slice_pop;
     logic                  slice_push;
     logic                  take_arrive;
+    logic                  take_line;
     logic                  keep;
+
+    // Data bits of an error beat read zero. Both selects are ANDed with
+    // register-derived real-line flags, never with the returned line.
+    assign line_head = slice_head_q[s] & fifo_line_q;
+    assign take_line = take_arrive && tag_head.real_line;
 
     always_comb begin
       stored = '0;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        stored = stored | (fifo_q[i][LOW +: SLICE_BITS] & {SLICE_BITS{slice_head_q[s][i]}});
+      for (int b = 0; b < SLICE_BITS; b++) begin
+        for (int i = 0; i < FIFO_DEPTH; i++) begin
+          stored[b] = stored[b] | (fifo_q[i][LOW + b] & ((LOW + b >= DATA_LOW) ? line_head[i] : slice_head_q[s][i]));
+        end
+        arrive_select[b] = (LOW + b >= DATA_LOW) ? take_line : take_arrive;
       end
     end
 
@@ -482,7 +498,7 @@ module nvmc_axi_slave (
       if (!rst_a_n) begin
         r_beat_q[LOW +: SLICE_BITS] <= '0;
       end else begin
-        r_beat_q[LOW +: SLICE_BITS] <= (arrive_beat[LOW +: SLICE_BITS] & {SLICE_BITS{take_arrive}})
+        r_beat_q[LOW +: SLICE_BITS] <= (arrive_beat[LOW +: SLICE_BITS] & arrive_select)
                                      | (stored & {SLICE_BITS{slice_pop}})
                                      | (r_beat_q[LOW +: SLICE_BITS] & {SLICE_BITS{keep}});
       end
@@ -648,6 +664,10 @@ module nvmc_axi_slave (
     !(fifo_push && !fifo_pop && (fifo_count == FIFO_COUNT_BITS'(FIFO_DEPTH))));
   assert property (@(posedge clk) disable iff (!rst_a_n)
     !(slot_fire && !tag_pop && (tag_count == (TAG_BITS + 1)'(TAG_DEPTH))));
+
+  // error beats carry no data
+  assert property (@(posedge clk) disable iff (!rst_a_n)
+    !(r_valid_q && (r_beat_q.resp == RESP_DECERR) && (r_beat_q.data != '0)));
 
   // copies of the read select agree
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_check
