@@ -26,6 +26,40 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Nets of the clock network, walked from the clock port buffers through
+# buffers, the clock muxes and the clock gates. A net that reaches any other
+# input, a register or macro clock pin, is a leaf.
+proc clock_nets {} {
+  global block
+  set found [dict create]
+  set pending {}
+  foreach port {clk lite_clk tck} {
+    lappend pending [$block findNet ${port}_buffered]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $found $net]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_mux2_* $master] && $pin in {A0 A1}} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[$iterm isInputSignal]} {
+        set leaf 1
+      }
+    }
+    dict set found $net $leaf
+  }
+  return $found
+}
+
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
@@ -72,6 +106,70 @@ set tap_root [new_buffer tap_clock_root sg13g2_buf_8 [list [expr {$x_sum / $load
 [$tap_root findITerm X] connect $tap_net
 [$tap_root findITerm A] connect $tck_net
 
+# ============================================================================
+# Clock port buffers
+# ============================================================================
+
+# Each clock port drives one strong buffer beside its pin. Left to the
+# port's own driver, the clk port of run 9 drove 1.2 mm of wire to the clock
+# mux, which took 0.32 ns and reached the mux with 0.38 ns of slew.
+foreach port {clk lite_clk tck} {
+  set port_net [[$block findBTerm $port] getNet]
+  set net [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [[$block findBTerm $port] getBBox]
+  set location [list [expr {[$box xMin] - 30 * $dbu}] [$box yMin]]
+  set buffer [new_buffer ${port}_port_buffer sg13g2_buf_16 $location]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+}
+
+# ============================================================================
+# Clock mux outputs and clock gates
+# ============================================================================
+
+# A clock mux (sg13g2_mux2_2) drives one sg13g2_buf_16 beside it, and the
+# tree hangs on that buffer. Run 9's core mux drove both tree roots over
+# 0.22 pF and reached them with 0.65 ns of slew.
+foreach {mux_name root_name} {u_core_clock_mux.u_cell core_clock_root u_lite_clock_mux.u_cell lite_clock_root} {
+  set mux [$block findInst $mux_name]
+  set mux_net [[$mux findITerm X] getNet]
+  set net [odb::dbNet_create $block ${root_name}_net]
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set buffer [new_buffer $root_name sg13g2_buf_16 [$mux getLocation]]
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm X] connect $net
+}
+
+# The clock gate has only a single-strength variant, so each gate is placed
+# at the centre of the registers it drives, where the tree builder puts the
+# root of the gated tree. Far from it, the decoder gate took 0.52 ns to
+# drive its own output wire.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set x_min 1e12
+  set y_min 1e12
+  set x_max 0
+  set y_max 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  $inst setLocation [expr {round(($x_min + $x_max) / 2)}] [expr {round(($y_min + $y_max) / 2)}]
+}
+
 set_placement_padding -global -left 1 -right 1
 
 # Spare groups are fixed where their stage legalized them without padding,
@@ -83,65 +181,97 @@ detailed_placement
 # Clock tree
 # ============================================================================
 
+# The clock muxes' tck inputs are left off the tck net while the tree is
+# built. Taken as leaves of tck, they were balanced against the TAP tree by a
+# chain of delay buffers (2 ns in scan shift), and the tck balance put more
+# delay buffers inside the core tree, where they skewed clk as well.
+set tck_net [$block findNet tck_buffered]
+set mux_tck_pins {}
+foreach mux_name {u_core_clock_mux.u_cell u_lite_clock_mux.u_cell} {
+  set pin [[$block findInst $mux_name] findITerm A1]
+  $pin disconnect
+  lappend mux_tck_pins $pin
+}
+
+# Trunk stages are sg13g2_buf_16 at up to 250 um apart, so that the tree is
+# a few strong stages deep instead of a chain of sg13g2_buf_8 every 100 um.
 # Liberty allows a fanout of 8 on every net, the clock nets included, so the
 # leaf clusters hold eight sinks at most.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -tree_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 250 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# The tree builder balances the clock muxes' tck inputs, which it sees as
-# leaves, against the TAP tree and puts a chain of delay buffers ahead of
-# them. In scan shift that chain added 2 ns to every core register, so the
-# muxes are taken back to the tck port and the chain is removed.
-set tck_net [[$block findBTerm tck] getNet]
-set chain {}
-foreach mux_name {u_core_clock_mux.u_cell u_lite_clock_mux.u_cell} {
-  set pin [[$block findInst $mux_name] findITerm A1]
-  set net [$pin getNet]
-  while {$net ne $tck_net} {
+foreach pin $mux_tck_pins {
+  $pin connect $tck_net
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# The tree builder wires a sink far from its cluster straight to a trunk
+# buffer, and run 9 had 0.7 ns of slew at such a register and at the input
+# of one leaf buffer. Where a clock net has register or macro pins over
+# 100 ps, or tree cell inputs over 250 ps, at the slow corner, an
+# sg13g2_buf_16 halfway between its driver and those loads takes them over.
+# Tree cells get the wider limit because a split costs a stage of delay on
+# that branch alone.
+proc split_slow_nets {prefix} {
+  global dbu
+  set count 0
+  dict for {net leaf} [clock_nets] {
     set driver {}
+    set loads {}
+    set x_sum 0.0
+    set y_sum 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        continue
       }
+      set master [[$iterm getInst] getMaster]
+      set limit [expr {[$master isSequential] || [$master isBlock] ? 0.100 : 0.250}]
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $limit} continue
+      lappend loads $pin
+      lassign [[$iterm getInst] getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      error "$mux_name/A1 is not reached from tck through buffers"
-    }
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
+    if {![llength $loads] || $driver eq ""} continue
+    lassign [$driver getLocation] x y
+    set location [list [expr {($x + $x_sum / [llength $loads]) / 2.0 / $dbu}] \
+                       [expr {($y + $y_sum / [llength $loads]) / 2.0 / $dbu}]]
+    set name ${prefix}_$count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr count
   }
-  $pin disconnect
-  $pin connect $tck_net
+  return $count
 }
-set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  set remaining {}
-  foreach inst [lsort -unique $chain] {
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      set changed 1
-    } else {
-      lappend remaining $inst
-    }
-  }
-  set chain $remaining
-}
-puts "tck: $removed buffers removed ahead of the clock muxes"
 
-set_propagated_clock [all_clocks]
+# A split can leave the far half still too slow, so up to three rounds run
+set slew_buffers 0
+foreach round {1 2 3} {
+  set split [split_slow_nets clock_slew_$round]
+  puts "clock slew: round $round, $split nets split"
+  incr slew_buffers $split
+  if {!$split} break
+  estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -203,6 +333,29 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# Trunk wiring rule
+# ============================================================================
+
+# Trunk nets take double width and double spacing on Metal3 to Metal5, which
+# halves their resistance and their coupling. A net that reaches a register
+# or a macro clock pin is a leaf and keeps the default rule.
+create_ndr -name clock_trunk \
+  -width   {Metal3 0.40 Metal4 0.40 Metal5 0.40} \
+  -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42}
+
+set trunk_nets 0
+set leaf_nets 0
+dict for {net leaf} [clock_nets] {
+  if {$leaf} {
+    incr leaf_nets
+  } else {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock nets: $trunk_nets on the trunk rule, $leaf_nets leaves"
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -228,6 +381,7 @@ report_stage cts
 set file [open $report_dir/5_1_cts_balance.rpt w]
 puts $file "lite_clk root delay buffers  $lite_buffers"
 puts $file "tck root delay buffers       $tap_buffers"
+puts $file "clock slew buffers           $slew_buffers"
 foreach clock {clk lite_clk tck} {
   foreach corner {slow fast} {
     puts $file [format "mean arrival %-9s %-5s %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
