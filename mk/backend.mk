@@ -94,6 +94,14 @@ final-reports: $(BACKEND_BUILD)/6_final.odb
 	  cat $(REPORTS)/6_final_$$mode.rpt; \
 	done
 
+# Clock insertion, skew, depth and slew of one database, by mode and corner
+CLOCK_DB ?= $(BACKEND_BUILD)/5_1_cts.odb
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(REPORTS)
+	sh scripts/clock_report.tcl $(CLOCK_DB) | tee $(REPORTS)/$(notdir $(basename $(CLOCK_DB)))_clocks.rpt
+
 .PHONY: cts spares_decap route fill eco final gds signoff
 cts:          $(BACKEND_BUILD)/5_1_cts.odb cts-reports
 spares_decap: $(BACKEND_BUILD)/4_2_spares_decap.odb
