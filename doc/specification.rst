@@ -621,10 +621,83 @@ Clock tree and gating
 The clk tree drives every core register and the SRAM clock pins. Clock gates
 (``nvmc_clock_gate``, with the test enable on ``scan_en``) stop each write
 engine while no page is programmed, the decoder pipeline while no read is in it,
-and the test logic while no test runs. The lite_clk tree is balanced to the clk
-tree because their paths are timed as synchronous. In shift mode the TAP's tck
-tree is balanced to the insertion delay of the core tree behind the clock mux,
-so that every port register of tck arrives near the mean.
+and the test logic while no test runs.
+
+Each clock port drives an sg13g2_buf_16 beside its pin. The clk and lite_clk
+trees hang on an sg13g2_buf_16 beside their clock mux, and the TAP registers
+on an sg13g2_buf_8 at their centre, fed from the tck port buffer. The stages
+from the port to the registers are listed below.
+
+==========  ==============  ======================================================
+Stage       Cell            Placement and load
+==========  ==============  ======================================================
+Port        sg13g2_buf_16   beside the clock port
+Root        sg13g2_buf_16   beside the clock mux
+Trunk       sg13g2_buf_16   binary H-tree, stages at most 250 µm apart
+Gate        sg13g2_slgcp_1  at the centre of the registers it drives
+Leaf        sg13g2_buf_8    at most eight sinks within 60 µm
+SRAM clock  sg13g2_buf_4    beside each A_CLK pin, fed from a leaf
+==========  ==============  ======================================================
+
+Liberty limits every net to a fanout of eight, clock nets included, and this
+sets the size of the leaf clusters. The kit has a clock gate of a single
+strength only, so each gate is placed where the tree builder puts the root of
+its gated tree and drives a short wire. A register that lies far from the
+other sinks can be wired straight to a trunk stage. Where a clock net reaches
+a register or macro pin with more than 100 ps of slew at the slow corner, or a
+tree cell with more than 250 ps, an sg13g2_buf_16 is placed halfway between the
+driver and those loads.
+
+Trunk nets, which reach no register or macro pin, are routed with a non-default
+rule of double width (0.40 µm) and double spacing (0.42 µm) on Metal3 to
+Metal5. Leaf nets keep the default rule. Clock nets are routed on Metal3 to
+Metal5 only.
+
+The tree builder balances the gated trees against the free one. The lite_clk
+tree is then delayed at its root by sg13g2_buf_4 cells until its mean register
+arrival meets that of clk at the slow corner, because paths between the two are
+timed as synchronous. The TAP tree is delayed in the same way. The tck inputs of
+the clock muxes are joined only after the tree is built, so in shift mode tck
+reaches the core registers through the clk and lite_clk trees unchanged, and
+the TAP registers arrive with the chain ends.
+
+Sign-off holds every clock pin to 150 ps of slew at the typical corner, and the
+registers on port paths to 500 ps of their clock's mean arrival at every corner
+(1.2 ns for tck, which is 3 % of its period).
+
+Clock tree figures
+------------------
+
+The tree built on the placement of run 9 is compared below with the tree of
+run 9, both after the clock-tree stage and on placement parasitics. Figures
+are for clk at the slow corner unless stated, and arrival is the midpoint of
+early and late arrival at the register clock pins.
+
+===========================================  ===================  ===================
+Quantity                                     Run 9                This tree
+===========================================  ===================  ===================
+Cells from the clk port to a register        16 to 21             13 to 19
+Tree cells on the register paths             1,704                1,536
+Insertion min / mean / max (ns)              3.12 / 3.48 / 3.98   2.26 / 2.57 / 3.09
+Insertion mean, typical corner (ns)          2.37                 1.80
+Skew, max − min (ns)                         0.86                 0.82
+Worst clock pin slew, typical corner (ps)    779                  82
+Clock pins over 150 ps, typical corner       7                    0
+Worst port register from the mean (ns)       +0.503               +0.520
+lite_clk mean arrival (ns)                   3.64                 2.63
+tck mean in shift, worst port register (ns)  3.64, +0.495         2.61, +0.517
+Hold buffers inserted by the stage           2,221                1,610
+Logic cells after the stage                  59,221               58,427
+Setup slack, slow / hold slack, fast (ns)    +0.033 / +0.060      +0.073 / +0.064
+===========================================  ===================  ===================
+
+The AXI4 read data registers stand along the west edge, away from the trunk,
+and the latest of them (``s_axi_rdata[108]``) lies 20 ps outside the 500 ps
+window at the slow corner on these estimates. On global-route parasitics the
+tree kept its depth, but leaf nets that must pass the SRAM columns on Metal5
+reached 437 ps of slew at the slow corner, and one AXI4 read FIFO register lay
+0.60 ns after the mean. These figures were taken before the final form of the
+slew splits. The tree has not yet been routed in detail or extracted.
 
 Scan
 ----
