@@ -693,11 +693,12 @@ Setup slack, slow / hold slack, fast (ns)    +0.033 / +0.060      +0.073 / +0.06
 
 The AXI4 read data registers stand along the west edge, away from the trunk,
 and the latest of them (``s_axi_rdata[108]``) lies 20 ps outside the 500 ps
-window at the slow corner on these estimates. On global-route parasitics the
-tree kept its depth, but leaf nets that must pass the SRAM columns on Metal5
-reached 437 ps of slew at the slow corner, and one AXI4 read FIFO register lay
-0.60 ns after the mean. These figures were taken before the final form of the
-slew splits. The tree has not yet been routed in detail or extracted.
+window at the slow corner on these estimates. Global routing of this tree
+left no overflow with the trunk rule on 423 nets. On its parasitics the mean
+clk arrival is 2.46 ns, but a leaf near the retry queue of engine 0 reaches
+331 ps of slew at the slow corner, and an AXI4 read FIFO register
+(``u_axi_slave.fifo_q[739]``) lies 0.73 ns after the mean. The tree has not
+yet been routed in detail or extracted.
 
 Scan
 ----
