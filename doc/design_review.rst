@@ -286,7 +286,7 @@ through it and by simulation. The fault found is listed below.
      - test=latency_ecc, with the read monitor checking zero data on every
        DECERR beat and on every beat of a refused burst, and one DECERR and
        one FIXED read directly after a line read for another ID
-     - open
+     - passed (bench)
 
 Apart from the data of error beats, the change behaves as the design before
 it, cycle by cycle. The R channel before and after the change was simulated
