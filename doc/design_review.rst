@@ -111,9 +111,12 @@ that the covering run cannot be made yet.
      - The TAP's tck tree is balanced to the insertion delay of the core tree
        behind the clock mux.
      - ``signoff`` clocks check in mode shift, after clock tree synthesis
-     - open: after the tree of run 7 the flow's own report puts every tck
-       port register within 0.40 ns of the mean (window 1.2 ns) in shift;
-       the sign-off clocks check has not run
+     - open: sign-off's clocks check on run 9's final database found 44 of
+       2,921 tck port registers in shift outside the 1.2 ns window (up to
+       1.595 ns), all behind the two clock nets that run 9's ECO stage
+       routed again. The reworked tree puts every tck port register within
+       0.517 ns of the mean after the tree (``scripts/clock_report.tcl`` on
+       run 9's placement)
    * - DR-9
      - The east column was 784.00 µm wide for macros 784.48 µm wide, and the
        channel under TL0 and TL1 was 67.7 µm against the 70 µm rule.
