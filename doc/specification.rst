@@ -690,6 +690,42 @@ with ideal clocks, 5 % OCV and the uncertainties, the worst setup slack is
 endpoints fail (run 5 in ``runs/``). Timing after the clock tree, repair and extraction
 is not yet known.
 
+Wire estimates
+--------------
+
+Timing repair before detailed routing judges each wire by its global route,
+and the estimates from placement judge it by its Steiner length. The values
+per unit length below are fitted to the extraction of run 9's first detailed
+route, which uses the rules and via resistances of sign-off's typical corner.
+The layer values are fitted over the 7,594 signal nets whose global route is
+longer than 200 µm, since the long nets carry the wire delay of the critical
+paths. The vias keep the technology's 20 Ω, except Via1 at half of that,
+because the estimate counts two Via1 cuts at each pin where the router places
+one. Metal1 carries no signal route and takes the technology's sheet
+resistance and the Metal2 capacitance. For the placement values, capacitance is
+fitted over every net and resistance over nets longer than 100 µm, because the
+resistance of a short net is mostly its vias and adds little delay.
+
+=======================  ============  ============
+Layer or wires           R (Ω/µm)      C (fF/µm)
+=======================  ============  ============
+Metal1                   0.84          0.170
+Metal2                   0.92          0.168
+Metal3                   0.46          0.192
+Metal4                   0.46          0.199
+Metal5                   0.59          0.208
+Signal, from placement   1.38          0.206
+Clock, from placement    1.89          0.214
+=======================  ============  ============
+
+Sign-off extracts the slow corner with 12 % more capacitance and the fast
+corner with 12 % less, and the global-route stage scales its estimates in the
+same way. On the 300 worst setup endpoints of run 9, the fitted estimate gave a
+slack 0.06 ns below the extraction on average, and four in five of them lay
+between 0.22 ns below and 0.19 ns above it. Repair at global route therefore
+aims at 0.15 ns of setup slack at the slow corner and 0.05 ns of hold slack at
+both corners, so that the routed design has little left to repair.
+
 IR drop and current density
 ---------------------------
 

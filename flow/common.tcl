@@ -33,6 +33,48 @@ proc read_timing_libraries {} {
 }
 
 # ============================================================================
+# Wire parasitics
+# ============================================================================
+
+# Per unit length in kohm/um and pF/um, fitted to the extraction of run 9's
+# first detailed route. Via1 takes half the cut's 20 ohm because the global
+# route estimate puts two Via1 cuts at each pin where the router puts one.
+# A capacitance scale can be given for each corner to follow sign-off's
+# extraction corners. Without one, every corner gets the nominal values.
+proc set_wire_estimates {{corner_scales {}}} {
+  set layers {
+    Metal1  0.84e-3  1.70e-4
+    Metal2  0.92e-3  1.68e-4
+    Metal3  0.46e-3  1.92e-4
+    Metal4  0.46e-3  1.99e-4
+    Metal5  0.59e-3  2.08e-4
+  }
+  set cuts {
+    Via1     10.0e-3
+    Via2     20.0e-3
+    Via3     20.0e-3
+    Via4     20.0e-3
+    TopVia1   4.0e-3
+    TopVia2   2.2e-3
+  }
+  if {![dict size $corner_scales]} {
+    set corner_scales {{} 1.0}
+  }
+  dict for {corner scale} $corner_scales {
+    set selection [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc {*}$selection -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {cut resistance} $cuts {
+      set_layer_rc {*}$selection -via $cut -resistance $resistance
+    }
+    set_wire_rc {*}$selection -signal -resistance 1.38e-3 -capacitance [expr {2.06e-4 * $scale}]
+    set_wire_rc {*}$selection -clock  -resistance 1.89e-3 -capacitance [expr {2.14e-4 * $scale}]
+  }
+}
+
+# ============================================================================
 # Clock roots
 # ============================================================================
 

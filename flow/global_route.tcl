@@ -7,6 +7,10 @@ source [file dirname [info script]]/backend.tcl
 open_stage 5_1_cts.odb
 read_routed_constraints
 
+# Sign-off extracts the slow corner with 12 % more capacitance and the fast
+# corner with 12 % less, so the estimates follow it.
+set_wire_estimates {slow 1.12 fast 0.88}
+
 set report_dir $::env(REPORT_DIR)
 
 # Clock nets stay off Metal1 and Metal2, whose resistance put up to 0.75 ns
@@ -36,18 +40,26 @@ report_stage grt
 # Incremental repair
 # ============================================================================
 
-# Timing repair on routed estimates takes minutes per thousand moves, so
-# it is bounded here and the rest is left to the ECO stage after routing.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_utilization 70 -max_iterations 4000
-repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair.rpt
+# Setup is repaired to 0.15 ns and hold to 0.05 ns, which covers most of the
+# spread of the estimate against the routed extraction on the worst paths.
+# Legalization and the incremental route after one round took fast-corner
+# hold from +0.050 to -0.098 ns on run 9's tree, so a second, shorter round
+# repairs on the new routes.
+proc repair_round {stage iterations} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.15 -max_utilization 70 -max_iterations $iterations
+  repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_1_congestion_$stage.rpt
 
-estimate_parasitics -global_routing
-report_stage grt_repair
+  estimate_parasitics -global_routing
+  report_stage $stage
+}
+
+repair_round grt_repair 4000
+repair_round grt_repair2 1000
 
 # ============================================================================
 # Antennas
