@@ -42,9 +42,10 @@ report_stage grt
 
 # Setup is repaired to 0.15 ns and hold to 0.05 ns, which covers most of the
 # spread of the estimate against the routed extraction on the worst paths.
-# Legalization and the incremental route after one round took fast-corner
-# hold from +0.050 to -0.098 ns on run 9's tree, so a second, shorter round
-# repairs on the new routes.
+# On run 9's tree, legalization and the incremental route after the first
+# round took fast-corner hold from +0.050 to -0.034 ns, and the antenna
+# repair took it from +0.051 to -0.021 ns after a second round. The second,
+# shorter round therefore follows the antenna repair.
 proc repair_round {stage iterations} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
@@ -59,13 +60,13 @@ proc repair_round {stage iterations} {
 }
 
 repair_round grt_repair 4000
-repair_round grt_repair2 1000
 
 # ============================================================================
 # Antennas
 # ============================================================================
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_round grt_repair2 1000
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 
 # ============================================================================
