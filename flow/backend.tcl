@@ -34,7 +34,7 @@ proc read_routed_constraints {{sdc ""}} {
   }
   set ::clock_tree_built 1
   read_checked_sdc $sdc
-  source $platform_dir/setRC.tcl
+  set_wire_estimates {slow 1.12 fast 0.88}
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
 }
 
@@ -184,11 +184,24 @@ proc report_port_registers {file {data_pins D}} {
   }
 }
 
-# Extraction is annotated through a SPEF, which both corners read
+# The kit's extraction rules are nominal. Sign-off extracts the slow corner
+# with 12 % more capacitance and the fast corner with 12 % less, so each
+# corner reads a copy of the SPEF with its capacitance unit scaled.
 proc extract_routed {spef} {
   global platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec awk "/^\\*C_UNIT 1 PF\$/ { print \"*C_UNIT $scale PF\"; found++; next } { print } END { exit found != 1 }" \
+      $spef > $scaled
+  }
+  read_routed_parasitics [file rootname $spef]
+}
+
+proc read_routed_parasitics {base} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
 }

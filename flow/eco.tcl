@@ -16,7 +16,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 # Extraction before write_db would drop the router's patches from the
 # database, so each round reads the extraction of the round before and
 # extracts its own only after writing.
-read_spef $::env(OUT_DIR)/$input.spef
+read_routed_parasitics $::env(OUT_DIR)/$input
 report_stage eco_${round}_before
 
 # ============================================================================
@@ -32,7 +32,9 @@ set routed [routed_repair "eco round $round" $antennas 8 $::env(REPORT_DIR)/${ou
 write_db $::env(OUT_DIR)/$output.odb
 write_def $::env(OUT_DIR)/$output.def
 if {$routed < 0} {
-  file copy -force $::env(OUT_DIR)/$input.spef $::env(OUT_DIR)/$output.spef
+  foreach suffix {.spef _slow.spef _fast.spef} {
+    file copy -force $::env(OUT_DIR)/$input$suffix $::env(OUT_DIR)/$output$suffix
+  }
   set file [open $::env(OUT_DIR)/$output.clean w]
   close $file
   exit

@@ -7,7 +7,7 @@ source [file dirname [info script]]/common.tcl
 read_db $::env(OUT_DIR)/3_pdn.odb
 read_timing_libraries
 read_checked_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+set_wire_estimates {{} 1.12}
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # ============================================================================

@@ -9,7 +9,7 @@ source [file dirname [info script]]/backend.tcl
 # displace.
 open_stage 4_place.odb
 read_checked_sdc $::env(SDC_FUNC)
-source $platform_dir/setRC.tcl
+set_wire_estimates {slow 1.12 fast 0.88}
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 set block [ord::get_db_block]
