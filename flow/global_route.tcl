@@ -30,31 +30,6 @@ set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
-# The band between the SRAM columns carries the die's north-south traffic
-# over its densest cells, and it held 69 % of the first pass's markers in
-# run 9, most of them Metal2 shorts and spacing. Metal2 keeps 0.30 in
-# reserve there, which on run 9's placement moved 15 % of the Metal2 demand
-# to Metal4 without overflow and cut the first pass's markers
-# (runs/routing_trials.rst). Raising it on the whole die overflowed.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set band_west [$die xMin]
-set band_east [$die xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMin] + [$box xMax] < [$die xMax]} {
-    set band_west [expr {max($band_west, [$box xMax])}]
-  } else {
-    set band_east [expr {min($band_east, [$box xMin])}]
-  }
-}
-set band [list [expr {$band_west / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-  [expr {$band_east / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-puts "Metal2 reserve 0.30 between the SRAM columns: $band um"
-set_global_routing_region_adjustment $band -layer Metal2 -adjustment 0.30
-
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
 
