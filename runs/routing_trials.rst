@@ -1,0 +1,97 @@
+Where the first route's markers are
+===================================
+
+Run 9's first detailed route began with 54,748 markers after its first pass
+and needed 13 passes (2 h 55 min on 12 threads); the global route before it
+had no overflow. The first pass was run again on run 9's globally routed
+database (6_1_grt.odb, ``detailed_route -droute_end_iter 0``, 3 threads), which
+gave the same 54,748 markers, and its report was drawn over the layout with
+``runs/marker_map.py``. The global route's demand per layer and the pin count
+per 100 um square came from ``runs/guide_map.tcl`` on the same database.
+
+Markers
+-------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54748.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0   7590      0    237      0    198      0     44
+   Recheck            113      0   7099      0   3345      0   1464      0    638
+   Short                0     85  22130    132   8695     10   1218     16   1722
+
+   markers per 100 um column in x (28,324 in the report):
+     0:463 100:553 200:526 300:626 400:807 500:696 600:764 700:1138 800:2902
+     900:4429 1000:3485 1100:3497 1200:3224 1300:2082 1400:965 1500:1121
+     1600:546 1700:259 1800:119 1900:66 2000:25 2100:31
+
+Of the markers in the report, 69 % lie in the band between the two SRAM
+columns (x 800 to 1,300 um), over its whole height, and most of the rest in the
+channels of the west column. In that band the global route's Metal2 guides
+fill 80 to 110 % of the tracks' length in every 100 um square, against 20 to
+50 % west of it, and the cells carry 1,000 to 1,400 signal pins a square.
+Metal4 there is filled to 50 to 80 % and Metal5 to under 30 %. Over the whole
+die the global route used Metal2 to 40 %, Metal3 to 41 %, Metal4 to 18 % and
+Metal5 to 12 % of their derated capacity.
+
+The power grid's via stacks are not the cause: the 9,365 stacks from Metal1
+to TopMetal1 stand under the TopMetal1 straps, which cover 13.2 % of the
+width, and only 9.6 % of the markers lie under them.
+
+Global-route trials
+-------------------
+
+Each trial routed run 9's globally routed database again with other Metal2 to
+Metal5 adjustments, one thread each (timing with the platform's wire values,
+before the calibration of the wire estimates):
+
+.. code-block:: text
+
+   trial  adjustment M2/M3/M4/M5        overflow          GR time  wire (m)  M2 / M4 demand    setup / hold(fast)
+   A      0.15/0.05/0/0 (run 9)          none              5:35     7.27      227,056 / 127,028  -0.418 / -0.093
+   B      0.35/0.20/0.05/0.05            cleared after 30  17:49    7.52      196,720 / 161,226  -2.236 / -0.345
+   C      0.55/0.40/0.10/0.10            stopped after 15 extra iterations
+   D      0.65/0.50/0.15/0.15            stopped after 15 extra iterations
+   E      A, band M2 0.40 and M3 0.15    stopped after 9 extra iterations
+   F      A, band (x 800 to 1,400) M2 0.30 cleared in a few 6:23     7.37      191,770 / 161,326  -0.566 / -0.150
+
+A reserve on the whole die overflows or detours (B's setup worsens by 1.8 ns).
+A reserve of 0.30 on Metal2 in the band alone (F) cleared its overflow in a
+few iterations, with 1.3 % more wire, 0.15 ns less setup and 15 % of the
+Metal2 demand moved to Metal4 on the face of it. Its log shows why it looked
+so easy:
+
+.. code-block:: text
+
+   [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65527
+   Metal2     Vertical       704624      11498388          -1531.85%
+
+The region adjustment subtracts its share of the tracks from gcells whose
+Metal2 capacity is already 0, and the capacity wraps to 65,527 tracks (252
+gcells in trial F and E). The router was then free to put any number of
+Metal2 wires there, so F's figures are not a fair measure of the reserve.
+
+First pass on trial F
+---------------------
+
+The first pass on trial F's database (same placement, 3 threads):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49587.   (run 9: 54,748)
+
+The pass ended 9.4 % lower, although three quarters of the way through it had
+been 18 to 29 % lower, and some of its guides ran through the gcells whose
+capacity had wrapped.
+
+Change
+------
+
+The reserve in the band went into the global-route stage (93be5ba) for run 10,
+whose global route showed the same underflow (96 gcells) and then ran into
+overflow iterations. It was taken out again (42e8e08), and run 10 routes
+with the stage as run 9 had it. The cause of the markers stands as found
+above, and the fix remains open: a reserve that respects blocked gcells
+(smaller regions, or one cut around the blocked gcells), cell padding where
+pins crowd in the band, and keeping nets from crossing the SRAM columns were
+not tried. No full route of a trial database was run.
