@@ -88,3 +88,17 @@ back the guides of 5 clock nets that the incremental route had changed:
    [INFO RSZ-0032] Inserted 196 hold buffers.
    eco round 1: 633 nets to route again, 5 of them clock nets
    eco round 1: guides of 5 untouched clock nets put back _00175_ sram_clock_2 sram_clock_0 tap_clock_delay_5_net25588 delaynet_36_clk
+
+The round's detailed route (eight passes at most) started from 12,362
+markers, where run 9's had started from 33,631, and fell to 69 in six
+passes; the trial was stopped by its own time limit of 2.5 hours during the
+seventh, since it ran on 3 threads beside other jobs:
+
+.. code-block:: text
+
+   pass      0       1      2     3     4     5
+   markers   12,362  1,629  1,349 243   139   69
+   minutes   58      37     12    13    7     3
+
+Not measured in this trial: timing and antennas after the round's route,
+and the second and third rounds.
