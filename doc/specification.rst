@@ -647,9 +647,53 @@ has a group within 100 µm, which a grid of groups at a 141 µm pitch gives.
 The sites that remain free in the rows after global routing are filled with
 decap, and fill cells take only the gaps narrower than the smallest decap.
 The rows then carry enough Activ, GatPoly and Metal1 for the kit's global
-densities (35 %, 15 % and 35 %), which plain fill cells did not give. Metal,
-Activ and GatPoly fill outside the rows are added in the GDS and must pass
-every density window, including the 800 µm windows that hold the keep-out.
+densities (35 %, 15 % and 35 %), which plain fill cells did not give.
+
+Fill is added to the top cell of the GDS as it is streamed, on the fill
+datatype of each layer, and the fuse keep-out and a 1 µm band inside the die
+edge get none. The SRAMs draw their own Metal1 to Metal4 at 38 to 48 %, so
+those layers are filled only 1 µm clear of the macro outlines, and Metal5 is
+also filled over them. Metal fill is cut from the area that lies at least
+0.45 µm from drawn metal and 1 µm from TRANS. A grid of 5 µm squares divides
+that area, so no fill shape is wider than the kit allows. Each piece is a
+rectangle at least 1 µm wide, and a piece that would form a staircase is cut
+into slabs that stay 0.45 µm apart. Metal1 is filled only over fill cells and
+outside the rows. Activ, GatPoly, TopMetal1 and TopMetal2 take fixed shapes
+(3.4 µm, 5 × 1.4 µm and 5 × 10 µm) outside the cells and macros. The gap
+between grid squares sets the density of open areas, as listed below.
+
+======  ======  ======  ===========  ============
+Layer   Square  Gap     Open area    Over SRAMs
+======  ======  ======  ===========  ============
+Metal1  5 µm    0.5 µm  83 %         no
+Metal2  5 µm    0.5 µm  83 %         no
+Metal3  5 µm    0.5 µm  83 %         no
+Metal4  5 µm    1.2 µm  65 %         no
+Metal5  5 µm    2.6 µm  43 %         yes
+======  ======  ======  ===========  ============
+
+The GDS stage measures every layer as the kit's rules count it, over the die
+and over 800 µm windows at a 400 µm step, with a last row and column on the
+top and right edges. It prints the global density and the lowest and highest
+window, and it fails when a layer misses a limit. The limits are read from the
+kit. On the final DEF of run 9 it gave the densities below.
+
+=========  ======  ==============  ==============  ===============
+Layer      Global  Lowest window   Highest window  Limits (global)
+=========  ======  ==============  ==============  ===============
+Activ      37.0 %  28.1 %          40.3 %          35 to 55 %
+GatPoly    24.0 %  19.7 %          30.5 %          at least 15 %
+Metal1     39.7 %  29.7 %          43.6 %          35 to 60 %
+Metal2     37.3 %  28.5 %          54.1 %          35 to 60 %
+Metal3     38.8 %  31.1 %          53.9 %          35 to 60 %
+Metal4     44.4 %  36.9 %          54.2 %          35 to 60 %
+Metal5     36.9 %  26.2 %          42.9 %          35 to 60 %
+TopMetal1  37.9 %  27.1 %          40.4 %          25 to 70 %
+TopMetal2  39.5 %  28.2 %          42.2 %          25 to 70 %
+=========  ======  ==============  ==============  ===============
+
+Windows of Activ and Metal1 to Metal5 must hold 25 % to 65 % (Activ) or 25 %
+to 75 % (metals), including the windows that hold the keep-out.
 
 Every signal port is driven by, or drives, one buffer placed beside its pin.
 The ECO stage inserts the buffers that the placed netlist lacks.
