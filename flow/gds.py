@@ -163,7 +163,8 @@ def fill(region, cell, width, height, spacing, tile_box):
 
 # Each grid square belongs to the tile that holds its lower-left corner, so
 # the tiles need not line up with the grid. An opening by the least width
-# drops slivers first.
+# drops slivers, but where it cuts a neck it can leave two pieces closer than
+# the fill spacing, and such pieces are dropped whole.
 def metal_fill(area, blocked, square, gap, tile_box):
     pitch = micron(square + gap)
     size = micron(square)
@@ -178,6 +179,9 @@ def metal_fill(area, blocked, square, gap, tile_box):
     result = shapes.rectangles()
     for polygon in shapes.non_rectangles().each():
         result.insert(rectangles_from(polygon))
+    errors = result.space_check(micron(fill_space))
+    if not errors.is_empty():
+        result -= result.interacting(errors.polygons(1))
     return result
 
 
