@@ -46,10 +46,6 @@ report_stage grt
 # round took fast-corner hold from +0.050 to -0.034 ns, and the antenna
 # repair took it from +0.051 to -0.021 ns after a second round. The second,
 # shorter round therefore follows the antenna repair.
-# The incremental route stops with GRT-0232 where the repair's cells crowd
-# (run 10, at the channel mouth of the west column after its hold repair),
-# whatever -allow_congestion says. The round then routes the whole die
-# again, which may end with overflow and reports it, as the first route does.
 proc repair_round {stage iterations} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
@@ -57,11 +53,7 @@ proc repair_round {stage iterations} {
   repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
   detailed_placement
   check_placement -verbose
-  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_1_congestion_$stage.rpt} message]} {
-    puts "$stage: incremental route stopped ($message), the whole die is routed again"
-    global_route -congestion_iterations 30 -allow_congestion \
-      -congestion_report_file $::env(REPORT_DIR)/6_1_congestion_$stage.rpt -verbose
-  }
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_1_congestion_$stage.rpt
 
   estimate_parasitics -global_routing
   report_stage $stage
