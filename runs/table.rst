@@ -28,6 +28,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)
 9    sign-off (GDS)      -4.190     -747.6     -0.934     0         975    1,094,980   b4af6ca
      (resumed)
+10   global route        0.260      0.0        -0.555     0         n/a    n/a         b5ad5ac
+     (stopped)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -67,3 +69,9 @@ ECO stage, the final views, the GDS and sign-off: its timing is sign-off's
 on the final database (setup at the slow corner, the worst hold of all
 corners, which is also at the slow one), its DRC column the router's
 markers after the ECO stage's route, and its area sign-off's cell area.
+
+Run 10 is the first run of the RTL and flow changes after run 9, described in
+run10.rst. Its timing columns are the placed figures (slow corner, ideal
+clocks, the fitted wire estimates), and its overflow the first global
+route's, which cleared after 17 extra iterations. It stopped in the
+global-route stage's hold repair with GRT-0232 in three attempts.

@@ -148,6 +148,14 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
 
 ## Known weaknesses
 
+- Run 10 stops in the global-route stage: its hold repair at 534 endpoints
+  (worst at the retry queues' SRAM data inputs, -0.501 ns on the global
+  route's estimates against +0.076 ns after the tree) ends in GRT-0232
+  (routing congestion too high) at the west column's channel mouths
+  (`runs/run10.rst`). No run after run 9 has reached detailed route.
+- At placement `s_axi_rresp[1]` keeps +0.260 ns (run 10), short of the 0.3 ns
+  that the AXI4 port registers are held to; every other path into them has
+  0.3 ns or more.
 - The testbench fails from a random initial state (Verilator's
   `+verilator+rand+reset+2`) on about 60 % of seeds (24 of 40 for
   test=workload), while sign-off's bench and gate simulations pass. Two
