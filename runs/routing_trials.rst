@@ -25,7 +25,10 @@ Markers
      900:4429 1000:3485 1100:3497 1200:3224 1300:2082 1400:965 1500:1121
      1600:546 1700:259 1800:119 1900:66 2000:25 2100:31
 
-Of the markers in the report, 69 % lie in the band between the two SRAM
+.. image:: run9_pass0_markers.png
+   :width: 450
+
+Of the markers in the report (red, grown to 10 um), 69 % lie in the band between the two SRAM
 columns (x 800 to 1,300 um), over its whole height, and most of the rest in the
 channels of the west column. In that band the global route's Metal2 guides
 fill 80 to 110 % of the tracks' length in every 100 um square, against 20 to

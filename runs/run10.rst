@@ -47,6 +47,14 @@ seven xnor2 cells) to the response bit. The setup repair after stitching
 +0.346 ns with six endpoints short of its margin, and legalization took the
 rest.
 
+.. image:: nvmc_run10_place.png
+   :width: 400
+
+The placement picture shows where the band's crowding comes from: the
+cells fill the band between the SRAM columns and the west half to the
+density target of 0.60, while the east third below the keep-out holds
+little but the AXI4-Lite logic and the row ends stay empty.
+
 Clock tree
 ----------
 
