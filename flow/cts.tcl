@@ -264,16 +264,195 @@ proc split_slow_nets {prefix} {
 }
 
 # A split can leave the far half still too slow, so up to three rounds run
-set slew_buffers 0
-foreach round {1 2 3} {
-  set split [split_slow_nets clock_slew_$round]
-  puts "clock slew: round $round, $split nets split"
-  incr slew_buffers $split
-  if {!$split} break
+proc split_slow_rounds {prefix} {
+  set count 0
+  foreach round {1 2 3} {
+    set split [split_slow_nets ${prefix}_$round]
+    puts "clock slew: round $round, $split nets split"
+    incr count $split
+    if {!$split} break
+    estimate_parasitics -placement
+  }
+  detailed_placement
   estimate_parasitics -placement
+  return $count
 }
-detailed_placement
+
+set slew_buffers [split_slow_rounds clock_slew]
+
+# ============================================================================
+# Port register branch
+# ============================================================================
+
+# The tree builder hung some leaves far from their trunk stage, and the slew
+# splits on those long nets put the AXI4 read and north bank registers up
+# to 0.67 ns after the mean at the slow corner, beyond sign-off's 0.5 ns
+# window. Every ungated leaf that has a port register over 0.25 ns late is
+# moved to a branch of its own from the core clock root, which is delayed
+# at its base to meet the mean.
+set ::clock_tree_built 1
+set root_net [$block findNet core_clock_root_net]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# A leaf qualifies only if buffers alone lead from it to the core root, so
+# that no clock gate or mux is bypassed
+proc on_core_trunk {inst} {
+  global root_net
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq [$root_net getName]} {
+      return 1
+    }
+    set inst [driver_of $net]
+    if {$inst eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Ungated leaves with a late port register
+proc late_leaves {limit} {
+  global port_registers
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set leaves [dict create]
+  dict for {pin corners} $arrivals {
+    if {![dict exists $corners slow]} continue
+    if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} continue
+    set offset [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    if {$offset < $limit} continue
+    set driver [driver_of [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+    if {$driver ne "" && [on_core_trunk $driver]} {
+      dict set leaves $driver 1
+    }
+  }
+  return [dict keys $leaves]
+}
+
+# Halves at the median across the longer side, down to eight pins a group
+proc split_groups {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1]] [split_groups [lrange $sorted $half end]]]
+}
+
+proc iterm_item {iterm} {
+  global dbu
+  lassign [pin_location $iterm] x y
+  return [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc centre {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# One buffer ahead of the loads, returning its input
+proc buffer_loads {name iterms location} {
+  set loads [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location $location \
+    -buffer_name $name -net_name ${name}_net
+  return [[driver_of [[lindex $iterms 0] getNet]] findITerm A]
+}
+
 estimate_parasitics -placement
+set port_registers [port_register_names D]
+set moved [late_leaves 0.25]
+puts "port branch: [llength $moved] leaves moved"
+
+if {[llength $moved]} {
+  # Detach the leaves, then strip tree buffers left without loads
+  set branch_net [odb::dbNet_create $block port_branch_net]
+  set former_nets {}
+  set branch_items {}
+  foreach leaf $moved {
+    set input [$leaf findITerm A]
+    lappend former_nets [[$input getNet] getName]
+    $input disconnect
+    $input connect $branch_net
+    lappend branch_items [iterm_item $input]
+  }
+  set removed 0
+  foreach name [lsort -unique $former_nets] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && $net ne "" && [$net getName] ne [$root_net getName]} {
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set loaded 1
+        }
+      }
+      if {$loaded} break
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $next
+    }
+  }
+  puts "port branch: $removed tree buffers removed"
+
+  # Branch head at the centre of the leaves, fed from the core root
+  set head [new_buffer port_branch_head sg13g2_buf_16 [lmap value [centre $branch_items] {expr {round($value * $dbu)}}]]
+  [$head findITerm X] connect $branch_net
+  [$head findITerm A] connect $root_net
+  estimate_parasitics -placement
+
+  # Clusters of eight, level by level, until the head drives eight at most
+  set level 0
+  while {[llength $branch_items] > 8} {
+    set next_items {}
+    set group 0
+    foreach items [split_groups $branch_items] {
+      set input [buffer_loads port_branch_${level}_$group [lmap item $items {lindex $item 0}] [centre $items]]
+      lappend next_items [iterm_item $input]
+      incr group
+    }
+    set branch_items $next_items
+    incr level
+  }
+  puts "port branch: $level cluster levels"
+
+  # Trunk back to the core root
+  lassign [iterm_item [$head findITerm A]] - head_x head_y
+  lassign [iterm_item [[driver_of $root_net] findITerm X]] - root_x root_y
+  set length [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]
+  set stages [expr {int(ceil($length / 250.0)) - 1}]
+  set input [$head findITerm A]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set location [list [expr {$head_x + ($root_x - $head_x) * $fraction}] [expr {$head_y + ($root_y - $head_y) * $fraction}]]
+    set input [buffer_loads port_branch_trunk_$stage [list $input] $location]
+  }
+  set branch_base [$input getName]
+  puts "port branch: [format %.0f $length] um from the root, $stages trunk stages"
+  detailed_placement
+  estimate_parasitics -placement
+  incr slew_buffers [split_slow_rounds branch_slew]
+}
 
 # ============================================================================
 # Tree balance
@@ -283,23 +462,37 @@ estimate_parasitics -placement
 # registers are port registers of tck beside the chain ends on the core tree.
 # Both trees are therefore delayed at their root, one buffer at a time,
 # until their mean register arrival meets that of clk at the slow corner.
-set ::clock_tree_built 1
+proc clock_gap {target_clock clock} {
+  return [expr {[mean_clock_arrival $target_clock slow] - [mean_clock_arrival $clock slow]}]
+}
 
-proc mean_arrival {clock} {
-  return [mean_clock_arrival $clock slow]
+# The branch's port registers are centred on the clk mean by their midrange
+proc branch_gap {} {
+  global port_registers moved
+  lassign [::clock_arrival::measure clk] name arrivals means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} continue
+    set driver [driver_of [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+    if {$driver ni $moved} continue
+    lappend offsets [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+  }
+  puts [format "port branch: %d port registers from %+.3f to %+.3f ns" [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  return [expr {-([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2}]
 }
 
 # Each buffer goes between the root's load pin and its net, beside the pin
-proc delay_root {load_pin prefix target_clock clock} {
+proc delay_root {load_pin prefix gap_command} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [pin_location [[ord::get_db_block] findITerm $load_pin]] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set target [mean_arrival $target_clock]
   set added 0
   set step 0.1
-  set gap [expr {$target - [mean_arrival $clock]}]
+  set gap [eval $gap_command]
   while {$gap >= 0.04 && $added < 60} {
-    puts "balance $clock: [format %.3f $gap] ns short of $target_clock"
+    puts "balance $prefix: [format %.3f $gap] ns short"
     set batch [expr {max(1, int(0.8 * $gap / $step))}]
     for {set i 0} {$i < $batch} {incr i} {
       set name ${prefix}_delay_$added
@@ -309,10 +502,10 @@ proc delay_root {load_pin prefix target_clock clock} {
     }
     estimate_parasitics -placement
     set previous $gap
-    set gap [expr {$target - [mean_arrival $clock]}]
+    set gap [eval $gap_command]
     set step [expr {max(0.02, ($previous - $gap) / $batch)}]
   }
-  puts "balance $clock: [format %.3f $gap] ns short of $target_clock with $added buffers"
+  puts "balance $prefix: [format %.3f $gap] ns short with $added buffers"
   return $added
 }
 
@@ -327,8 +520,12 @@ if {[llength $lite_root] != 1} {
   error "lite_clk mux drives [llength $lite_root] pins, one tree root expected"
 }
 
-set lite_buffers [delay_root [lindex $lite_root 0] lite_clock clk lite_clk]
-set tap_buffers  [delay_root tap_clock_root/A tap_clock clk tck]
+set branch_buffers 0
+if {[llength $moved]} {
+  set branch_buffers [delay_root $branch_base port_branch branch_gap]
+}
+set lite_buffers   [delay_root [lindex $lite_root 0] lite_clock {clock_gap clk lite_clk}]
+set tap_buffers    [delay_root tap_clock_root/A tap_clock {clock_gap clk tck}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -379,6 +576,8 @@ report_stage cts
 # ============================================================================
 
 set file [open $report_dir/5_1_cts_balance.rpt w]
+puts $file "port branch leaves           [llength $moved]"
+puts $file "port branch delay buffers    $branch_buffers"
 puts $file "lite_clk root delay buffers  $lite_buffers"
 puts $file "tck root delay buffers       $tap_buffers"
 puts $file "clock slew buffers           $slew_buffers"
