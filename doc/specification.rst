@@ -726,6 +726,7 @@ Root        sg13g2_buf_16   beside the clock mux
 Trunk       sg13g2_buf_16   binary H-tree, stages at most 250 µm apart
 Gate        sg13g2_slgcp_1  at the centre of the registers it drives
 Leaf        sg13g2_buf_8    at most eight sinks within 60 µm
+Branch      sg13g2_buf_16   from the root to late port leaves, 250 µm stages
 SRAM clock  sg13g2_buf_4    beside each A_CLK pin, fed from a leaf
 ==========  ==============  ======================================================
 
@@ -737,6 +738,17 @@ other sinks can be wired straight to a trunk stage. Where a clock net reaches
 a register or macro pin with more than 100 ps of slew at the slow corner, or a
 tree cell with more than 250 ps, an sg13g2_buf_16 is placed halfway between the
 driver and those loads.
+
+A leaf hung far from its trunk stage, with splits on the way, reaches its
+registers well after the mean. After the splits, every leaf that drives a
+register on a port path more than 0.25 ns after the clk mean at the slow
+corner, and that reaches the root through buffers alone, is moved to a
+branch of its own. The branch leaves the core root in sg13g2_buf_16 stages at
+most 250 µm apart, and at the centre of the moved leaves it fans out to them
+in clusters of at most eight. Tree buffers left without loads are removed.
+The base of the branch is then delayed by sg13g2_buf_4 cells until the
+midpoint of its port registers' offsets meets the clk mean. A leaf behind a
+clock gate is never moved, because the branch would bypass the gate.
 
 Trunk nets, which reach no register or macro pin, are routed with a non-default
 rule of double width (0.40 µm) and double spacing (0.42 µm) on Metal3 to
@@ -758,37 +770,44 @@ registers on port paths to 500 ps of their clock's mean arrival at every corner
 Clock tree figures
 ------------------
 
-The tree built on the placement of run 9 is compared below with the tree of
-run 9, both after the clock-tree stage and on placement parasitics. Figures
-are for clk at the slow corner unless stated, and arrival is the midpoint of
-early and late arrival at the register clock pins.
+The tree is compared below with and without the port branch, both built on
+the placement of run 10 and judged after the clock-tree stage on placement
+parasitics. Offsets of port registers are taken with the flow's wire
+estimates, which follow sign-off's extraction corners. Insertion, skew, depth
+and slew come from the clock report, which uses the kit's nominal wire values.
+Figures are for clk at the slow corner unless stated, and arrival is the
+midpoint of early and late arrival at the register clock pins.
 
-===========================================  ===================  ===================
-Quantity                                     Run 9                This tree
-===========================================  ===================  ===================
-Cells from the clk port to a register        16 to 21             13 to 19
-Tree cells on the register paths             1,704                1,536
-Insertion min / mean / max (ns)              3.12 / 3.48 / 3.98   2.26 / 2.57 / 3.09
-Insertion mean, typical corner (ns)          2.37                 1.80
-Skew, max − min (ns)                         0.86                 0.82
-Worst clock pin slew, typical corner (ps)    779                  82
-Clock pins over 150 ps, typical corner       7                    0
-Worst port register from the mean (ns)       +0.503               +0.520
-lite_clk mean arrival (ns)                   3.64                 2.63
-tck mean in shift, worst port register (ns)  3.64, +0.495         2.61, +0.517
-Hold buffers inserted by the stage           2,221                1,610
-Logic cells after the stage                  59,221               58,427
-Setup slack, slow / hold slack, fast (ns)    +0.033 / +0.060      +0.073 / +0.064
-===========================================  ===================  ===================
+============================================  ===================  ===================
+Quantity                                      Without branch       With branch
+============================================  ===================  ===================
+Cells from the clk port to a register         14 to 20             14 to 20
+Tree cells on the register paths              1,594                1,612
+Insertion min / mean / max (ns)               2.30 / 2.62 / 3.21   2.31 / 2.59 / 3.20
+Insertion mean, typical corner (ns)           1.81                 1.78
+Skew, max − min (ns)                          0.91                 0.89
+Worst clock pin slew, typical corner (ps)     84                   84
+Worst clk port register, slow (ns)            +0.670               −0.242
+Worst clk port register, fast (ns)            +0.375               +0.141
+lite_clk mean arrival against clk (ns)        +0.121               +0.165
+Worst tck port register in shift, slow (ns)   +0.664               −0.247
+Hold buffers inserted by the stage            1,921                1,839
+Logic cells after the stage                   59,457               59,392
+Setup slack, slow / hold slack, fast (ns)     +0.035 / +0.020      +0.035 / +0.053
+Hold slack in shift, slow / fast (ns)         −0.214 / −0.152      −0.059 / −0.087
+============================================  ===================  ===================
 
-The AXI4 read data registers stand along the west edge, away from the trunk,
-and the latest of them (``s_axi_rdata[108]``) lies 20 ps outside the 500 ps
-window at the slow corner on these estimates. Global routing of this tree
-left no overflow with the trunk rule on 423 nets. On its parasitics the mean
-clk arrival is 2.46 ns, but a leaf near the retry queue of engine 0 reaches
-331 ps of slew at the slow corner, and an AXI4 read FIFO register
-(``u_axi_slave.fifo_q[739]``) lies 0.73 ns after the mean. The tree has not
-yet been routed in detail or extracted.
+On run 10 the branch took 119 leaves, which drive 603 registers on port
+paths. They are the AXI4 read data registers along the west edge and the
+bank 2 and bank 3 registers along the north edge, which the tree reached
+through the slew splits of long leaf nets. The branch is nine trunk stages
+and two cluster levels long from the core root and needed two delay cells at
+its base. Its port registers then lie within 0.13 ns of each other, and the
+worst clk port register is the early ``u_axi_slave.pend_addr[11]`` at
+−0.242 ns, which leaves 0.26 ns of the 0.5 ns window for routing. The lite_clk
+balance still overshoots the clk mean by up to 0.17 ns because each delay
+cell adds about 0.1 ns. Hold in shift is not repaired at this stage. The tree
+has not yet been routed or extracted.
 
 Scan
 ----
