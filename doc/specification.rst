@@ -806,8 +806,15 @@ its base. Its port registers then lie within 0.13 ns of each other, and the
 worst clk port register is the early ``u_axi_slave.pend_addr[11]`` at
 −0.242 ns, which leaves 0.26 ns of the 0.5 ns window for routing. The lite_clk
 balance still overshoots the clk mean by up to 0.17 ns because each delay
-cell adds about 0.1 ns. Hold in shift is not repaired at this stage. The tree
-has not yet been routed or extracted.
+cell adds about 0.1 ns. Hold in shift is not repaired at this stage.
+
+On a global route of this tree, before any repair, the worst clk port
+register (``u_axi_slave.slice_head_q[18]``) lies +0.452 ns from the mean at
+the slow corner and +0.263 ns at the fast one. The branch's own port
+registers lie between +0.075 and +0.232 ns there, and the latest are AXI4
+read registers inside the die whose leaves stayed on the tree. Only 48 ps of
+the window are then left for detailed routing. The tree has not yet been routed in detail or
+extracted.
 
 Scan
 ----
