@@ -54,3 +54,32 @@ Open: the AXI4 read registers at the west edge are still 20 ps outside the
 add about 0.5 ns. The tree builder still adds about 56 delay buffers to
 balance clk, and the lite_clk balance overshoots by 0.06 to 0.14 ns. The tree
 was not detail-routed, extracted or judged by sign-off in this trial.
+
+Branch for the late port registers (run 10)
+-------------------------------------------
+
+On run 10's placement, with the fitted wire estimates, the west-edge AXI4
+read registers stood +0.670 ns after the clk mean at the slow corner
+(window 0.5 ns). The tree stage now moves every ungated leaf with a port
+register more than 0.25 ns after the mean to a branch of its own from the
+core clock root (buf_16 stages at most 250 um apart, clusters of eight, one
+more round of slew splits), and delays the branch at its base until its port
+registers are centred on the mean (6b79536). On a copy of run 10's
+4_2_spares_decap.odb it took 119 leaves (603 port registers):
+
+.. code-block:: text
+
+                                          run 10             with branch
+   clk port registers, slow / fast        +0.670 / +0.375    -0.242 / +0.141 ns
+   tck port registers in shift, slow      +0.664             -0.247 ns
+   insertion mean, slow                   2.62               2.59 ns
+   worst clock-pin slew, typical          84 ps              84 ps
+   hold buffers                           1,921              1,839
+   setup slow / hold fast (func)          +0.035 / +0.020    +0.035 / +0.053 ns
+   shift hold, slow / fast                -0.214 / -0.152    -0.059 / -0.087 ns
+
+A global route of the new tree (no repair) put the worst clk port register
+(``u_axi_slave.slice_head_q[18]``, an AXI4 read leaf inside the die that
+stayed on the tree) at +0.452 ns, 48 ps inside the window, since such leaves
+drift by about 0.35 ns between placement and global route. The branch was
+not detail-routed, extracted or judged by sign-off.
