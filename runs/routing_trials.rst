@@ -87,6 +87,33 @@ The pass ended 9.4 % lower, although three quarters of the way through it had
 been 18 to 29 % lower, and some of its guides ran through the gcells whose
 capacity had wrapped.
 
+Placement density
+-----------------
+
+Run 10's placement (``runs/run10.rst``) shows the cells packed to the
+density target of 0.60 in the band and the west half, while the east third
+below the keep-out stays almost empty: in run 10's first global route the
+Metal2 guides fill under 10 % of the tracks in every 100 um square east of
+x 1,700 um, and 80 to 107 % in the band. A trial placed run 10's netlist again
+at a density target of 0.55 (synthesis, floorplan and grid of run 10,
+8 threads) and routed it globally with run 9's adjustments:
+
+.. code-block:: text
+
+   density target                      0.60 (run 10)    0.55 (trial)
+   placed setup, slow                  +0.260 ns        +0.157 ns
+   extra global-route iterations       17               16
+   Metal2 demand (whole die)           225,732          232,349
+   fullest band square, Metal2 guides  107 %            102 %
+   setup at global route (no repair)   -2.009 ns        -2.241 ns
+   TNS at global route                 -47.0 ns         -486.7 ns
+   hold at global route, slow          -0.501 ns        -0.289 ns
+
+The lower target spread the band's cells only a little, added wire and cost
+ten times the negative slack at global route, so it was not adopted. The
+cells stay in the band because their nets run to the AXI4 pins on the west
+edge and the bank pins on the north and south edges.
+
 Change
 ------
 
