@@ -18,50 +18,50 @@ north-east corner, bank pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. Run 9 is `make signoff` from a clean
-checkout, the first to reach a filled GDS and a sign-off run on it in
-every mode (func, mbist, shift) and corner. It started at commit 216db06
-with an empty build folder, was resumed at d7f003a after a fix in the
-clock-tree stage, and, after it had been stopped in the antenna reroute,
-again at a8fa46e (first detailed route made again) and b4af6ca (antenna
-check, fill, ECO, final views, GDS, sign-off and the project's checks), each
-time from its last finished stage. Its figures below come from those
-commits; `runs/run9.rst` tells the run and `runs/run9_paths.rst` gives the
-worst path of every mode and corner.
+The block is **not signed off**. The last complete run is run 9: `make
+signoff` from a clean checkout to a filled GDS and a sign-off run on it in
+every mode and corner, which ended **SIGNOFF OPEN** with routing, antenna,
+drc, lvs, slack, clocks, electrical and record open (`signoff/pending`,
+`runs/run9.rst`). The table below still quotes run 9 where no later run has
+measured a figure.
 
-The whole sign-off run on run 9's final database and filled GDS ended
-**SIGNOFF OPEN**: 22 checks passed (lock, design, size, bench, structure,
-placement, coverage, parasitics, corners, crossings, equiv, grid, gatesim,
-macros, exceptions, constrained, power, sdc, mutants, ir, rtl, goals), four
-had nothing to judge (frozen, rebuilt, levels, faults), and eight are open,
-each in `signoff/pending` with its figure:
+Since run 9 the design and the flow were changed at the causes that run 9
+showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
+`runs/clock_tree.rst`):
 
-- routing: 946 markers (796 shorts, 150 spacing) after the ECO stage's route;
-- antenna: 79 nets over the ratio (worst 245 against 200);
-- drc: 12 of 15 items, the router's markers and a metal fill that leaves
-  Metal2 to Metal4 under their global density and Metal2 and Metal3 under
-  their coverage in some 800 um windows;
-- lvs: 56 shorts in the extracted layout, among them VDD to VSS at a spare cell;
-- slack: setup -4.190 ns (func and mbist, slow corner; 1,103 endpoints),
-  hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode;
-- clocks: clk port registers up to 1.597 ns after the mean (window 0.5 ns),
-  and 9 clock pins over the slew limit;
-- electrical: 129 pins over the slew limit, 92 over the capacitance limit,
-  and 16 scan outputs without a port buffer;
-- record: runs/signoff.csv is not written yet.
+- RTL: the AXI4 read FIFO keeps a one-hot head pointer in registered copies,
+  one per 27-bit slice, so `s_axi_rdata` loads through one AND-OR from local
+  selects (the head-pointer path of run 9's worst setup miss), and error
+  beats read zero through a real-line bit per entry (review finding R3-1 in
+  `doc/design_review.rst`). The clock gates are held open during a core
+  reset, and every RTL assertion waits for the reset to act, which with the
+  testbench's power-up reset fixed the random-start failures
+  (`doc/gated_resets.rst` lists every register behind a gate).
+- Flow: port buffers stand at their pins, the scan ports included; placement
+  repairs setup to a 0.4 ns margin; every stage estimates wires with values
+  fitted to run 9's extraction, and the routed stages read the extraction
+  scaled per corner as sign-off does; the clock tree has buf_16 trunks with
+  a rule of double width and spacing; the ECO stage repairs in up to three
+  rounds by sizing and delay cells only, keeps untouched clock nets on
+  their guides and buffers no port; the metal fill is cut per layer from
+  the free area and prints its densities.
+- Checks and views: `make views` builds the hand-off views with the
+  abstract and timing-model checks, `make signoff` ends with them and
+  records sign-off's figures in `runs/signoff.csv`; the decap check judges
+  the spread decap alone; CI runs random-start testbench runs, the
+  gated-reset check and the outline goals on the placed database.
 
-The ECO stage made timing worse (flow: -1.332 ns setup and -0.087 ns hold
-before it, -3.212 ns and -0.914 ns after it), because its repair judged the
-nets it made without wire and two clock nets were routed again; the next
-run needs the changes named in `runs/run9.rst`. The project's own checks
-on the final database passed: scan shift through all 16 chains, reset X
-check (RTL and final netlist), spares, decap and taps, and after sign-off
-the current density check on its IR files (worst 55.3 % of the DC limit at
-1.25 times the workload current, against 70 %).
+Run 10 (`runs/run10.rst`) is the first run of these changes. It reached
+global route in this working session, and its detailed route, ECO stage,
+GDS and sign-off are still to run; a whole `make signoff` takes longer than
+the 6 h 30 min that a release run may take (`runs/run10.rst` gives the time
+of every stage measured so far).
 
-**RTL freeze.** The RTL is frozen at commit ddf7be3 of 2026-12-20, the last
-change to `rtl/`, on which runs 5 to 8 were made. A later RTL change needs a
-reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
+runs 5 to 9 were made. A later RTL change needs a reason from a report, a
+review or a failing test. It has changed since for such reasons only: the
+AXI4 read FIFO for run 9's worst setup path and review finding R3-1, and the
+clock gates and assertions for the failing random-start runs.
 
 **Die outline.** 52 % utilization (placed cells with spares, macros, over the
 core less the fuse keep-out, grown for scan, placement, the tree and repair
@@ -119,32 +119,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/nvmc.toml --only lock,design,bench,coverage,goals,mutants`,
+It runs `signoff run signoff/nvmc.toml --only lock,design,bench,coverage,mutants`,
 the Python model's tests, the flow through placement (which fails on an unconstrained
 endpoint, an SDC constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. The floorplan check's listed known misses
-(`scripts/check_floorplan.known`) are printed and do not fail it, and a
-listed miss that no longer occurs does. It takes about 20 minutes on 15
-cores (17.5 minutes at commit 7c4e3b5 with `NUM_THREADS=4`).
+unconnected supply), `signoff run --early` on the placed database, the
+bench, placement and goals checks of `signoff` on the placed database (the
+outline goals come from the placement check), `scripts/check_floorplan.tcl`,
+the gated-reset check on the synthesized netlist and `make random-start`
+(the testbench under Verilator from random initial values, 128 runs). The
+floorplan check's listed known misses (`scripts/check_floorplan.known`) are
+printed and do not fail it, and a listed miss that no longer occurs does.
+It took 29 minutes at commit 676cc60 with `NUM_THREADS=3` on a loaded
+machine.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
-first detailed route, the antenna check, the ECO stage, the final views and
-the filled GDS), then runs the whole `signoff run signoff/nvmc.toml` with
-the project's layout checks beside it, and the current density check on
-sign-off's IR files after it. The ECO stage puts in the antenna diodes and
-repairs timing on the routed database, legalizes only the new and resized
-cells and routes once, since every route after a repair reruns the
-router's passes over the whole die. Run 9 took about 1 h 15 min from
-synthesis to the end of global route and 3 h 3 min for the first detailed
-route on 8 threads, so a whole run takes over six hours. Each stage writes
-its database, and a stage is redone only when the content of its inputs
-changes, so an interrupted run resumes from its last finished stage.
+first detailed route, the antenna check, the ECO rounds, the final views and
+the filled GDS), then runs the whole `signoff run signoff/nvmc.toml --record`
+with the project's layout checks beside it, the current density check on
+sign-off's IR files after it, and last `make views` with its checks. Every
+step's wall time goes to `build/nvmc/logs/times.txt`. Each stage writes its
+database, and a stage is redone only when the content of its inputs
+changes, so an interrupted run resumes from its last finished stage. Run 9
+took about ten hours in all, of which the first detailed route took
+2 h 55 min on 12 threads.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
-checks: scan shift, reset X check, spares, decap, current density, taps).
+checks: scan shift, reset X check, spares, decap, current density, taps,
+gated resets), `make views` (the hand-off views of a finished run, listed in
+`doc/integration.rst`), `make clock-report` and `make utilization`.
 
 ## Known weaknesses
 
@@ -153,44 +157,35 @@ checks: scan shift, reset X check, spares, decap, current density, taps).
   route's estimates against +0.076 ns after the tree) ends in GRT-0232
   (routing congestion too high) at the west column's channel mouths
   (`runs/run10.rst`). No run after run 9 has reached detailed route.
+- The first detailed route takes about 3 hours. Its markers gather in the
+  band between the SRAM columns, where Metal2 is fullest and the cells are
+  packed while the east third of the die stays almost empty
+  (`runs/routing_trials.rst`). A Metal2 reserve in that band was taken out
+  again, because the global router wraps the capacity of fully blocked
+  gcells to 65,527 tracks (GRT-0114), and a lower placement density spread
+  the band little at ten times the negative slack; no fix is in place.
 - At placement `s_axi_rresp[1]` keeps +0.260 ns (run 10), short of the 0.3 ns
   that the AXI4 port registers are held to; every other path into them has
   0.3 ns or more.
-- The testbench fails from a random initial state (Verilator's
-  `+verilator+rand+reset+2`) on about 60 % of seeds (24 of 40 for
-  test=workload), while sign-off's bench and gate simulations pass. Two
-  causes were found by simulation. The gated engine, decoder and test
-  clocks need not tick while the reset is held, and a two-state start can
-  hold the core reset low from time zero with no falling edge, so the
-  asynchronous clear of those registers is never evaluated. This is a
-  simulation artifact, since the clear is level-sensitive in silicon, and
-  it disappears with Verilator's `--x-initial-edge`. Separately, the
-  assertions at `rtl/nvmc_page_buffer.sv` lines 538 to 542 (and single ones
-  in the AXI4 slave and the read path) judge registers before their
-  synchronous reset has acted, and fire at the first clock edges. A patch
-  tried on a copy (reset guards on those assertions, the reset ORed into
-  the three clock-gate enables, the bench's resets starting high) passed
-  190 of 190 random-start runs. It is not applied, because the RTL is
-  frozen and no flow run has been made with it.
+- The clock branch for late port registers (`runs/clock_tree.rst`) brings
+  run 10's clk port registers from +0.670 ns to -0.242 ns after the tree,
+  but a global route puts an AXI4 read leaf that stayed on the tree at
+  +0.452 ns, 48 ps inside the window; no routed run has it yet.
+- The new ECO stage was tried for one round on run 9's database (633 nets,
+  its route at 69 markers after six passes when the trial's time ran out);
+  timing after its route and its later rounds were not measured.
+- The new metal fill (641d880) on run 9's final layout passed every density
+  rule and every front-end and well rule of sign-off's DRC; the extra rules
+  (fill width and fill-to-fill spacing) were still running when this
+  README was written (`runs/run10.rst`).
+- The Liberty models' output arcs missed flat timing by up to 99 ps on run 9,
+  where port buffers stood up to 244 um from their pins; placement now puts
+  them at the pins, which no routed run has measured yet.
 - Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
   give, and mutant 30 is argued equivalent at the ports without a proof.
-- Every detailed route after a repair works over the whole die again: in
-  run 9 the ECO stage's route (3,301 nets touched, 509 diodes) began at
-  33,631 markers where the first route had ended at 31, and the first
-  route itself takes about 3 hours, mostly in Metal2 and Metal3 shorts of
-  its first four passes; its later passes are held by a few regions.
-- The ECO stage buffers ports with `buffer_ports`, which buffers every
-  output again although each already has a buffer from placement: in run 9
-  it was called for 31 ports whose buffer the repair after global route had
-  removed, and added a second buffer to all 1,304 outputs.
-
-- The GDS stage's metal fill leaves Metal2, Metal3 and Metal4 under the
-  kit's global density of 35 %, and Metal2 and Metal3 under 25 % in some
-  800 um windows (sign-off drc on run 9); the fill was only measured on
-  the front-end layers before.
-- The sixteen scan outputs reach their port with no buffer (sign-off
-  electrical port_buffers on run 9), and the extracted layout of run 9 has
-  a VDD to VSS short at a spare cell among its 56 shorts.
+- The random-start runs use their own models of the clock gate and clock
+  multiplexer (`tb/nvmc_kit_cells.sv`), since the kit's Verilog leaves
+  Verilator's timing-check nets undriven.
 
 ## Layout of the repository
 
