@@ -41,7 +41,8 @@ showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
   repairs setup to a 0.4 ns margin; every stage estimates wires with values
   fitted to run 9's extraction, and the routed stages read the extraction
   scaled per corner as sign-off does; the clock tree has buf_16 trunks with
-  a rule of double width and spacing; the ECO stage repairs in up to three
+  a rule of double width and spacing, and a branch of its own for leaves
+  with late port registers; the ECO stage repairs in up to three
   rounds by sizing and delay cells only, keeps untouched clock nets on
   their guides and buffers no port; the metal fill is cut per layer from
   the free area and prints its densities.
@@ -51,11 +52,12 @@ showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
   the spread decap alone; CI runs random-start testbench runs, the
   gated-reset check and the outline goals on the placed database.
 
-Run 10 (`runs/run10.rst`) is the first run of these changes. It reached
-global route in this working session, and its detailed route, ECO stage,
-GDS and sign-off are still to run; a whole `make signoff` takes longer than
-the 6 h 30 min that a release run may take (`runs/run10.rst` gives the time
-of every stage measured so far).
+Run 10 (`runs/run10.rst`) is the first run of these changes. It reached the
+clock tree in 25 minutes from synthesis and stopped in the global-route
+stage's hold repair, so its detailed route, ECO stage, GDS and sign-off are
+still to run, and no whole `make signoff` has yet fitted the 6 h 30 min that
+a release run may take. The clock branch for late port registers came after
+it and was tried on its placement only.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -88,10 +90,11 @@ configuration and the project's checks of b4af6ca.
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
-| Placed timing, slow corner | WNS no worse than -0.43 ns | -0.261 ns (run 5); -1.603 ns with the port buffers placed (run 9) | runs 5 and 9; open |
+| Placed timing, slow corner | WNS no worse than -0.43 ns | +0.260 ns, TNS 0 (run 10, after setup repair at placement); -1.603 ns (run 9) | runs 9 and 10, flow report |
+| AXI4 port registers at placement | +0.3 ns | +0.260 ns at s_axi_rresp[1], every other path +0.3 ns or more | run 10, flow report; open |
 | Projected utilization (floorplan check) | 52 % within 3 points | 55.6 % (placed 50.8 % with the tree and repair allowance), a listed known miss | run 9 and CI; open |
-| Timing after the tree, func | met | setup +0.033 ns (slow), hold +0.060 ns (fast) | run 9, flow report |
-| Timing at global route | met | setup -0.580 ns (slow), hold -0.232 ns (fast); after the first detailed route -1.332 ns and -0.087 ns (extracted) | run 9, flow reports; open |
+| Timing after the tree, func | met | setup +0.035 ns (slow), hold +0.020 ns (fast); clk port registers +0.670 ns after the mean at the slow corner (window 0.5 ns), -0.242 ns with the clock branch on a copy | run 10, flow report and scripts/clock_report.tcl; open |
+| Timing at global route | met | run 10 before repair (fitted estimates): setup -2.009 ns, hold -0.501 ns (slow); the stage stopped in its hold repair. Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9 and 10, flow reports; open |
 | Timing after detailed route, every mode and corner | met | setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | sign-off on run 9's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
 | Antennas | none | 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | run 9, flow checks; open |
