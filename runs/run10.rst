@@ -122,10 +122,25 @@ fitted estimates. Three attempts of the stage followed:
   The SRAM's clock arrives 0.95 ns after the engine register's, against a
   hold time of 0.846 ns at the slow corner, and the SRAM's data pins face
   the channel, so every delay cell that the repair adds lands in the
-  channel mouths that the route had only just cleared. The next step is in
-  the tree: clock the SRAMs with their launching registers (the tree
-  builder puts macros on a tree of their own), rather than delaying 534 data
-  pins.
+  channel mouths that the route had only just cleared. The clock paths,
+  expanded on the same database, show where the SRAM's clock goes late:
+
+  .. code-block:: text
+
+                                        placement estimate   global route
+     launch, engine 1 register CLK      2.549                2.297
+     capture, delaybuf_50 ... 60        11 x sg13g2_buf_16, about 1.2 ns on both
+     delaybuf_60 load                   0.158 pF             0.351 pF
+     clkbuf_leaf_1 load (SRAM buffers)  0.124 pF, 0.210 ns   0.366 pF, 0.365 ns
+     capture, SRAM A_CLK                2.996                3.249
+
+  The tree builder balances the SRAM clock buffers against the gated engine
+  branches with a chain of eleven delay buffers, and one leaf drives the
+  clock buffers of several SRAMs over a net that the global route makes
+  three times as long as the placement estimate, around the SRAM columns.
+  The next step is in the tree: a leaf of its own beside each SRAM clock
+  buffer, and the balance taken before the long net, rather than delaying
+  534 data pins.
 
 Not reached in this run: the detailed route, the ECO stage, the GDS and
 sign-off.
