@@ -104,7 +104,7 @@ configuration and the project's checks of b4af6ca.
 | Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
-| Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc (density) on both GDS; open until a routed run has it |
+| Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
 | Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
 | Current density | 70 % of the DC limit at 1.25 x | 55.3 % worst (VSS Metal1 0.26 um wide), 2,370,772 segments of 2 nets | scripts/check_current_density.py on run 9's IR files |
 | Routing checker | no marker | 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
@@ -177,10 +177,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 - The new ECO stage was tried for one round on run 9's database (633 nets,
   its route at 69 markers after six passes when the trial's time ran out);
   timing after its route and its later rounds were not measured.
-- The new metal fill (641d880) on run 9's final layout passed every density
-  rule and every front-end and well rule of sign-off's DRC; the extra rules
-  (fill width and fill-to-fill spacing) were still running when this
-  README was written (`runs/run10.rst`).
+- The new metal fill (641d880) was judged on run 9's final layout only: there
+  sign-off's DRC passes every density and fill item and fails only on run
+  9's 100 routing markers (`runs/metal_fill.rst`). Metal5's lowest 800 um
+  window has 26.2 % against 25 %.
 - The Liberty models' output arcs missed flat timing by up to 99 ps on run 9,
   where port buffers stood up to 244 um from their pins; placement now puts
   them at the pins, which no routed run has measured yet.
