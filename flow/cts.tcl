@@ -219,6 +219,114 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
+# SRAM clock lead
+# ============================================================================
+
+# The tree builder balanced each SRAM clock buffer to the register mean with
+# a chain of 11 to 15 delay buffers (run 10), which left the SRAM clocks up
+# to 0.35 ns after the mean at the slow corner. An SRAM holds its inputs for
+# 0.85 ns after its clock there, so the late clock broke hold at 534 data
+# pins once the global route lengthened the SRAM clock nets, while its read
+# path (clock to A_DOUT to a register) is its tightest setup path and its
+# address has over 1.8 ns to spare. Each SRAM clock buffer is therefore
+# moved up the buffers that drive it until its clock pin arrives sram_lead
+# before the register mean, and tree buffers left without loads are removed.
+set sram_lead 0.40
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc arrival_ns {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+proc sram_clock_buffers {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc sram_clock_offsets {mean} {
+  set offsets {}
+  foreach buffer [sram_clock_buffers] {
+    set sram_pin [lindex [[[$buffer findITerm X] getNet] getITerms] 0]
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sram_pin $iterm
+      }
+    }
+    lappend offsets [expr {[arrival_ns [$sram_pin getName]] - $mean}]
+  }
+  return $offsets
+}
+
+set clk_mean [mean_clock_arrival clk slow]
+set sram_before [sram_clock_offsets $clk_mean]
+set sram_moves 0
+foreach buffer [sram_clock_buffers] {
+  set name [$buffer getName]
+  set own_delay [expr {[arrival_ns $name/X] - [arrival_ns $name/A]}]
+  set wanted [expr {$clk_mean - $sram_lead - $own_delay}]
+  set net [[$buffer findITerm A] getNet]
+  set target $net
+  while {1} {
+    set driver [driver_of $target]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    if {[arrival_ns [$driver getName]/X] <= $wanted} break
+    set target [[$driver findITerm A] getNet]
+  }
+  if {[$target getName] ne [$net getName]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $target
+    incr sram_moves
+  }
+}
+
+# Tree buffers that drive nothing now, from the chain ends upward
+set sram_removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    set loaded 0
+    if {$out ne "NULL" && $out ne ""} {
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {$loaded} continue
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && $out ne ""} {
+      odb::dbNet_destroy $out
+    }
+    incr sram_removed
+    set changed 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set sram_after [sram_clock_offsets [mean_clock_arrival clk slow]]
+puts [format "sram clock: %d buffers moved, %d delay buffers removed, offset %+.3f..%+.3f ns before, %+.3f..%+.3f ns after" \
+  $sram_moves $sram_removed \
+  [tcl::mathfunc::min {*}$sram_before] [tcl::mathfunc::max {*}$sram_before] \
+  [tcl::mathfunc::min {*}$sram_after] [tcl::mathfunc::max {*}$sram_after]]
+
+# ============================================================================
 # Clock slew
 # ============================================================================
 
@@ -292,15 +400,6 @@ set slew_buffers [split_slow_rounds clock_slew]
 # at its base to meet the mean.
 set ::clock_tree_built 1
 set root_net [$block findNet core_clock_root_net]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
 
 # A leaf qualifies only if buffers alone lead from it to the core root, so
 # that no clock gate or mux is bypassed
@@ -581,6 +680,11 @@ puts $file "port branch delay buffers    $branch_buffers"
 puts $file "lite_clk root delay buffers  $lite_buffers"
 puts $file "tck root delay buffers       $tap_buffers"
 puts $file "clock slew buffers           $slew_buffers"
+puts $file "sram clock buffers moved     $sram_moves"
+puts $file "sram delay buffers removed   $sram_removed"
+puts $file [format "sram clock offset before    %+.3f to %+.3f ns" [tcl::mathfunc::min {*}$sram_before] [tcl::mathfunc::max {*}$sram_before]]
+set sram_final [sram_clock_offsets [mean_clock_arrival clk slow]]
+puts $file [format "sram clock offset final     %+.3f to %+.3f ns" [tcl::mathfunc::min {*}$sram_final] [tcl::mathfunc::max {*}$sram_final]]
 foreach clock {clk lite_clk tck} {
   foreach corner {slow fast} {
     puts $file [format "mean arrival %-9s %-5s %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]

@@ -23,8 +23,21 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # Global placement
 # ============================================================================
 
-# Routability-driven placement took 17 minutes here and is left to the
-# density target and cell padding.
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
+# Routability-driven placement. The first detailed routes of runs 9 and 10
+# met most of their markers in the band between the SRAM columns, where the
+# global route filled 80 to 107 % of the Metal2 tracks while the east third
+# of the die stayed almost empty (runs/routing_trials.rst). The placer's
+# congestion estimate is judged against the share of each layer that the
+# detailed router can use beside the pins, so that it inflates the cells of
+# the band and spreads them east. The global-route stage sets its own
+# adjustments. Congestion from the global router itself
+# (-routability_use_grt) stopped the placer with a floating-point exception
+# in its timing-driven repair.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
 
 write_db $::env(OUT_DIR)/4_1_global.odb

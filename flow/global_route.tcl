@@ -66,6 +66,10 @@ repair_round grt_repair 4000
 # ============================================================================
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# The antenna repair's own incremental route leaves the parasitics of the
+# global route behind it (EST-0104 at the next incremental route)
+estimate_parasitics -global_routing
 repair_round grt_repair2 1000
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 
