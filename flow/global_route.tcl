@@ -67,8 +67,11 @@ repair_round grt_repair 4000
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
-# The antenna repair's own incremental route leaves the parasitics of the
-# global route behind it (EST-0104 at the next incremental route)
+# After the antenna repair's own incremental route, estimate_parasitics
+# stopped with EST-0104 (inconsistent parasitics state) on run 10's tree, so
+# the die is routed again from scratch with the diodes in place.
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $report_dir/6_1_congestion_antennas.rpt
 estimate_parasitics -global_routing
 repair_round grt_repair2 1000
 check_antennas -report_file $report_dir/6_1_antennas.rpt
