@@ -21,6 +21,15 @@ proc new_buffer {name master_name location} {
   return $inst
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -219,114 +228,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
-# SRAM clock lead
-# ============================================================================
-
-# The tree builder balanced each SRAM clock buffer to the register mean with
-# a chain of 11 to 15 delay buffers (run 10), which left the SRAM clocks up
-# to 0.35 ns after the mean at the slow corner. An SRAM holds its inputs for
-# 0.85 ns after its clock there, so the late clock broke hold at 534 data
-# pins once the global route lengthened the SRAM clock nets, while its read
-# path (clock to A_DOUT to a register) is its tightest setup path and its
-# address has over 1.8 ns to spare. Each SRAM clock buffer is therefore
-# moved up the buffers that drive it until its clock pin arrives sram_lead
-# before the register mean, and tree buffers left without loads are removed.
-set sram_lead 0.40
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
-}
-
-proc arrival_ns {pin_name} {
-  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
-}
-
-proc sram_clock_buffers {} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match sram_clock_buffer_* [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc sram_clock_offsets {mean} {
-  set offsets {}
-  foreach buffer [sram_clock_buffers] {
-    set sram_pin [lindex [[[$buffer findITerm X] getNet] getITerms] 0]
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set sram_pin $iterm
-      }
-    }
-    lappend offsets [expr {[arrival_ns [$sram_pin getName]] - $mean}]
-  }
-  return $offsets
-}
-
-set clk_mean [mean_clock_arrival clk slow]
-set sram_before [sram_clock_offsets $clk_mean]
-set sram_moves 0
-foreach buffer [sram_clock_buffers] {
-  set name [$buffer getName]
-  set own_delay [expr {[arrival_ns $name/X] - [arrival_ns $name/A]}]
-  set wanted [expr {$clk_mean - $sram_lead - $own_delay}]
-  set net [[$buffer findITerm A] getNet]
-  set target $net
-  while {1} {
-    set driver [driver_of $target]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-    if {[arrival_ns [$driver getName]/X] <= $wanted} break
-    set target [[$driver findITerm A] getNet]
-  }
-  if {[$target getName] ne [$net getName]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $target
-    incr sram_moves
-  }
-}
-
-# Tree buffers that drive nothing now, from the chain ends upward
-set sram_removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} continue
-    set out [[$inst findITerm X] getNet]
-    set loaded 0
-    if {$out ne "NULL" && $out ne ""} {
-      foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal]} {
-          set loaded 1
-        }
-      }
-    }
-    if {$loaded} continue
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL" && $out ne ""} {
-      odb::dbNet_destroy $out
-    }
-    incr sram_removed
-    set changed 1
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-set sram_after [sram_clock_offsets [mean_clock_arrival clk slow]]
-puts [format "sram clock: %d buffers moved, %d delay buffers removed, offset %+.3f..%+.3f ns before, %+.3f..%+.3f ns after" \
-  $sram_moves $sram_removed \
-  [tcl::mathfunc::min {*}$sram_before] [tcl::mathfunc::max {*}$sram_before] \
-  [tcl::mathfunc::min {*}$sram_after] [tcl::mathfunc::max {*}$sram_after]]
-
-# ============================================================================
 # Clock slew
 # ============================================================================
 
@@ -387,6 +288,129 @@ proc split_slow_rounds {prefix} {
 }
 
 set slew_buffers [split_slow_rounds clock_slew]
+
+# ============================================================================
+# SRAM clock lead
+# ============================================================================
+
+# The tree builder balanced each SRAM clock buffer to the register mean with
+# a chain of 11 to 15 delay buffers (run 10), which left the SRAM clocks up
+# to 0.35 ns after the mean at the slow corner. An SRAM holds its inputs for
+# 0.85 ns after its clock there, so the late clock broke hold at 534 data
+# pins once the global route lengthened the SRAM clock nets, while its read
+# path (clock to A_DOUT to a register) is its tightest setup path and its
+# address has over 1.8 ns to spare. Each SRAM clock buffer that arrives
+# more than 0.1 ns after its target (sram_lead before the register mean) is
+# therefore moved up the tree buffers that drive it by its excess. A move
+# onto a long trunk net brings a slew split, which delays the SRAM again, so
+# up to three rounds of moves and splits run. Tree buffers left without
+# loads are removed.
+set sram_lead 0.40
+
+proc arrival_ns {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+proc sram_clock_buffers {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc sram_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$buffer getName] drives no SRAM clock pin"
+}
+
+proc sram_clock_offsets {mean} {
+  set offsets {}
+  foreach buffer [sram_clock_buffers] {
+    lappend offsets [expr {[arrival_ns [[sram_clock_pin $buffer] getName]] - $mean}]
+  }
+  return $offsets
+}
+
+proc remove_unloaded_tree_buffers {} {
+  global block
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match delaybuf_* $name] && ![string match clkbuf_* $name] && ![string match *slew_* $name]} continue
+      set out [[$inst findITerm X] getNet]
+      set loaded 0
+      if {$out ne "NULL" && $out ne ""} {
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            set loaded 1
+          }
+        }
+      }
+      if {$loaded} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && $out ne ""} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+set sram_before [sram_clock_offsets [mean_clock_arrival clk slow]]
+set sram_moves 0
+set sram_removed 0
+foreach round {1 2 3} {
+  set target_offset [expr {-$sram_lead}]
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach buffer [sram_clock_buffers] {
+    set name [$buffer getName]
+    set excess [expr {[arrival_ns [[sram_clock_pin $buffer] getName]] - $mean - $target_offset}]
+    if {$excess <= 0.1} continue
+    set net [[$buffer findITerm A] getNet]
+    set wanted [expr {[arrival_ns $name/A] - $excess}]
+    set target $net
+    while {1} {
+      set driver [driver_of $target]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      if {[arrival_ns [$driver getName]/X] <= $wanted} break
+      set target [[$driver findITerm A] getNet]
+    }
+    if {[$target getName] ne [$net getName]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $target
+      incr moved
+    }
+  }
+  if {!$moved} break
+  incr sram_moves $moved
+  incr sram_removed [remove_unloaded_tree_buffers]
+  detailed_placement
+  estimate_parasitics -placement
+  incr slew_buffers [split_slow_rounds sram_slew_$round]
+  set offsets [sram_clock_offsets [mean_clock_arrival clk slow]]
+  puts [format "sram clock: round %d, %d buffers moved, offset %+.3f..%+.3f ns" $round $moved \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+set sram_after [sram_clock_offsets [mean_clock_arrival clk slow]]
+puts [format "sram clock: %d moves, %d tree buffers removed, offset %+.3f..%+.3f ns before, %+.3f..%+.3f ns after" \
+  $sram_moves $sram_removed \
+  [tcl::mathfunc::min {*}$sram_before] [tcl::mathfunc::max {*}$sram_before] \
+  [tcl::mathfunc::min {*}$sram_after] [tcl::mathfunc::max {*}$sram_after]]
+
 
 # ============================================================================
 # Port register branch
@@ -634,22 +658,45 @@ estimate_parasitics -placement
 
 # Trunk nets take double width and double spacing on Metal3 to Metal5, which
 # halves their resistance and their coupling. A net that reaches a register
-# or a macro clock pin is a leaf and keeps the default rule.
+# or a macro clock pin is a leaf and keeps the default rule. So does a trunk
+# net that spans under 150 um (delay chains and short stages), where the rule
+# buys little: with all 634 non-leaf nets on the rule, run 11's first repair
+# round at global route stopped with GRT-0183 (heap underflow in the maze
+# route of a leaf net).
 create_ndr -name clock_trunk \
   -width   {Metal3 0.40 Metal4 0.40 Metal5 0.40} \
   -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42}
 
+proc net_span_um {net} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+                 ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+}
+
 set trunk_nets 0
+set short_nets 0
 set leaf_nets 0
 dict for {net leaf} [clock_nets] {
   if {$leaf} {
     incr leaf_nets
+  } elseif {[net_span_um $net] < 150.0} {
+    incr short_nets
   } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
 }
-puts "clock nets: $trunk_nets on the trunk rule, $leaf_nets leaves"
+puts "clock nets: $trunk_nets on the trunk rule, $short_nets short trunk nets and $leaf_nets leaves on the default rule"
 
 # ============================================================================
 # Timing repair
@@ -680,7 +727,8 @@ puts $file "port branch delay buffers    $branch_buffers"
 puts $file "lite_clk root delay buffers  $lite_buffers"
 puts $file "tck root delay buffers       $tap_buffers"
 puts $file "clock slew buffers           $slew_buffers"
-puts $file "sram clock buffers moved     $sram_moves"
+puts $file "sram clock buffer moves      $sram_moves"
+puts $file "clock nets on the trunk rule $trunk_nets (short trunk nets $short_nets, leaves $leaf_nets)"
 puts $file "sram delay buffers removed   $sram_removed"
 puts $file [format "sram clock offset before    %+.3f to %+.3f ns" [tcl::mathfunc::min {*}$sram_before] [tcl::mathfunc::max {*}$sram_before]]
 set sram_final [sram_clock_offsets [mean_clock_arrival clk slow]]

@@ -125,3 +125,38 @@ above, and the fix remains open: a reserve that respects blocked gcells
 (smaller regions, or one cut around the blocked gcells), cell padding where
 pins crowd in the band, and keeping nets from crossing the SRAM columns were
 not tried. No full route of a trial database was run.
+
+Routability-driven placement
+----------------------------
+
+The placer's own congestion estimate was tried next, since the band's
+crowding starts at placement. Run 10's netlist (synthesis, floorplan and
+grid of run 10) was placed again with ``global_placement -routability_driven``
+and the layer adjustments that the estimate is judged against set to what
+the first route's markers showed the detailed router could use: Metal2 0.5,
+Metal3 0.3, Metal4 and Metal5 0.1 (trial gA, 4 threads). Both placements were
+then routed globally with run 9's adjustments (0.15, 0.05, 0, 0; no clock
+tree, 4 and 3 threads) and measured with ``runs/guide_map.tcl``:
+
+.. code-block:: text
+
+                                            run 10 placement   trial gA
+   global placement time                    373 s              565 s
+   routability inflation                    none               +22.85 % (target not reached,
+                                                                 weighted congestion 1.395)
+   global-route wire (m)                    6.94               7.49
+   Metal2 squares of 100 um at >= 90 %      24                 11
+   Metal2 squares at >= 80 %                75                 52
+   fullest Metal2 square                    106 %              103 %
+   Metal3 squares at >= 80 %                25                 21
+   AXI4 port registers, worst (placed)      +0.260 ns          +0.363 ns
+
+The inflated cells of the band moved east: the columns east of x 1,400 um,
+which held under 10 % of Metal2 before, now carry 60 to 95 %. The fullest
+squares are fewer but not gone, and the wire grew by 8 %. With the global
+router as the placer's congestion source instead (``-routability_use_grt``,
+trial gB) the placer stopped with a floating-point exception (signal 8) in
+its timing-driven repair after six routability iterations, so that source
+was not used. The RUDY setting went into the placement stage for run 11
+(``runs/run11.rst``). A stronger inflation (a higher ratio limit or a lower
+density target with it) was not tried.
