@@ -333,6 +333,30 @@ proc past_buffers {net} {
   return $net
 }
 
+# The next flop's SCD on a net, or behind buffers that timing repair put on
+# a flop's output (rebuffer and place buffers)
+proc next_scan_flop {net} {
+  set pending [list $net]
+  for {set depth 0} {$depth < 6 && [llength $pending]} {incr depth} {
+    set further {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [$iterm getInst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set pending $further
+  }
+  return {}
+}
+
 set chained 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -340,12 +364,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set end 0
   while {$length <= [llength $scan_flops]} {
-    set next {}
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [next_scan_flop $net]
     if {$next eq ""} {
       foreach iterm [$net getITerms] {
         set gate [$iterm getInst]
