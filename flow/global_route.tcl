@@ -37,15 +37,28 @@ estimate_parasitics -global_routing
 report_stage grt
 
 # ============================================================================
+# Antennas
+# ============================================================================
+
+# Diodes and jumpers go in ahead of the timing repair, straight after the
+# first global route, so that one repair round judges the diodes' load and
+# one incremental route follows. After a repair round, the antenna repair
+# stopped twice: with EST-0104 (inconsistent parasitics state) at the next
+# estimate on run 10's tree, and with GRT-0183 (heap underflow in the maze
+# route of a trunk net) in its own incremental route on run 11's. Straight
+# after the global route, the same repair on run 11's tree ended with no
+# violation left and the estimate and an incremental route after it passed.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+report_stage grt_antennas
+
+# ============================================================================
 # Incremental repair
 # ============================================================================
 
 # Setup is repaired to 0.15 ns and hold to 0.05 ns, which covers most of the
 # spread of the estimate against the routed extraction on the worst paths.
-# On run 9's tree, legalization and the incremental route after the first
-# round took fast-corner hold from +0.050 to -0.034 ns, and the antenna
-# repair took it from +0.051 to -0.021 ns after a second round. The second,
-# shorter round therefore follows the antenna repair.
+# The routed stage's antenna check repairs what the new buffers bring.
 proc repair_round {stage iterations} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
@@ -60,21 +73,10 @@ proc repair_round {stage iterations} {
 }
 
 repair_round grt_repair 4000
-
-# ============================================================================
-# Antennas
-# ============================================================================
-
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-
-# After the antenna repair's own incremental route, estimate_parasitics
-# stopped with EST-0104 (inconsistent parasitics state) on run 10's tree, so
-# the die is routed again from scratch with the diodes in place.
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $report_dir/6_1_congestion_antennas.rpt
-estimate_parasitics -global_routing
-repair_round grt_repair2 1000
 check_antennas -report_file $report_dir/6_1_antennas.rpt
+
+# A checkpoint for a restart of the steps below
+write_db $::env(OUT_DIR)/6_1_grt_repair.odb
 
 # ============================================================================
 # Row decap
