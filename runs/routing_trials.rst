@@ -158,5 +158,23 @@ router as the placer's congestion source instead (``-routability_use_grt``,
 trial gB) the placer stopped with a floating-point exception (signal 8) in
 its timing-driven repair after six routability iterations, so that source
 was not used. The RUDY setting went into the placement stage for run 11
-(``runs/run11.rst``). A stronger inflation (a higher ratio limit or a lower
-density target with it) was not tried.
+(``runs/run11.rst``).
+
+A stronger setting was tried on the same netlist after it (trial gC): the
+adjustments of 0.65, 0.5, 0.15 and 0.15 that the kit's notes give for this
+kit at size, and a routability inflation limit of 3:
+
+.. code-block:: text
+
+                                            trial gA           trial gC
+   routability inflation                    +22.85 %           +17.11 % (target not reached,
+                                                                 weighted congestion 1.391)
+   global-route wire (m)                    7.49               7.36
+   Metal2 squares at >= 90 % / >= 80 %      11 / 52            15 / 53
+   Metal3 squares at >= 80 %                21                 16
+   placed setup, slow                       +0.212 ns          -0.255 ns (TNS -10.5 ns)
+
+It spread the band no further and missed setup at placement at the
+``s_axi_rdata`` registers, so it was not adopted. In both trials the placer
+reverted to its least congested snapshot without reaching its target; the
+band's crowding is reduced, not removed.

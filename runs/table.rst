@@ -30,6 +30,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (resumed)
 10   global route        0.260      0.0        -0.555     0         n/a    n/a         b5ad5ac
      (stopped)
+11   global route        0.212      0.0        -0.567     0         n/a    n/a         a76b2a0 to
+     (stopped)                                                                          088a076
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -75,3 +77,12 @@ run10.rst. Its timing columns are the placed figures (slow corner, ideal
 clocks, the fitted wire estimates), and its overflow the first global
 route's, which cleared after 17 extra iterations. It stopped in the
 global-route stage's hold repair with GRT-0232 in three attempts.
+
+Run 11 takes run 10's RTL through routability-driven placement, the SRAM
+clock lead in the tree stage and the reworked global-route stage, described
+in run11.rst. Its timing columns are the placed figures, its overflow the
+first global route's (none after its extra iterations). Two attempts of the
+global-route stage stopped with GRT-0183 (in the first repair round, then
+in the antenna repair after it); a third attempt with the antenna repair
+ahead of the repair round (088a076) was running when this record was
+written.

@@ -54,10 +54,20 @@ showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
 
 Run 10 (`runs/run10.rst`) is the first run of these changes. It reached the
 clock tree in 25 minutes from synthesis and stopped in the global-route
-stage's hold repair, so its detailed route, ECO stage, GDS and sign-off are
-still to run, and no whole `make signoff` has yet fitted the 6 h 30 min that
-a release run may take. The clock branch for late port registers came after
-it and was tried on its placement only.
+stage's hold repair (GRT-0232), behind SRAM clocks that the tree builder had
+balanced late with chains of delay buffers.
+
+Run 11 (`runs/run11.rst`) takes the same RTL through the next changes:
+routability-driven global placement, which spreads the band between the
+SRAM columns east (the 100 um squares whose Metal2 guides fill 90 % or more
+of the tracks fell from 24 to 11 in the trial, `runs/routing_trials.rst`);
+the SRAM clocks moved up their tree to lead the register mean by up to
+0.4 ns; the trunk rule on trunk nets of 150 um or more; and a second global
+route after the antenna repair. It passed the global-route stage's first
+repair round, where runs 10 and 11's first attempt had stopped. Its detailed
+route was not finished in this session, so its ECO stage, GDS and sign-off
+are still to run, and no whole `make signoff` has yet fitted the 6 h 30 min
+that a release run may take.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -90,17 +100,17 @@ configuration and the project's checks of b4af6ca.
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
-| Placed timing, slow corner | WNS no worse than -0.43 ns | +0.260 ns, TNS 0 (run 10, after setup repair at placement); -1.603 ns (run 9) | runs 9 and 10, flow report |
-| AXI4 port registers at placement | +0.3 ns | +0.260 ns at s_axi_rresp[1], every other path +0.3 ns or more | run 10, flow report; open |
-| Projected utilization (floorplan check) | 52 % within 3 points | 55.6 % (placed 50.8 % with the tree and repair allowance), a listed known miss | run 9 and CI; open |
-| Timing after the tree, func | met | setup +0.035 ns (slow), hold +0.020 ns (fast); clk port registers +0.670 ns after the mean at the slow corner (window 0.5 ns), -0.242 ns with the clock branch on a copy | run 10, flow report and scripts/clock_report.tcl; open |
-| Timing at global route | met | run 10 before repair (fitted estimates): setup -2.009 ns, hold -0.501 ns (slow); the stage stopped in its hold repair. Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9 and 10, flow reports; open |
+| Placed timing, slow corner | WNS no worse than -0.43 ns | +0.212 ns, TNS 0 (run 11, routability-driven placement and setup repair); +0.260 ns (run 10); -1.603 ns (run 9) | runs 9 to 11, flow report |
+| AXI4 port registers at placement | +0.3 ns | +0.363 ns at s_axi_rresp[1], the worst path into an AXI4 port register (run 11); run 10 had +0.260 ns there | run 11, flow report (4_place_axi.rpt) |
+| Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
+| Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
+| Timing at global route | met | run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9 and 11, flow reports; open |
 | Timing after detailed route, every mode and corner | met | setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | sign-off on run 9's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
 | Antennas | none | 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | run 9, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
-| Global route | no overflow | 0 overflows, 7.16 m of wire, Metal2 to Metal5 | run 9 |
+| Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.16 m (run 9) | runs 9 and 11 |
 | Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
@@ -132,8 +142,8 @@ the gated-reset check on the synthesized netlist and `make random-start`
 (the testbench under Verilator from random initial values, 128 runs). The
 floorplan check's listed known misses (`scripts/check_floorplan.known`) are
 printed and do not fail it, and a listed miss that no longer occurs does.
-It took 29 minutes at commit 676cc60 with `NUM_THREADS=3` on a loaded
-machine.
+It took 29 minutes at commit be0ecad with `NUM_THREADS=6` beside other
+runs, and 19 min 43 s at e7c735e with the default 8 threads.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
@@ -155,25 +165,25 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 
 ## Known weaknesses
 
-- Run 10 stops in the global-route stage: its hold repair at 534 endpoints
-  (worst at the retry queues' SRAM data inputs, -0.501 ns on the global
-  route's estimates against +0.076 ns after the tree) ends in GRT-0232
-  (routing congestion too high) at the west column's channel mouths
-  (`runs/run10.rst`). No run after run 9 has reached detailed route.
-- The first detailed route takes about 3 hours. Its markers gather in the
-  band between the SRAM columns, where Metal2 is fullest and the cells are
-  packed while the east third of the die stays almost empty
-  (`runs/routing_trials.rst`). A Metal2 reserve in that band was taken out
-  again, because the global router wraps the capacity of fully blocked
-  gcells to 65,527 tracks (GRT-0114), and a lower placement density spread
-  the band little at ten times the negative slack; no fix is in place.
-- At placement `s_axi_rresp[1]` keeps +0.260 ns (run 10), short of the 0.3 ns
-  that the AXI4 port registers are held to; every other path into them has
-  0.3 ns or more.
-- The clock branch for late port registers (`runs/clock_tree.rst`) brings
-  run 10's clk port registers from +0.670 ns to -0.242 ns after the tree,
-  but a global route puts an AXI4 read leaf that stayed on the tree at
-  +0.452 ns, 48 ps inside the window; no routed run has it yet.
+- No run after run 9 has finished the global-route stage. Run 11's stopped
+  twice with GRT-0183 (a heap underflow in the global router's maze route
+  of a clock net), once in its first repair round and once in the antenna
+  repair after it (`runs/run11.rst`); the stage now repairs antennas before
+  its one repair round, which is not yet measured on a whole stage. The
+  kit's tool notes report the same error cured by taking the tree's
+  non-default rules off, which would give up the trunk rule.
+- The first detailed route takes about 3 hours (run 9). Its markers gathered
+  in the band between the SRAM columns (`runs/routing_trials.rst`).
+  Routability-driven placement spreads that band east (Metal2 squares at
+  90 % or more: 24 to 11 in the trial), but its placer stopped short of its
+  congestion target, and the first pass on such a placement has not been
+  run.
+- Run 11's global route sees -4.296 ns before repair, from the AXI4 read
+  FIFO's real-line bits to `s_axi_rdata` over long nets of single-strength
+  cells; its first repair round reached -0.206 ns (TNS -0.40 ns), short of
+  the stage's 0.15 ns margin.
+- Shift-mode hold after the tree is -0.084 ns at the fast corner (run 11),
+  left to the global-route repair.
 - The new ECO stage was tried for one round on run 9's database (633 nets,
   its route at 69 markers after six passes when the trial's time ran out);
   timing after its route and its later rounds were not measured.
