@@ -156,12 +156,42 @@ round (4 threads each):
    -diode_only                  1,644 diodes, 1 net left                      both pass; setup -3.332 ns
    trunk rule taken off first   604 nets; 684 jumpers, 450 diodes             both pass; setup -2.369 ns
 
-None stopped, with or without the trunk rule. The stage now repairs
-antennas straight after the first global route and runs one repair round
-after it (088a076). A third attempt of the stage with that order was started
-on run 11's tree database, and a copy of it with the trunk rule taken off
-every clock net beside it; neither had finished when this record was
-written.
+None stopped, with or without the trunk rule. The stage was changed to
+repair antennas straight after the first global route and to run one repair
+round after it (088a076). Its third attempt on run 11's tree database, and
+a copy with the trunk rule taken off every clock net (trial x), both
+repaired every antenna and then stopped at the start of the repair round:
+
+.. code-block:: text
+
+                  grt (before repair)          grt_antennas                 then
+   attempt 3      wns -4.296 hold -0.163       wns -4.191 hold -0.156       EST-0104 in the repair round
+   trial x        wns -2.650 hold -0.200       wns -2.999 hold -0.186       EST-0104 in the repair round
+
+Short tests on run 11's tree database then ran a global route, the antenna
+repair and ``repair_design`` inside an incremental route after it (4 to 8
+threads each):
+
+.. code-block:: text
+
+   after repair_antennas                          repair_design in an incremental route
+   estimate only                                  EST-0104
+   a full global route, then the estimate         EST-0104
+   a placement estimate, then the global one      GRT-0183 at the end of the incremental route
+   a new session: read the database, route again  SPLIT_B_RESULT; the new route has 472 nets
+                                                  over the antenna ratio again (the jumpers
+                                                  live in the routes, not the database)
+   a new session: read the database and the       the estimate reads -0.557 ns on routes that
+   guides written after the repair                the guides restore only in part, and the
+                                                  repair stops with RSZ-0074 (a route to 4 of
+                                                  6 pins of a net); 8 nets over the ratio
+
+So EST-0104 follows any resizer step after repair_antennas in one session,
+on run 10's tree and on run 11's, with or without jumpers and with or
+without the trunk rule; the variant tests above had run only an estimate
+and an empty incremental route after the repair. Taking the trunk rule off
+every clock net left setup before repair at -2.650 ns against -4.296 ns
+with the rule; which paths changed was not traced.
 
 Not reached in this run: the detailed route, the ECO stage, the GDS and
 sign-off. The first pass's markers on a routability-driven placement are

@@ -62,12 +62,13 @@ routability-driven global placement, which spreads the band between the
 SRAM columns east (the 100 um squares whose Metal2 guides fill 90 % or more
 of the tracks fell from 24 to 11 in the trial, `runs/routing_trials.rst`);
 the SRAM clocks moved up their tree to lead the register mean by up to
-0.4 ns; the trunk rule on trunk nets of 150 um or more; and a second global
-route after the antenna repair. It passed the global-route stage's first
-repair round, where runs 10 and 11's first attempt had stopped. Its detailed
-route was not finished in this session, so its ECO stage, GDS and sign-off
-are still to run, and no whole `make signoff` has yet fitted the 6 h 30 min
-that a release run may take.
+0.4 ns; the trunk rule on trunk nets of 150 um or more; and the antenna
+repair moved ahead of the global route's timing repair. Its second attempt
+passed the global-route stage's first repair round (setup -0.206 ns, hold
++0.164 ns slow and -0.028 ns fast), where run 10 and its own first attempt
+had stopped. No attempt finished the stage (see the known weaknesses), so
+run 11's detailed route, ECO stage, GDS and sign-off were not run. No whole
+`make signoff` has yet fitted the 6 h 30 min that a release run may take.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -165,13 +166,17 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 
 ## Known weaknesses
 
-- No run after run 9 has finished the global-route stage. Run 11's stopped
-  twice with GRT-0183 (a heap underflow in the global router's maze route
-  of a clock net), once in its first repair round and once in the antenna
-  repair after it (`runs/run11.rst`); the stage now repairs antennas before
-  its one repair round, which is not yet measured on a whole stage. The
-  kit's tool notes report the same error cured by taking the tree's
-  non-default rules off, which would give up the trunk rule.
+- No run after run 9 has finished the global-route stage (`runs/run11.rst`).
+  Run 11's stage stopped three times. Twice it stopped with GRT-0183, a heap
+  underflow in the global router's maze route of a clock net: once in its
+  first repair round, once in the antenna repair after that round. Its
+  third attempt repaired antennas first, as the stage now does, and then
+  stopped with EST-0104 (inconsistent parasitics state) at the first
+  resizer step after the antenna repair. Short tests showed that any
+  resizer step after repair_antennas in one session stops, whether the die
+  is routed again or the trunk rule is taken off. A second session routes
+  again and so loses the jumpers. No order of the stage's steps that
+  passes on run 11's tree has been found yet.
 - The first detailed route takes about 3 hours (run 9). Its markers gathered
   in the band between the SRAM columns (`runs/routing_trials.rst`).
   Routability-driven placement spreads that band east (Metal2 squares at
