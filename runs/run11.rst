@@ -178,7 +178,8 @@ threads each):
    estimate only                                  EST-0104
    a full global route, then the estimate         EST-0104
    a placement estimate, then the global one      GRT-0183 at the end of the incremental route
-   a new session: read the database, route again  SPLIT_B_RESULT; the new route has 472 nets
+   a new session: read the database, route again  passes (setup -2.806 ns after the route,
+                                                  -1.514 ns after repair_design); the new route has 472 nets
                                                   over the antenna ratio again (the jumpers
                                                   live in the routes, not the database)
    a new session: read the database and the       the estimate reads -0.557 ns on routes that

@@ -83,6 +83,5 @@ clock lead in the tree stage and the reworked global-route stage, described
 in run11.rst. Its timing columns are the placed figures, its overflow the
 first global route's (none after its extra iterations). Two attempts of the
 global-route stage stopped with GRT-0183 (in the first repair round, then
-in the antenna repair after it); a third attempt with the antenna repair
-ahead of the repair round (088a076) was running when this record was
-written.
+in the antenna repair after it), and a third with the antenna repair ahead
+of the repair round (088a076) stopped with EST-0104 at the repair round.
