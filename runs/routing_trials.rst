@@ -161,8 +161,8 @@ was not used. The RUDY setting went into the placement stage for run 11
 (``runs/run11.rst``).
 
 A stronger setting was tried on the same netlist after it (trial gC): the
-adjustments of 0.65, 0.5, 0.15 and 0.15 that the kit's notes give for this
-kit at size, and a routability inflation limit of 3:
+adjustments of 0.65, 0.5, 0.15 and 0.15 that ``signoff help closing`` gives
+for this kit at size, and a routability inflation limit of 3:
 
 .. code-block:: text
 

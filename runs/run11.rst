@@ -121,8 +121,8 @@ first attempt had stopped. Its hold repair and incremental route took about
 30 % margin), put jumpers on 414 and diodes on 196, and its own incremental
 route stopped in the maze route of ``clknet_1_0_0_core_clock_root_net``, a
 top trunk net on the trunk rule. Both GRT-0183 stops were in incremental
-routes, on a clock net, with the trunk rule on the clock trunk; the kit's
-tool notes report the same error on a clock net during repair, gone once
+routes, on a clock net, with the trunk rule on the clock trunk; ``signoff help
+closing`` reports the same error on a clock net during repair, gone once
 the tree's non-default rules were taken off.
 
 Before repair, the worst setup paths run from the AXI4 read FIFO's
