@@ -143,8 +143,8 @@ the gated-reset check on the synthesized netlist and `make random-start`
 (the testbench under Verilator from random initial values, 128 runs). The
 floorplan check's listed known misses (`scripts/check_floorplan.known`) are
 printed and do not fail it, and a listed miss that no longer occurs does.
-It took 29 minutes at commit be0ecad with `NUM_THREADS=6` beside other
-runs, and 19 min 43 s at e7c735e with the default 8 threads.
+It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
+29 minutes at be0ecad with `NUM_THREADS=6` beside other runs.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
