@@ -21,7 +21,10 @@ $(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_2_spares_decap.odb FORCE
 	$(call stamp,$< flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
 $(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+	$(call stamp,$< flow/global_route.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
+$(BACKEND_BUILD)/grt_antennas.stamp: $(BACKEND_BUILD)/6_1_grt_repair.odb FORCE
+	$(call stamp,$< flow/grt_antennas.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
 $(BACKEND_BUILD)/route.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON),)
@@ -53,8 +56,25 @@ $(BACKEND_BUILD)/4_2_spares_decap.odb: $(BACKEND_BUILD)/spares_decap.stamp
 $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
 	$(call logged,$(OPENROAD) flow/cts.tcl,5_1_cts)
 
-$(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt.stamp
-	$(call logged,$(OPENROAD) flow/global_route.tcl,6_1_grt)
+# Up to three rounds of global route and timing repair, each in a session of
+# its own; a round that finds every slack met writes a .clean mark and ends
+# them. The antenna repair and the row decap follow in a new session.
+$(BACKEND_BUILD)/6_1_grt_repair.odb: $(BACKEND_BUILD)/grt.stamp
+	rm -f $(BACKEND_BUILD)/6_1_grt_repair_*.clean
+	input=5_1_cts; \
+	for round in 1 2 3; do \
+	  output=6_1_grt_repair_$$round; \
+	  start=$$(date +%s); \
+	  GRT_INPUT=$$input GRT_OUTPUT=$$output GRT_ROUND=$$round $(OPENROAD) flow/global_route.tcl \
+	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
+	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  input=$$output; \
+	  if [ -e $(BACKEND_BUILD)/$$output.clean ]; then break; fi; \
+	done; \
+	cp $(BACKEND_BUILD)/$$input.odb $@
+
+$(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt_antennas.stamp
+	$(call logged,GRT_INPUT=6_1_grt_repair $(OPENROAD) flow/grt_antennas.tcl,6_1_grt)
 
 $(BACKEND_BUILD)/6_2_route.odb: $(BACKEND_BUILD)/route.stamp
 	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_route)
