@@ -23,7 +23,10 @@ $(BACKEND_BUILD)/cts.stamp: $(BACKEND_BUILD)/4_2_spares_decap.odb FORCE
 $(BACKEND_BUILD)/grt.stamp: $(BACKEND_BUILD)/5_1_cts.odb FORCE
 	$(call stamp,$< flow/global_route.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
-$(BACKEND_BUILD)/grt_antennas.stamp: $(BACKEND_BUILD)/6_1_grt_repair.odb FORCE
+$(BACKEND_BUILD)/grt_modes.stamp: $(BACKEND_BUILD)/6_1_grt_repair.odb FORCE
+	$(call stamp,$< flow/grt_mode_hold.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
+$(BACKEND_BUILD)/grt_antennas.stamp: $(BACKEND_BUILD)/6_1_grt_modes.odb FORCE
 	$(call stamp,$< flow/grt_antennas.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
 $(BACKEND_BUILD)/route.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
@@ -73,8 +76,21 @@ $(BACKEND_BUILD)/6_1_grt_repair.odb: $(BACKEND_BUILD)/grt.stamp
 	done; \
 	cp $(BACKEND_BUILD)/$$input.odb $@
 
+# Hold in the test modes, one session a mode
+$(BACKEND_BUILD)/6_1_grt_modes.odb: $(BACKEND_BUILD)/grt_modes.stamp
+	input=6_1_grt_repair; \
+	for mode in $(filter-out func,$(BACKEND_MODES)); do \
+	  output=6_1_grt_$$mode; \
+	  start=$$(date +%s); \
+	  MODE=$$mode GRT_INPUT=$$input GRT_OUTPUT=$$output $(OPENROAD) flow/grt_mode_hold.tcl \
+	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
+	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  input=$$output; \
+	done; \
+	cp $(BACKEND_BUILD)/$$input.odb $@
+
 $(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt_antennas.stamp
-	$(call logged,GRT_INPUT=6_1_grt_repair $(OPENROAD) flow/grt_antennas.tcl,6_1_grt)
+	$(call logged,GRT_INPUT=6_1_grt_modes $(OPENROAD) flow/grt_antennas.tcl,6_1_grt)
 
 $(BACKEND_BUILD)/6_2_route.odb: $(BACKEND_BUILD)/route.stamp
 	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_route)
