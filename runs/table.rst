@@ -32,6 +32,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)
 11   global route        0.212      0.0        -0.567     0         n/a    n/a         a76b2a0 to
      (stopped)                                                                          088a076
+12   detailed route      -0.375     -1.8       0.050     0         198    n/a         41545ab
+     (machine lost)
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -85,3 +87,12 @@ first global route's (none after its extra iterations). Two attempts of the
 global-route stage stopped with GRT-0183 (in the first repair round, then
 in the antenna repair after it), and a third with the antenna repair ahead
 of the repair round (088a076) stopped with EST-0104 at the repair round.
+
+Run 12 takes run 11's tree database through the global-route stage in
+sessions (4c48290 to 41545ab) and into the first detailed route, described
+in run12.rst. Its timing columns are the figures at the end of the
+global-route stage (setup and TNS at the slow corner, hold the worst of
+both corners, which is the fast one), its overflow the global route's, and
+its DRC column the markers in the tenth pass's report of the first
+detailed route. The machine that held its build was replaced during that
+route.

@@ -70,6 +70,19 @@ had stopped. No attempt finished the stage (see the known weaknesses), so
 run 11's detailed route, ECO stage, GDS and sign-off were not run. No whole
 `make signoff` has yet fitted the 6 h 30 min that a release run may take.
 
+Run 12 (`runs/run12.rst`) takes run 11's tree through the global-route
+stage in sessions: up to three rounds of route and repair, each in a
+session of its own, a hold session for each test mode with its own
+constraints, and last the antenna repair and row decap with no resizer
+after them. The stage finished for the first time since run 9 (81 minutes
+on 8 threads): setup -0.375 ns (TNS -1.75 ns) at the slow corner, hold
++0.204 ns (slow) and +0.050 ns (fast), shift-mode hold met, 587 antenna nets
+repaired with none left, no overflow. Its first detailed route started from
+66,747 markers, more than run 9's 54,748, and came down to 401 after five
+passes. The machine that held run 12's build was replaced during that
+route, so its later passes, the ECO stage and its pictures are lost; run 13
+repeats the same commits from a clean build folder.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -105,14 +118,14 @@ configuration and the project's checks of b4af6ca.
 | AXI4 port registers at placement | +0.3 ns | +0.363 ns at s_axi_rresp[1], the worst path into an AXI4 port register (run 11); run 10 had +0.260 ns there | run 11, flow report (4_place_axi.rpt) |
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
-| Timing at global route | met | run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9 and 11, flow reports; open |
+| Timing at global route | met | run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11 and 12, flow reports; open |
 | Timing after detailed route, every mode and corner | met | setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | sign-off on run 9's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
-| Antennas | none | 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | run 9, flow checks; open |
+| Antennas | none | run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
-| Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.16 m (run 9) | runs 9 and 11 |
-| Detailed route | no marker | first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | run 9; open |
+| Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
+| Detailed route | no marker | run 12: first pass 66,747 markers, 401 after five passes, 198 in the tenth pass's report (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -166,29 +179,21 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 
 ## Known weaknesses
 
-- No run after run 9 has finished the global-route stage (`runs/run11.rst`).
-  Run 11's stage stopped three times. Twice it stopped with GRT-0183, a heap
-  underflow in the global router's maze route of a clock net: once in its
-  first repair round, once in the antenna repair after that round. Its
-  third attempt repaired antennas first, as the stage now does, and then
-  stopped with EST-0104 (inconsistent parasitics state) at the first
-  resizer step after the antenna repair. Short tests showed that any
-  resizer step after repair_antennas in one session stops, whether the die
-  is routed again or the trunk rule is taken off. A second session routes
-  again and so loses the jumpers. No order of the stage's steps that
-  passes on run 11's tree has been found yet.
-- The first detailed route takes about 3 hours (run 9). Its markers gathered
-  in the band between the SRAM columns (`runs/routing_trials.rst`).
-  Routability-driven placement spreads that band east (Metal2 squares at
-  90 % or more: 24 to 11 in the trial), but its placer stopped short of its
-  congestion target, and the first pass on such a placement has not been
-  run.
-- Run 11's global route sees -4.296 ns before repair, from the AXI4 read
-  FIFO's real-line bits to `s_axi_rdata` over long nets of single-strength
-  cells; its first repair round reached -0.206 ns (TNS -0.40 ns), short of
-  the stage's 0.15 ns margin.
-- Shift-mode hold after the tree is -0.084 ns at the fast corner (run 11),
-  left to the global-route repair.
+- The global-route stage finished in run 12, but its last session, which
+  routes the die again before the antenna repair and may run no resizer
+  after it, read setup -0.375 ns where the repair round before it had met
+  every slack (+0.152 ns). Fresh global routes of the same placement differ
+  by 0.3 to 0.5 ns on a few long nets of weak cells in the AXI4 read FIFO
+  (`runs/run12.rst`); the ECO stage repairs this on the extraction. Run 11's
+  GRT-0183 and EST-0104 stops did not recur with one session per step.
+- The first detailed route's markers still gather in the band between the
+  SRAM columns and the rows north and south of it (run 12: 66,747 in the
+  first pass, densest at x 1,300 um, y 700 to 900 um). The routability-driven
+  placement did not lower them (run 9: 54,748), though the route came down
+  to 401 markers in five passes. Larger global-route layer reserves on
+  Metal2 and Metal3 had overflowed around an SRAM of the west column
+  (`flow/grt_layers.tcl`), and the pin access points and the power grid's
+  via stacks under the markers have not been compared with them.
 - The new ECO stage was tried for one round on run 9's database (633 nets,
   its route at 69 markers after six passes when the trial's time ran out);
   timing after its route and its later rounds were not measured.
