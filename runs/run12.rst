@@ -11,7 +11,7 @@ The global-route stage ran on 8 threads, the detailed route on 12.
 The machine that held run 12's build folder was replaced while its detailed
 route was running, so its databases, logs and pictures are lost. The
 figures below were read off its reports and logs while it ran; the layout
-picture of the first pass's markers was not committed before the loss and
+picture of the second pass's markers was not committed before the loss and
 is not in this record. Run 13 repeats the same commits from a clean build
 folder.
 
@@ -91,37 +91,40 @@ extraction.
 First detailed route
 --------------------
 
-The detailed route (``flow/detail_route.tcl``, at most 12 passes, 12 threads)
-now writes each pass's markers to a report of its own. The router's counts
-per pass, from its log, and the markers in the pass reports, which merge
-overlapping markers (the first pass's report holds 16,572):
+The detailed route (``flow/detail_route.tcl``, passes 0 to 12, 12 threads)
+now writes each pass's markers to a report of its own. The router writes no
+report for its first pass; the report numbered N holds the markers after
+pass N + 1, with overlapping markers merged (28,121 became 16,572 in the
+first report). The router's counts per pass, from its log:
 
 .. code-block:: text
 
-   pass   router's count   pass report
-   1      66,747           16,572      (24 min; Metal2 short 21,521, Metal2 spacing 7,165, Metal3 short 13,346)
-   2      28,121
-   3      26,059
-   4       1,935
-   5         401             297
-   6                         269
-   7                         233
-   8                         233
-   9                         221
-   10                        198
+   pass   router's count   report
+   1      66,747           none        (24 min; Metal2 short 21,521, Metal2 spacing 7,165, Metal3 short 13,346)
+   2      28,121           16,572
+   3      26,059           16,477
+   4       1,935            1,935
+   5         401              401
+   6         297              297
+   7         269              269
+   8         233              233
+   9         233              233
+   10        221              221
+   11        198              198
 
 Run 9's first pass had 54,748 markers (22,130 Metal2 shorts) on the
 placement before the routability change, and its route needed 13 passes
 and 2 h 55 min to reach 31. Run 12's first pass started from more markers,
 so the routability-driven placement did not cut them, but the route came
-down to 401 in five passes. The last report read was that of the tenth
+down to 401 in five passes. The last report read was that of the eleventh
 pass; the route's end and the ECO stage after it were lost with the
 machine.
 
-Where the first pass's markers lie
-----------------------------------
+Where the second pass's markers lie
+-----------------------------------
 
-``runs/marker_map.py`` binned the first pass's report over the global-route
+``runs/marker_map.py`` binned the second pass's report (the first the
+router writes) over the global-route
 database in 10 um bins. Markers per 100 um column of x:
 
 .. code-block:: text
@@ -144,7 +147,7 @@ What this run decided
 - The global-route stage in sessions finishes on this design: every
   session ended, antennas were repaired before the detailed route, and
   shift-mode hold was met at global route.
-- The routability-driven placement did not lower the first pass's markers;
+- The routability-driven placement did not lower the first passes' markers;
   their cause stays in the inter-SRAM band. The route converges within 12
   passes to a few hundred markers, which leaves the rest to the router's
   passes in the ECO stage.

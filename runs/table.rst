@@ -93,6 +93,6 @@ sessions (4c48290 to 41545ab) and into the first detailed route, described
 in run12.rst. Its timing columns are the figures at the end of the
 global-route stage (setup and TNS at the slow corner, hold the worst of
 both corners, which is the fast one), its overflow the global route's, and
-its DRC column the markers in the tenth pass's report of the first
-detailed route. The machine that held its build was replaced during that
+its DRC column the router's markers after the eleventh pass of the
+first detailed route. The machine that held its build was replaced during that
 route.

@@ -125,7 +125,7 @@ configuration and the project's checks of b4af6ca.
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 12: first pass 66,747 markers, 401 after five passes, 198 in the tenth pass's report (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12; open |
+| Detailed route | no marker | run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -188,7 +188,8 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   GRT-0183 and EST-0104 stops did not recur with one session per step.
 - The first detailed route's markers still gather in the band between the
   SRAM columns and the rows north and south of it (run 12: 66,747 in the
-  first pass, densest at x 1,300 um, y 700 to 900 um). The routability-driven
+  first pass; in the second pass's report densest at x 1,300 um, y 700 to
+  900 um). The routability-driven
   placement did not lower them (run 9: 54,748), though the route came down
   to 401 markers in five passes. Larger global-route layer reserves on
   Metal2 and Metal3 had overflowed around an SRAM of the west column
