@@ -26,8 +26,9 @@ report_stage eco_${round}_before
 # The antenna diodes and the timing repair share one detailed route, since
 # each route after a repair reruns the router's passes over the whole die.
 # A clean database is passed on unchanged and ends the rounds.
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/${output}_antennas_before.rpt]
-set routed [routed_repair "eco round $round" $antennas 8 $::env(REPORT_DIR)/${output}_drc.rpt]
+set antenna_report $::env(REPORT_DIR)/${output}_antennas_before.rpt
+set antennas [check_antennas -report_file $antenna_report]
+set routed [routed_repair "eco round $round" $antennas $antenna_report 8 $::env(REPORT_DIR)/${output}_drc.rpt]
 
 write_db $::env(OUT_DIR)/$output.odb
 write_def $::env(OUT_DIR)/$output.def

@@ -93,10 +93,66 @@ proc restore_clock_guides {saved touched} {
   return $restored
 }
 
+# Gate pins over the antenna ratio, from a check_antennas report: a list of
+# {instance pin} pairs of each pin whose block holds a VIOLATED ratio.
+proc antenna_pins {report} {
+  set file [open $report r]
+  set pins {}
+  set pin {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst term]} {
+      set pin [list $inst $term]
+    } elseif {[regexp {^Net:} $line]} {
+      set pin {}
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq {}} {
+        close $file
+        error "antenna_pins: a violated ratio outside a pin's block in $report: $line"
+      }
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
+# One antenna diode beside each gate pin over the ratio, on the pin's net.
+# The diode's 2.02 um2 of diffusion lifts the kit's cumulative ratio from 200
+# to about 40,000 (ANTENNACUMDIFFAREARATIO), above every ratio that run 13's
+# first route left (worst 1,005). The diodes stand on their gate's cell and
+# are legalized with the other new cells; their nets are routed again. This
+# takes the place of repair_antennas on a routed database, whose own
+# incremental global route stopped with GRT-0183 on a leaf clock net in run
+# 13's first ECO round.
+proc place_antenna_diodes {report prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach pin [antenna_pins $report] {
+    lassign $pin inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "place_antenna_diodes: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $master ${prefix}_$count]
+    lassign [$inst getLocation] x y
+    $diode setOrient [$inst getOrient]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+
 # One round of repair and routing, on a database whose extracted parasitics
 # have been read. Returns the number of nets routed again, or -1 when
 # nothing needed repair and the database is unchanged.
-proc routed_repair {label antennas end_iter drc_report} {
+proc routed_repair {label antennas antenna_report end_iter drc_report} {
   set block [ord::get_db_block]
   set open_ports [unbuffered_ports]
   puts "$label: $antennas antenna violations, [llength $open_ports] signal ports without a buffer $open_ports"
@@ -114,12 +170,16 @@ proc routed_repair {label antennas end_iter drc_report} {
     }
   }
 
-  # Diodes go in first and read the routed wires; the router connects them
-  # within the nets' existing guides, so their nets keep their wires.
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  }
+  # Diodes go in first, beside the gates that the report names; as new
+  # cells their nets are routed again below.
   set before [placement_snapshot]
+  if {$antennas > 0} {
+    set diodes [place_antenna_diodes $antenna_report ANTECO_[string map {" " _} $label]]
+    puts "$label: $diodes antenna diodes placed"
+    if {$diodes == 0} {
+      error "$label: $antennas antenna violations but no violated pin in $antenna_report"
+    }
+  }
   set saved_guides [clock_guides]
 
   # The repair reads the extraction, and a net that it creates has none, so
