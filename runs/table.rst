@@ -34,6 +34,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)                                                                          088a076
 12   detailed route      -0.375     -1.8       0.050     0         198    n/a         41545ab
      (machine lost)
+13   ECO round 1         -1.237     -6.1       -0.263    0         10     n/a         41545ab,
+                                                                                        31bbc61
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -96,3 +98,9 @@ both corners, which is the fast one), its overflow the global route's, and
 its DRC column the router's markers after the eleventh pass of the
 first detailed route. The machine that held its build was replaced during that
 route.
+
+Run 13 repeats run 12 from an empty build folder, described in run13.rst.
+Its timing columns are the ECO stage's first round on its own extraction
+(setup and TNS at the slow corner, hold the worst of both corners, the
+fast one), its overflow the global route's, and its DRC column the router's
+markers at the end of that round.
