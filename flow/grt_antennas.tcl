@@ -32,10 +32,17 @@ report_stage grt
 # Antennas
 # ============================================================================
 
-# Diodes and jumpers where the global route predicts a violation. No resizer
-# runs after them in this session (see flow/global_route.tcl); the routed
-# stage's antenna check repairs what detailed routing leaves.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes where the global route predicts a violation. No resizer runs after
+# them in this session (see flow/global_route.tcl); the routed stage's
+# antenna check repairs what detailed routing leaves. Diodes only: a jumper
+# lives in the global route alone, and the detailed router need not keep
+# its layer change. In run 13 this session put in 521 jumpers and 303
+# diodes for 587 nets and left none, and the first detailed route still
+# left 413 nets over the ratio; every one of them cost the ECO stage a
+# diode and a whole net routed again. A diode beside the gate lifts the
+# kit's cumulative limit from 200 to about 40,000, whatever layers the
+# router then takes.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_antennas -report_file $report_dir/6_1_antennas.rpt
 estimate_parasitics -global_routing
 report_stage grt_antennas

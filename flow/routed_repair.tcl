@@ -35,23 +35,48 @@ proc unbuffered_ports {} {
   return $names
 }
 
+# A cell's place, master and the net on each of its pins. The pins count
+# because setup repair may swap a gate's inputs, which leaves the wires of
+# both nets ending at the other pin: on a small routed block the router then
+# stopped with DRT-1010 (a non-orthogonal wire) on such nets.
+proc inst_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" || $net eq "" ? "-" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+
 proc placement_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set snapshot [$inst getName] [inst_state $inst]
   }
   return $snapshot
 }
 
-# Guides of every clock net, to be put back where the incremental global
-# route moved a clock net that no repair touched. In run 9 it rerouted the
-# nets under clkbuf_7_32_0 and clkbuf_7_33_0 around the congestion of the
-# new cells (43 guides became 137, 0.28 pF became 0.72 pF), although no cell
-# on them had changed.
-proc clock_guides {} {
+# Guides of every clock net and of every net that an antenna diode joins,
+# to be put back after the incremental global route. That route moved clock
+# nets that no repair touched in run 9 (the nets under clkbuf_7_32_0 and
+# clkbuf_7_33_0 went round the new cells' congestion: 43 guides became 137,
+# 0.28 pF became 0.72 pF). A net that only gains a diode keeps its wires,
+# which lie in its old guides.
+proc net_guides {} {
   set guides [dict create]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    set keep [expr {[$net getSigType] eq "CLOCK"}]
+    if {!$keep} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $diode_master} {
+          set keep 1
+          break
+        }
+      }
+    }
+    if {!$keep} continue
     set boxes {}
     foreach guide [$net getGuides] {
       lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
@@ -59,6 +84,28 @@ proc clock_guides {} {
     dict set guides [$net getName] $boxes
   }
   return $guides
+}
+
+# Adds each saved guide that the new route lacks to the nets given (a dict
+# of name to net); returns the number of nets that gained one.
+proc merge_guides {saved nets} {
+  set count 0
+  dict for {name net} $nets {
+    if {![dict exists $saved $name]} {
+      error "merge_guides: no saved guides of $name"
+    }
+    set now [guide_key [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]]
+    set added 0
+    foreach entry [dict get $saved $name] {
+      lassign $entry layer via_layer box congested
+      set key [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[lsearch -exact $now $key] >= 0} continue
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+      set added 1
+    }
+    incr count $added
+  }
+  return $count
 }
 
 proc guide_key {boxes} {
@@ -76,6 +123,7 @@ proc restore_clock_guides {saved touched} {
   dict for {name boxes} $saved {
     if {[dict exists $touched $name]} continue
     set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} continue
     set now {}
     foreach guide [$net getGuides] {
       lappend now [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
@@ -122,7 +170,8 @@ proc antenna_pins {report} {
 # The diode's 2.02 um2 of diffusion lifts the kit's cumulative ratio from 200
 # to about 40,000 (ANTENNACUMDIFFAREARATIO), above every ratio that run 13's
 # first route left (worst 1,005). The diodes stand on their gate's cell and
-# are legalized with the other new cells; their nets are routed again. This
+# are legalized with the other new cells; the router joins them to their
+# nets' kept wires (routed_repair). This
 # takes the place of repair_antennas on a routed database, whose own
 # incremental global route stopped with GRT-0183 on a leaf clock net in run
 # 13's first ECO round.
@@ -170,8 +219,8 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     }
   }
 
-  # Diodes go in first, beside the gates that the report names; as new
-  # cells their nets are routed again below.
+  # Diodes go in first, beside the gates that the report names; below, their
+  # nets keep their wires and the router joins the diodes to them.
   set before [placement_snapshot]
   if {$antennas > 0} {
     set diodes [place_antenna_diodes $antenna_report ANTECO_[string map {" " _} $label]]
@@ -180,7 +229,7 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
       error "$label: $antennas antenna violations but no violated pin in $antenna_report"
     }
   }
-  set saved_guides [clock_guides]
+  set saved_guides [net_guides]
 
   # The repair reads the extraction, and a net that it creates has none, so
   # it is judged without wire (EST-0027, which run 9's port buffers and
@@ -191,11 +240,33 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   # next round's extraction. The global route's estimate is no substitute:
   # on run 9 it read setup 0.83 ns better and hold 0.41 ns worse than the
   # extraction.
+  #
+  # Every cell on a clock net (the tree's buffers and gates, the registers
+  # and the SRAMs) is held as it is, so that no clock net needs routing
+  # again for the repair's sake: run 9's ECO routed two clock nets again,
+  # whose registers then clocked up to 1.45 ns late.
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        dict set held [$inst getName] $inst
+      }
+    }
+  }
+  dict for {name inst} $held {
+    $inst setDoNotTouch 1
+  }
+  puts "$label: [dict size $held] cells on clock nets held for the repair"
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -max_utilization 75 -max_iterations 3000
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 2
+  dict for {name inst} $held {
+    $inst setDoNotTouch 0
+  }
 
   # Cells that the repair left where they were and as they were are locked
   # while the new and resized cells are legalized, so that only their nets
@@ -204,7 +275,7 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict get $before $name] eq [inst_state $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -220,17 +291,33 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   filler_placement -prefix ROWDECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
-  # Wires of every net on a new, moved or resized cell are routed again
+  # Wires of every net on a new, moved or resized cell are routed again,
+  # except where the only new cell on a net is an antenna diode. Those nets
+  # keep their wires and their guides, and gain the global route's guides
+  # to the diode; the detailed router then joins the diode's pin to the
+  # kept wire (tried on a small routed block first: each diode's pin was
+  # reached by the net's route). Run 13's first round destroyed the wires
+  # of all 508 touched nets, 9 clock nets among them, and setup went from
+  # -0.182 to -1.237 ns.
   set touched [dict create]
+  set diode_nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
+    set diode [expr {![dict exists $before $name] && [[$inst getMaster] getName] eq "sg13g2_antennanp"}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+        if {$diode} {
+          dict set diode_nets [$net getName] $net
+        } else {
+          dict set touched [$net getName] $net
+        }
       }
     }
+  }
+  foreach name [dict keys $touched] {
+    dict unset diode_nets $name
   }
   set clock_nets 0
   dict for {name net} $touched {
@@ -241,14 +328,23 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "$label: [dict size $touched] nets to route again, $clock_nets of them clock nets"
+  set diode_clock_nets 0
+  dict for {name net} $diode_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr diode_clock_nets
+    }
+  }
+  puts "$label: [dict size $touched] nets to route again, $clock_nets of them clock nets;\
+    [dict size $diode_nets] nets keep their wires and gain a diode, $diode_clock_nets of them clock nets"
   global_route -end_incremental
 
-  set restored [restore_clock_guides $saved_guides $touched]
+  set restored [restore_clock_guides $saved_guides [dict merge $touched $diode_nets]]
   puts "$label: guides of [llength $restored] untouched clock nets put back $restored"
+  set merged [merge_guides $saved_guides $diode_nets]
+  puts "$label: old guides added back on $merged nets with a new diode"
 
   # With no diode and no net touched, the wires stand as they were.
-  if {$antennas == 0 && [dict size $touched] == 0} {
+  if {$antennas == 0 && [dict size $touched] == 0 && [dict size $diode_nets] == 0} {
     check_placement -verbose
     return 0
   }
@@ -259,5 +355,5 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     -verbose 1
 
   check_placement -verbose
-  return [dict size $touched]
+  return [expr {[dict size $touched] + [dict size $diode_nets]}]
 }
