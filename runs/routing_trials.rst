@@ -178,3 +178,34 @@ It spread the band no further and missed setup at placement at the
 ``s_axi_rdata`` registers, so it was not adopted. In both trials the placer
 reverted to its least congested snapshot without reaching its target; the
 band's crowding is reduced, not removed.
+
+Cell padding and layer adjustments on the tree's database (run 14)
+------------------------------------------------------------------
+
+Run 13's early markers rose with the signal pins in a bin and with the
+global route's Metal2 demand (``runs/run13.rst``), which pointed at pin
+access on Metal2. Three bounded trials tested that on run 14's clock-tree
+database (``5_1_cts.odb``, the same netlist as run 13's), each a session of
+its own on 4 threads: the global route with 30 congestion iterations, then
+the detailed router's first pass only (``-droute_end_iter 1``, seed 7). The
+trials have no timing repair, so their counts compare with one another, not
+with a run's route.
+
+.. code-block:: text
+
+   trial   padding                                  adjustments M2-M5        wire (m)  overflow  first-pass markers
+   base    none                                     0.15 0.05 0 0            7.84      0         61,629
+   pad5    1 site left and right on the 19 masters  0.15 0.05 0 0            7.94      0         62,716
+           with 5 or more signal pins (10,388 cells:
+           the flops, a221oi, a22oi, mux4, 4-input gates)
+   adj     none                                     0.65 0.5 0.15 0.15       -         not cleared after 24 extra
+                                                                                        iterations (35 min); stopped
+
+Padding the cells with the most pins raised the wire by 1.3 % and the first
+pass's markers by 1.8 %: crowded pins of those cells are not what the
+markers come from, and padding was not adopted. The adjustments that
+``signoff help closing`` gives for this kit at size cut Metal2's resources
+by 67 % and Metal3's by 52 % here; the global route could not clear its
+overflow and the trial was stopped, as the larger reserves of earlier trials
+had overflowed. The cause of the first pass's count stays open; run 13's
+route still converged to 76 markers in 13 passes from a similar start.
