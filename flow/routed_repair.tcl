@@ -241,24 +241,62 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   # on run 9 it read setup 0.83 ns better and hold 0.41 ns worse than the
   # extraction.
   #
-  # Every cell on a clock net (the tree's buffers and gates, the registers
-  # and the SRAMs) is held as it is, so that no clock net needs routing
-  # again for the repair's sake: run 9's ECO routed two clock nets again,
-  # whose registers then clocked up to 1.45 ns late.
+  # No clock net is to be routed again for the repair's sake: run 9's ECO
+  # routed two clock nets again, whose registers then clocked up to 1.45 ns
+  # late. Cells whose every signal pin is on a clock net (the tree's buffers
+  # and inverters), and buffers on a clock net, are held as they are; barring
+  # a buffer's master would bar every buffer of the repair. The other cells on clock nets
+  # (registers, clock gates) keep their masters by barring the masters of
+  # their kind for this session: holding them instead made buffering in
+  # front of their data pins fail (RSZ-3006, run 14, at an SRAM's address
+  # pin). The SRAMs have one master each and are not resized.
   set held [dict create]
+  set barred [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$inst isDoNotTouch]} {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+      set tree 1
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} continue
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL" || $pin_net eq "" || [$pin_net getSigType] ne "CLOCK"} {
+          set tree 0
+          break
+        }
+      }
+      if {$tree || [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [$master getName]]} {
         dict set held [$inst getName] $inst
+      } else {
+        dict set barred [$master getName] 1
       }
     }
   }
   dict for {name inst} $held {
     $inst setDoNotTouch 1
   }
-  puts "$label: [dict size $held] cells on clock nets held for the repair"
+  # Each master barred, and every master of the same function beside it
+  # (the sizes that the resizer could swap in), by the name up to the size.
+  set family {}
+  foreach name [dict keys $barred] {
+    regsub {_[0-9]+$} $name {} stem
+    if {[lsearch -exact $family $stem] < 0} {
+      lappend family $stem
+    }
+  }
+  set swaps {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      regsub {_[0-9]+$} [$master getName] {} stem
+      if {[lsearch -exact $family $stem] >= 0} {
+        lappend swaps [$master getName]
+      }
+    }
+  }
+  set_dont_use $swaps
+  puts "$label: [dict size $held] clock tree cells held, masters barred for the other cells on clock nets: $swaps"
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
