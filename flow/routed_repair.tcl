@@ -44,7 +44,7 @@ proc inst_state {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" || $net eq "" ? "-" : [$net getName]}]
+    lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" || $net eq "" ? "-" : [$net getName]}]
   }
   return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
@@ -313,7 +313,7 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] eq [inst_state $inst]} {
+    if {[lrange [dict get $before $name] 0 1] eq [lrange [inst_state $inst] 0 1]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -343,6 +343,29 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
     set diode [expr {![dict exists $before $name] && [[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+    # A cell that kept its place and master but had a pin moved to another
+    # net (a load behind a new buffer, or swapped inputs) needs only the
+    # nets of that pin, old and new, routed again; its other nets, the
+    # clock net of a register among them, keep their wires. In run 14's
+    # first attempt every net of such a load was counted, 20 clock nets
+    # among 1,341.
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_location old_master old_pins
+      lassign [inst_state $inst] new_location new_master new_pins
+      if {$old_location eq $new_location && $old_master eq $new_master} {
+        foreach {pin old_net} $old_pins {
+          set new_net [dict get $new_pins $pin]
+          if {$new_net eq $old_net} continue
+          foreach net_name [list $old_net $new_net] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && $net ne ""} {
+              dict set touched $net_name $net
+            }
+          }
+        }
+        continue
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
