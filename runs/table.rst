@@ -36,6 +36,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (machine lost)
 13   ECO round 1         -1.237     -6.1       -0.263    0         10     n/a         41545ab,
                                                                                         31bbc61
+14   ECO round 1         -6.214     -852.0     -0.072    0         78     n/a         c9e97ee,
+                                                                                        8be857a
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -104,3 +106,10 @@ Its timing columns are the ECO stage's first round on its own extraction
 (setup and TNS at the slow corner, hold the worst of both corners, the
 fast one), its overflow the global route's, and its DRC column the router's
 markers at the end of that round.
+
+Run 14 builds the same design again on a slower machine, with antenna
+diodes only at global route and the ECO stage changed at the causes run 13
+showed, described in run14.rst. Its columns hold what run 13's hold: the
+first ECO round on its own extraction, the global route's overflow and the
+router's markers at the end of that round. Its hold column is the slow
+corner's (-0.072 ns); the fast corner's is -0.039 ns.

@@ -97,6 +97,24 @@ worse (setup -1.237 ns, hold -0.263 ns at the fast corner, on its
 extraction); its later rounds, the GDS and sign-off were not reached in
 that session.
 
+Run 14 (`runs/run14.rst`) builds the same design from an empty build
+folder on a slower machine (synthesis to the first route's end: 3 h 55 min
+on 12 threads). Its antenna session repairs with diodes only (1,300 diodes
+for run 13's 587 nets); the first route still left 384 nets over the ratio
+(run 13: 413), on Metal3 and Metal4, and ended at 106 markers after 13
+passes, with setup -0.260 ns and hold -0.021 ns (fast) on its extraction.
+The ECO stage was changed at the causes that its first round showed: nets
+that only gain a diode keep their wires, the tree's cells are held and the
+registers' masters barred during the repair, and only the moved pin's nets
+of a load behind a new buffer are routed again (c9e97ee, dd67b2c, 8be857a). Its first round
+then routed 241 nets again, none of them a clock net (run 13: 508, 9 clock
+nets), and took the antenna nets from 384 to 61, but setup fell to
+-6.214 ns (TNS -852 ns) on its extraction: the electrical repair put the
+loads of a `buf_16` behind new `buf_1` fanout buffers judged without wire,
+the first of which drives 0.886 pF when routed. Its fanout misses came
+from the antenna session's diodes, which no resizer follows. Round 2, the
+GDS and sign-off were not reached in that session.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -114,7 +132,9 @@ names the run that made it. Runs 5 to 9 used the frozen RTL. Run 8 used the
 flow at commit 31fb11b, and its sign-off run the configuration at e508d54.
 Run 9 used the flow at d7f003a up to global route, a8fa46e for the first
 detailed route and b4af6ca from the antenna check on, with the sign-off
-configuration and the project's checks of b4af6ca.
+configuration and the project's checks of b4af6ca. Run 13 used 41545ab up
+to the first route and 31bbc61 for the ECO stage; run 14 used c9e97ee up to
+the first route and 8be857a for the ECO stage.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,13 +153,13 @@ configuration and the project's checks of b4af6ca.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11 and 12, flow reports; open |
-| Timing after detailed route, every mode and corner | met | run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | run 13 flow report; sign-off on run 9's final database; open |
+| Timing after detailed route, every mode and corner | met | run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 and 14, flow reports; sign-off on run 9's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
-| Antennas | none | run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9, 12 and 13, flow checks; open |
+| Antennas | none | run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9, 12, 13 and 14, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 and 13; open |
+| Detailed route | no marker | run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12, 13 and 14; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -209,10 +229,17 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   Metal2 and Metal3 had overflowed around an SRAM of the west column
   (`flow/grt_layers.tcl`), and the pin access points and the power grid's
   via stacks under the markers have not been compared with them.
-- The ECO stage makes timing worse: run 13's first round went from setup
-  -0.182 ns and hold +0.007 ns (fast) to -1.237 ns and -0.263 ns while it
-  repaired 387 of 413 antenna nets, rerouting 508 nets whole, 9 of them
-  clock nets (`runs/run13.rst`). The paths behind it have not been read.
+- The ECO stage makes timing worse. Run 13's first round went from setup
+  -0.182 ns to -1.237 ns, rerouting 508 nets whole, 9 of them clock nets
+  (`runs/run13.rst`). Run 14's first round routes no clock net again and
+  keeps the wires of diode nets, but went from -0.260 ns to -6.214 ns,
+  because its electrical repair buffered for fanout with `buf_1` cells
+  judged without wire (`runs/run14.rst`). The fanout misses come from the
+  global-route stage's diodes, which no resizer follows. Moving that repair
+  ahead of detailed routing is the next step, and it is untried.
+- Diodes in place of jumpers at global route left 384 antenna nets after
+  the first route, against 413 with jumpers, and cost 0.044 ns of setup
+  and 0.085 ns of fast-corner hold at the end of the stage (run 14).
 - The new ECO stage was tried for one round on run 9's database (633 nets,
   its route at 69 markers after six passes when the trial's time ran out);
   timing after its route and its later rounds were not measured.
