@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# grt_mode_hold.tcl : hold repair of one test mode after the global route
+# grt_mode_hold.tcl : electrical, setup and hold repair of one test mode
+# after the global route
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/backend.tcl
@@ -9,7 +10,14 @@ source [file dirname [info script]]/backend.tcl
 # 11's tree the tck synchronizers' first stages missed hold by up to
 # 0.084 ns at the fast corner (log_req to u_log_req_sync). Each test mode
 # gets a session of its own, with its own constraints, that repairs hold
-# where the route shows a miss. The resizer keeps the mode's setup slack.
+# where the route shows a miss. Setup is repaired too: run 14's route read
+# -0.305 ns in mbist where func mode had +0.152 ns.
+#
+# The electrical repair of func mode skips nets that its case analysis holds
+# constant, such as the scan-out gates, which drive long wires to their
+# port buffers only in shift. Run 9's sign-off found them up to 546.5 fF in
+# shift, and run 14's antenna session 4.84 ns of slew on them, so each test
+# mode repairs slew, capacitance and fanout on its own nets too.
 set mode   $::env(MODE)
 set output $::env(GRT_OUTPUT)
 
@@ -27,25 +35,36 @@ global_route -congestion_iterations 30 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage grt_$mode
 
-proc hold_met {} {
-  foreach corner {slow fast} {
-    if {[sta::worst_slack -corner $corner -min] < 0} {
-      return 0
+# Slew, capacitance and fanout pins over their limits, from the report that
+# is written to file (sta::max_fanout_violation_count stopped the session
+# with a segmentation fault in run 15's first attempt).
+proc electrical_report {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set stream [open $file r]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr count
     }
   }
-  return 1
+  close $stream
+  return $count
 }
 
-if {![hold_met]} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion_end.rpt
+puts "$mode: [electrical_report $report_dir/${output}_electrical.rpt] pins over the slew, capacitance or fanout limit"
+# Every test mode's session repairs, to the margins of func mode's rounds;
+# a clean mode costs only the repair's passes over its nets.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.15 -max_utilization 70 -max_iterations 4000
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion_end.rpt
 
-  estimate_parasitics -global_routing
-  report_stage grt_${mode}_hold
-  report_cells grt_${mode}_hold
-}
+estimate_parasitics -global_routing
+puts "$mode after repair: [electrical_report $report_dir/${output}_electrical_end.rpt] pins over the slew, capacitance or fanout limit"
+report_stage grt_${mode}_repair
+report_cells grt_${mode}_repair
 
 write_db $::env(OUT_DIR)/$output.odb

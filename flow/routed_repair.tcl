@@ -298,7 +298,16 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   set_dont_use $swaps
   puts "$label: [dict size $held] clock tree cells held, masters barred for the other cells on clock nets: $swaps"
   global_route -start_incremental
+  # The electrical repair judges the nets that it makes without wire, so
+  # it sizes their buffers for the pins alone. In run 14's first round its
+  # fanout fix put a buf_16's loads behind a string of buf_1 buffers, and
+  # once routed the first drove 0.886 pF with 5.6 ns of slew (setup -6.214
+  # ns). The two smallest buffers are barred while it runs; the next round
+  # sizes the buffers on their extraction.
+  set small_buffers {sg13g2_buf_1 sg13g2_buf_2}
+  set_dont_use $small_buffers
   repair_design -slew_margin 0 -cap_margin 0
+  unset_dont_use $small_buffers
   repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -max_utilization 75 -max_iterations 3000
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 2

@@ -29,6 +29,9 @@ $(BACKEND_BUILD)/grt_modes.stamp: $(BACKEND_BUILD)/6_1_grt_repair.odb FORCE
 $(BACKEND_BUILD)/grt_antennas.stamp: $(BACKEND_BUILD)/6_1_grt_modes.odb FORCE
 	$(call stamp,$< flow/grt_antennas.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
 
+$(BACKEND_BUILD)/grt_final.stamp: $(BACKEND_BUILD)/6_1_grt_antennas.odb FORCE
+	$(call stamp,$< flow/grt_final.tcl flow/grt_layers.tcl $(BACKEND_COMMON) $(SDC_FILES),SIGNAL_LAYERS=$(SIGNAL_LAYERS))
+
 $(BACKEND_BUILD)/route.stamp: $(BACKEND_BUILD)/6_1_grt.odb FORCE
 	$(call stamp,$< flow/detail_route.tcl $(BACKEND_COMMON),)
 
@@ -61,7 +64,8 @@ $(BACKEND_BUILD)/5_1_cts.odb: $(BACKEND_BUILD)/cts.stamp
 
 # Up to three rounds of global route and timing repair, each in a session of
 # its own; a round that finds every slack met writes a .clean mark and ends
-# them. The antenna repair and the row decap follow in a new session.
+# them. The test modes' repair, the antenna repair, and the repair of the
+# diodes' nets with the row decap follow, each in a new session.
 $(BACKEND_BUILD)/6_1_grt_repair.odb: $(BACKEND_BUILD)/grt.stamp
 	rm -f $(BACKEND_BUILD)/6_1_grt_repair_*.clean
 	input=5_1_cts; \
@@ -89,8 +93,12 @@ $(BACKEND_BUILD)/6_1_grt_modes.odb: $(BACKEND_BUILD)/grt_modes.stamp
 	done; \
 	cp $(BACKEND_BUILD)/$$input.odb $@
 
-$(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt_antennas.stamp
-	$(call logged,GRT_INPUT=6_1_grt_modes $(OPENROAD) flow/grt_antennas.tcl,6_1_grt)
+$(BACKEND_BUILD)/6_1_grt_antennas.odb: $(BACKEND_BUILD)/grt_antennas.stamp
+	$(call logged,GRT_INPUT=6_1_grt_modes $(OPENROAD) flow/grt_antennas.tcl,6_1_grt_antennas)
+
+# The diodes' nets are repaired on a fresh route in a session of their own.
+$(BACKEND_BUILD)/6_1_grt.odb: $(BACKEND_BUILD)/grt_final.stamp
+	$(call logged,$(OPENROAD) flow/grt_final.tcl,6_1_grt)
 
 $(BACKEND_BUILD)/6_2_route.odb: $(BACKEND_BUILD)/route.stamp
 	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_route)
