@@ -303,8 +303,12 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   # fanout fix put a buf_16's loads behind a string of buf_1 buffers, and
   # once routed the first drove 0.886 pF with 5.6 ns of slew (setup -6.214
   # ns). The two smallest buffers are barred while it runs; the next round
-  # sizes the buffers on their extraction.
-  set small_buffers {sg13g2_buf_1 sg13g2_buf_2}
+  # sizes the buffers on their extraction. The delay cells are barred with
+  # them: with only buf_1 and buf_2 barred, run 15's first round took
+  # dlygate4sd3_1 as its fanout buffer, and routed it drove 0.555 pF with
+  # 3.5 ns of slew on the worst setup path (-2.074 ns). Hold repair, after
+  # this, may use them again.
+  set small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $small_buffers
   repair_design -slew_margin 0 -cap_margin 0
   unset_dont_use $small_buffers
