@@ -176,3 +176,75 @@ runs. The worst hold path at the fast corner (-0.106 ns) runs from
 ``g_pb[0].u_collar.bist_addr_q[7]`` to its SRAM's ``A_BIST_ADDR[7]``, whose
 clock arrives 0.54 ns after the register's and whose hold time is 0.484 ns;
 it was not traced further in this run.
+
+.. image:: nvmc_run15.png
+   :width: 450
+   :alt: run 15 after the first ECO round
+
+The layout after the first ECO round (``flow/picture.py`` on
+``6_4_eco_1.def``, supply straps and cells, signal wires left out).
+
+Round 2 started at 03:29 UTC from round 1's database:
+
+.. code-block:: text
+
+   eco round 2: 41 antenna violations, 0 signal ports without a buffer
+   eco round 2: 43 antenna diodes placed
+   [INFO RSZ-0034] Found 8 slew violations.
+   [INFO RSZ-0035] Found 3 fanout violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0039] Resized 2 instances.
+   [INFO RSZ-0038] Inserted 6 buffers in 9 nets.
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0046] Found 84 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 75 hold buffers.
+   eco round 2: 166 nets to route again, 0 of them clock nets; 35 nets keep their wires and gain a diode, 3 of them clock nets
+
+   router passes: 2,568  618  587  (running)
+
+After its electrical repair only 4 endpoints missed setup by the 0.02 ns
+margin, so the slew repair on round 1's extraction resized or buffered the
+delay cell's net; its route was still running when this record was written,
+and its result is not recorded. The fixed bar (9c02a0c) has not run.
+
+Stage times
+-----------
+
+From ``build/nvmc/logs/times.txt``:
+
+.. code-block:: text
+
+   6_1_grt_mbist       549 s
+   6_1_grt_shift       373 s
+   6_1_grt_antennas    329 s
+   6_1_grt             482 s    (new session)
+   6_2_route          6352 s    (run 14: 7134 s)
+   6_2_drt             169 s
+   6_3_fill            170 s
+   6_4_eco_1          4681 s    (run 14: 3589 s)
+
+The global-route stage's sessions after func mode's rounds took 29 minutes.
+Together with run 14's times for the stages before them (1 h 40 min), a
+whole run to the end of the first ECO round would take about 5 h 20 min on
+this machine, and the ECO round's router spent most of its 78 minutes on
+its last passes over a few dozen markers.
+
+What this run decided
+---------------------
+
+- Repairing at global route after the diodes works: the route that
+  detailed routing follows met setup and hold, the first route's
+  extraction met setup (+0.042 ns), and sign-off's timing group on the
+  first route failed only on hold by 0.024 ns at the fast corner and one
+  SRAM pin's slew. The first route ended at 41 markers (run 14: 106).
+- The test modes' sessions cleared the scan-out gates' slew and mbist's
+  setup; the scan_mode inverter's net, constant in every mode, needed the
+  repair with case analysis lifted.
+- The ECO stage still makes timing worse, now through a delay cell taken as
+  a fanout buffer. Its antenna repair and routing work: 444 antenna nets
+  to 41, 41 markers to 6, no clock net routed again.
+- The fresh route after the diodes puts nets over the ratio again (192
+  at global route, 444 after the first route), so the ECO stage's first
+  round carries 488 diodes. The choice of repairing antennas after the
+  fresh route too, or with a larger margin, is open.

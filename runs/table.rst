@@ -32,12 +32,13 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)
 11   global route        0.212      0.0        -0.567     0         n/a    n/a         a76b2a0 to
      (stopped)                                                                          088a076
-12   detailed route      -0.375     -1.8       0.050     0         198    n/a         41545ab
+12   detailed route      -0.375     -1.8       0.050      0         198    n/a         41545ab
      (machine lost)
-13   ECO round 1         -1.237     -6.1       -0.263    0         10     n/a         41545ab,
+13   ECO round 1         -1.237     -6.1       -0.263     0         10     n/a         41545ab,
                                                                                         31bbc61
-14   ECO round 1         -6.214     -852.0     -0.072    0         78     n/a         c9e97ee,
+14   ECO round 1         -6.214     -852.0     -0.072     0         78     n/a         c9e97ee,
                                                                                         8be857a
+15   ECO round 1         -2.074     -83.6      -0.130     0         6      n/a         ac8b367
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -113,3 +114,11 @@ showed, described in run14.rst. Its columns hold what run 13's hold: the
 first ECO round on its own extraction, the global route's overflow and the
 router's markers at the end of that round. Its hold column is the slow
 corner's (-0.072 ns); the fast corner's is -0.039 ns.
+
+Run 15 restarts run 14's build folder after func mode's repair rounds, with
+the test modes and the antenna diodes' nets repaired at global route,
+described in run15.rst. Its columns hold what run 14's hold. Its hold
+column is the slow corner's (-0.130 ns); the fast corner's is -0.106 ns.
+Its first detailed route, before the ECO stage, had setup +0.042 ns and
+hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction, and 41
+markers.

@@ -10,11 +10,12 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_run9.png" width="320" alt="nvmc after detailed route and ECO, run 9">
+<img src="runs/nvmc_run15.png" width="320" alt="nvmc after detailed route and the first ECO round, run 15">
 
-Run 9 after detailed route, the ECO stage and the row fill: eight SRAMs in
-columns east and west of the central spine, the fuse keep-out at the
-north-east corner, bank pins on the south and north edges.
+Run 15 after detailed route, the first ECO round and the row fill
+(`flow/picture.py` on `6_4_eco_1.def`): eight SRAMs in columns east and
+west of the central spine, the fuse keep-out at the north-east corner, bank
+pins on the south and north edges.
 
 ## Status
 
@@ -115,6 +116,28 @@ the first of which drives 0.886 pF when routed. Its fanout misses came
 from the antenna session's diodes, which no resizer follows. Round 2, the
 GDS and sign-off were not reached in that session.
 
+Run 15 (`runs/run15.rst`) restarts run 14's build folder after func
+mode's repair rounds, with ac8b367: each test mode's session now repairs
+slew, capacitance, fanout and setup besides hold, and the antenna diodes'
+nets are repaired on a fresh route in a session of their own, once with
+`scan_mode` and `scan_en` free of their case analysis. The route that
+detailed routing follows then met setup (+0.113 ns) and hold (+0.218 ns
+slow, +0.051 ns fast) with 2 pins over an electrical limit (run 14:
+-0.419 ns, -0.034 ns fast, 94 pins). The first detailed route ended at 41
+markers after 13 passes in 1 h 46 min. Sign-off's timing group on it
+(`signoff run --only timing` on `6_2_drt`) found setup met in every mode and
+corner, hold -0.024 ns at the fast corner (5 endpoints) and one SRAM pin
+over its slew limit; 444 nets were over the antenna ratio. The ECO stage's
+first round took the antenna nets to 41 and the route to 6 markers, with no
+clock net routed again, but setup fell to -2.074 ns: with `buf_1` and
+`buf_2` barred, its electrical repair took a delay cell as its fanout
+buffer, judged without wire (9c02a0c bars the delay cells too; not yet
+run).
+Round 2 (43 diodes, 6 electrical buffers, 75 hold buffers, 166 nets routed
+again, none of them a clock net) was still routing when this was written,
+and is not recorded. The GDS and sign-off on the final database were not
+reached.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -134,7 +157,9 @@ Run 9 used the flow at d7f003a up to global route, a8fa46e for the first
 detailed route and b4af6ca from the antenna check on, with the sign-off
 configuration and the project's checks of b4af6ca. Run 13 used 41545ab up
 to the first route and 31bbc61 for the ECO stage; run 14 used c9e97ee up to
-the first route and 8be857a for the ECO stage.
+the first route and 8be857a for the ECO stage; run 15 used run 14's stages
+up to func mode's repair rounds and ac8b367 from the test modes' sessions
+to its ECO rounds.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -152,14 +177,14 @@ the first route and 8be857a for the ECO stage.
 | AXI4 port registers at placement | +0.3 ns | +0.363 ns at s_axi_rresp[1], the worst path into an AXI4 port register (run 11); run 10 had +0.260 ns there | run 11, flow report (4_place_axi.rpt) |
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
-| Timing at global route | met | run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11 and 12, flow reports; open |
-| Timing after detailed route, every mode and corner | met | run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 and 14, flow reports; sign-off on run 9's final database; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 16 of 28 items fail | sign-off electrical on run 9's final database; open |
-| Antennas | none | run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9, 12, 13 and 14, flow checks; open |
+| Timing at global route | met | run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12 and 15, flow reports; met in run 15 |
+| Timing after detailed route, every mode and corner | met | run 15, first route: setup +0.042 ns (slow), hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction; sign-off's timing group on it: setup met in every mode and corner, hold -0.024 ns at the fast corner (5 endpoints in func and mbist, 3 in shift); after its first ECO round -2.074 ns (TNS -83.6 ns), hold -0.130 / -0.106 ns (flow report). Run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 to 15, flow reports; sign-off timing group on run 15's first route; sign-off on run 9's final database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 15's first route: 3 of 28 items fail, one SRAM pin (`A_BIST_REN`, 0.624 ns against 0.595 ns at the slow corner) in each mode; run 9's final database: 16 of 28 items fail | sign-off electrical on run 15's first route and on run 9's final database; open |
+| Antennas | none | run 15: 601 nets repaired with 1,337 diodes at global route, 192 nets over the ratio on the route after the diodes' nets were repaired, 444 nets (488 pins) after the first detailed route, 41 after the first ECO round. Run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12 to 15, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12, 13 and 14; open |
+| Detailed route | no marker | run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12 to 15; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -213,13 +238,12 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 
 ## Known weaknesses
 
-- The global-route stage finished in run 12, but its last session, which
-  routes the die again before the antenna repair and may run no resizer
-  after it, read setup -0.375 ns where the repair round before it had met
-  every slack (+0.152 ns). Fresh global routes of the same placement differ
-  by 0.3 to 0.5 ns on a few long nets of weak cells in the AXI4 read FIFO
-  (`runs/run12.rst`); the ECO stage repairs this on the extraction. Run 11's
-  GRT-0183 and EST-0104 stops did not recur with one session per step.
+- Fresh global routes of the same placement differ by 0.3 to 0.5 ns on a
+  few long nets of weak cells in the AXI4 read FIFO (`runs/run12.rst`).
+  Since run 15 the stage ends with a session that routes afresh after the
+  antenna diodes and repairs there (+0.113 ns), but that route puts 192
+  nets over the antenna ratio again, which are left to the ECO stage. Run
+  11's GRT-0183 and EST-0104 stops did not recur with one session per step.
 - The first detailed route's markers still gather in the band between the
   SRAM columns and the rows north and south of it (run 12: 66,747 in the
   first pass; in the second pass's report densest at x 1,300 um, y 700 to
@@ -229,17 +253,26 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   Metal2 and Metal3 had overflowed around an SRAM of the west column
   (`flow/grt_layers.tcl`), and the pin access points and the power grid's
   via stacks under the markers have not been compared with them.
-- The ECO stage makes timing worse. Run 13's first round went from setup
+- The ECO stage makes timing worse. Run 15's first round went from setup
+  +0.042 ns to -2.074 ns: with `buf_1` and `buf_2` barred, its electrical
+  repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
+  (`runs/run15.rst`). 9c02a0c bars the delay cells as well; no round has
+  run with it. The same round's hold fell to -0.106 ns at the fast corner
+  on paths into the SRAMs' BIST address pins, which were not traced.
+  Run 13's first round went from setup
   -0.182 ns to -1.237 ns, rerouting 508 nets whole, 9 of them clock nets
   (`runs/run13.rst`). Run 14's first round routes no clock net again and
   keeps the wires of diode nets, but went from -0.260 ns to -6.214 ns,
   because its electrical repair buffered for fanout with `buf_1` cells
-  judged without wire (`runs/run14.rst`). The fanout misses come from the
-  global-route stage's diodes, which no resizer follows. Moving that repair
-  ahead of detailed routing is the next step, and it is untried.
+  judged without wire (`runs/run14.rst`); those fanout misses came from the
+  global-route stage's diodes, which run 15 repairs before detailed
+  routing (8 fanout misses in its first round, against 48).
 - Diodes in place of jumpers at global route left 384 antenna nets after
   the first route, against 413 with jumpers, and cost 0.044 ns of setup
-  and 0.085 ns of fast-corner hold at the end of the stage (run 14).
+  and 0.085 ns of fast-corner hold at the end of the stage (run 14). The
+  diodes also load clock nets, which no repair touches: in run 15
+  `clkbuf_5_29__f_tap_clock` drives eight registers and three diodes
+  (fanout 11 in the flow's report; sign-off's fanout check passed it).
 - The new ECO stage was tried for one round on run 9's database (633 nets,
   its route at 69 markers after six passes when the trial's time ran out);
   timing after its route and its later rounds were not measured.
