@@ -201,12 +201,24 @@ Round 2 started at 03:29 UTC from round 1's database:
    [INFO RSZ-0032] Inserted 75 hold buffers.
    eco round 2: 166 nets to route again, 0 of them clock nets; 35 nets keep their wires and gain a diode, 3 of them clock nets
 
-   router passes: 2,568  618  587  (running)
+   router passes: 2,568  618  587  20
+   [ERROR DRT-0206] checkConnectivity error.
 
 After its electrical repair only 4 endpoints missed setup by the 0.02 ns
 margin, so the slew repair on round 1's extraction resized or buffered the
-delay cell's net; its route was still running when this record was written,
-and its result is not recorded. The fixed bar (9c02a0c) has not run.
+delay cell's net. The round then stopped in the router at 03:51 UTC, after
+four passes (20 markers), with DRT-0206: before it, the router listed 87
+clock nets with pins that it had not reached ("pin not visited"), among
+them ``clknet_0_lite_clock_root_net``, ``core_clock_root_net`` and leaf
+nets of the register tree. The round had routed no clock net again and had
+joined a diode to the kept wires of 3; round 1, which kept the wires of
+every clock net as well, and the first route showed no such line. The
+cause was not traced in this run; the clock nets' guides are the same in
+round 1's database as in the filled first route (2,049 clock nets, 38,066
+guides against 37,899, none without guides; the root net of lite_clk has
+43 in both). No second ECO round finished in runs 13
+to 15, and run 15's stage ends at round 1's
+database. The fixed bar (9c02a0c) has not run.
 
 Stage times
 -----------
@@ -242,8 +254,11 @@ What this run decided
   setup; the scan_mode inverter's net, constant in every mode, needed the
   repair with case analysis lifted.
 - The ECO stage still makes timing worse, now through a delay cell taken as
-  a fanout buffer. Its antenna repair and routing work: 444 antenna nets
-  to 41, 41 markers to 6, no clock net routed again.
+  a fanout buffer. Its antenna repair and routing work in the first round:
+  444 antenna nets to 41, 41 markers to 6, no clock net routed again. A
+  second round on the first round's database stops in the router
+  (DRT-0206, 87 clock nets with pins not reached); that is the next thing
+  to trace.
 - The fresh route after the diodes puts nets over the ratio again (192
   at global route, 444 after the first route), so the ECO stage's first
   round carries 488 diodes. The choice of repairing antennas after the

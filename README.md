@@ -134,9 +134,10 @@ clock net routed again, but setup fell to -2.074 ns: with `buf_1` and
 buffer, judged without wire (9c02a0c bars the delay cells too; not yet
 run).
 Round 2 (43 diodes, 6 electrical buffers, 75 hold buffers, 166 nets routed
-again, none of them a clock net) was still routing when this was written,
-and is not recorded. The GDS and sign-off on the final database were not
-reached.
+again, none of them a clock net) stopped in the router with DRT-0206 after
+four passes, when it listed 87 clock nets with pins that it had not reached;
+the cause was not traced. The GDS and sign-off on the final database were
+not reached.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -258,7 +259,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
   (`runs/run15.rst`). 9c02a0c bars the delay cells as well; no round has
   run with it. The same round's hold fell to -0.106 ns at the fast corner
-  on paths into the SRAMs' BIST address pins, which were not traced.
+  on paths into the SRAMs' BIST address pins, which were not traced. Its
+  second round stopped in the router (DRT-0206) with 87 clock nets whose
+  pins it had not reached, though it had routed none of them again; no
+  second ECO round finished in runs 13 to 15.
   Run 13's first round went from setup
   -0.182 ns to -1.237 ns, rerouting 508 nets whole, 9 of them clock nets
   (`runs/run13.rst`). Run 14's first round routes no clock net again and
