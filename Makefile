@@ -139,6 +139,7 @@ ci-flow: place units
 	$(MAKE) signoff-goals
 	$(MAKE) check-floorplan
 	$(MAKE) check-gated-resets
+	$(MAKE) check-route-connectivity-cases
 
 ci:
 	$(MAKE) -k -j 2 signoff-design model-test ci-flow random-start

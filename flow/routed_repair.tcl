@@ -422,6 +422,26 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     check_placement -verbose
     return 0
   }
+
+  # The nets under a non-default rule (the clock trunks) are routed afresh
+  # inside their kept guides. The router reads their old wires from the
+  # database, and where its search and repair then tore up and rerouted part
+  # of such a net, the wire that it wrote back lost segments: run 15's first
+  # round left 120 of the 307 trunk nets open and every other net whole
+  # (scripts/check_route_connectivity.py on its DEF; delaynet_31_clk lost the
+  # Metal3 run between x 252.0 and 325.4 um and kept a single point there),
+  # and the second round stopped on 87 of them with DRT-0206 ("pin not
+  # visited"). The first detailed route, which routed them from their guides
+  # alone, left all 307 whole.
+  set trunk_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getNonDefaultRule] eq ""} continue
+    incr trunk_nets
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: $trunk_nets nets under a non-default rule routed afresh in their guides"
   detailed_route \
     -droute_end_iter $end_iter \
     -or_seed 7 \

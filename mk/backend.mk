@@ -75,6 +75,8 @@ $(BACKEND_BUILD)/6_1_grt_repair.odb: $(BACKEND_BUILD)/grt.stamp
 	  GRT_INPUT=$$input GRT_OUTPUT=$$output GRT_ROUND=$$round $(OPENROAD) flow/global_route.tcl \
 	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
 	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/$$output.def \
+	    --report $(REPORTS)/$${output}_connectivity.rpt | tail -1 || exit 1; \
 	  input=$$output; \
 	  if [ -e $(BACKEND_BUILD)/$$output.clean ]; then break; fi; \
 	done; \
@@ -89,6 +91,8 @@ $(BACKEND_BUILD)/6_1_grt_modes.odb: $(BACKEND_BUILD)/grt_modes.stamp
 	  MODE=$$mode GRT_INPUT=$$input GRT_OUTPUT=$$output $(OPENROAD) flow/grt_mode_hold.tcl \
 	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
 	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/$$output.def \
+	    --report $(REPORTS)/$${output}_connectivity.rpt | tail -1 || exit 1; \
 	  input=$$output; \
 	done; \
 	cp $(BACKEND_BUILD)/$$input.odb $@
@@ -105,6 +109,8 @@ $(BACKEND_BUILD)/6_2_route.odb: $(BACKEND_BUILD)/route.stamp
 
 $(BACKEND_BUILD)/6_2_drt.odb: $(BACKEND_BUILD)/drt.stamp
 	$(call logged,$(OPENROAD) flow/antenna.tcl,6_2_drt)
+	python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/6_2_drt.def \
+	  --report $(REPORTS)/6_2_drt_connectivity.rpt > /dev/null
 
 $(BACKEND_BUILD)/6_3_fill.odb: $(BACKEND_BUILD)/fill.stamp
 	$(call logged,$(OPENROAD) flow/fill.tcl,6_3_fill)
@@ -120,6 +126,8 @@ $(BACKEND_BUILD)/6_4_eco.odb: $(BACKEND_BUILD)/eco.stamp
 	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl \
 	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
 	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
+	  python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/$$output.def \
+	    --report $(REPORTS)/$${output}_connectivity.rpt | tail -1 || exit 1; \
 	  input=$$output; \
 	  if [ -e $(BACKEND_BUILD)/$$output.clean ]; then break; fi; \
 	done; \

@@ -8,11 +8,13 @@ CHECKS_SAVED_GOAL := $(.DEFAULT_GOAL)
 CHECK_BUILD   := build/$(TOP)
 CHECK_WORK    := $(CHECK_BUILD)/checks
 CHECK_DB      ?= $(CHECK_BUILD)/6_final.odb
+CHECK_DEF     ?= $(basename $(CHECK_DB)).def
 CHECK_SIGNOFF ?= build/signoff/$(TOP)
 CHECK_CONFIG  ?= signoff/$(TOP).toml
 
 CHECK_TARGETS := check-scan-shift check-reset-xcheck check-spares check-decap \
-                 check-current-density check-taps check-gated-resets
+                 check-current-density check-taps check-gated-resets \
+                 check-route-connectivity
 
 # Checks that need no sign-off results, run beside sign-off by make signoff;
 # the current density check reads sign-off's IR files and comes after it.
@@ -40,6 +42,18 @@ check-decap:
 check-current-density:
 	python3 scripts/check_current_density.py $(CHECK_SIGNOFF)/ir --odb $(CHECK_DB) \
 	  --work $(CHECK_WORK)/current_density
+
+# Every routed net joins all its pins (the DEF beside CHECK_DB).
+check-route-connectivity:
+	python3 scripts/check_route_connectivity.py $(CHECK_DEF) \
+	  --report $(CHECK_WORK)/route_connectivity.rpt
+
+# The check on its two cases: one net as the first detailed route wrote it,
+# and as run 15's first ECO round wrote it back, open.
+.PHONY: check-route-connectivity-cases
+check-route-connectivity-cases:
+	python3 scripts/check_route_connectivity.py tests/cases/connectivity/good.def
+	! python3 scripts/check_route_connectivity.py tests/cases/connectivity/bad.def
 
 check-taps:
 	sh scripts/check_taps.tcl $(CHECK_DB) $(CHECK_CONFIG)
