@@ -423,31 +423,82 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     return 0
   }
 
-  # The nets under a non-default rule (the clock trunks) are routed afresh
-  # inside their kept guides. The router reads their old wires from the
-  # database, and where its search and repair then tore up and rerouted part
-  # of such a net, the wire that it wrote back lost segments: run 15's first
-  # round left 120 of the 307 trunk nets open and every other net whole
-  # (scripts/check_route_connectivity.py on its DEF; delaynet_31_clk lost the
-  # Metal3 run between x 252.0 and 325.4 um and kept a single point there),
-  # and the second round stopped on 87 of them with DRT-0206 ("pin not
-  # visited"). The first detailed route, which routed them from their guides
-  # alone, left all 307 whole.
-  set trunk_nets 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getNonDefaultRule] eq ""} continue
-    incr trunk_nets
-    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "$label: $trunk_nets nets under a non-default rule routed afresh in their guides"
   detailed_route \
     -droute_end_iter $end_iter \
     -or_seed 7 \
     -output_drc $drc_report \
     -verbose 1
+  repair_open_nets $label $drc_report
 
   check_placement -verbose
   return [expr {[dict size $touched] + [dict size $diode_nets]}]
+}
+
+# The router reads the wires that a round keeps from the database. Where its
+# search and repair tore up and rerouted part of a net under the clock trunk
+# rule, the wire that it wrote back could lose segments: run 15's first
+# round left 120 of the 307 trunk nets open and every other net whole
+# (scripts/check_route_connectivity.py on its DEF; delaynet_31_clk lost the
+# Metal3 run between x 252.0 and 325.4 um and kept a single point there), and
+# its second round stopped on 87 of them with DRT-0206 ("pin not visited").
+# Routing every trunk net afresh in its guides instead left one router
+# worker searching for over 45 minutes in the fifth pass of run 16's first
+# attempt, which was stopped. So the round routes with the trunks' wires
+# kept, checks the routed nets, and routes the open ones again from their
+# guides, up to three times; a net still open then stops the round.
+set ::routed_repair_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
+
+proc open_nets {def_file report} {
+  set status [catch {exec python3 $::routed_repair_scripts/check_route_connectivity.py $def_file \
+    --report $report} output]
+  set file [open $report r]
+  set text [read $file]
+  close $file
+  if {![regexp {nets in more than one piece: (\d+)} $text -> count]} {
+    error "open_nets: no count in $report: $output"
+  }
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^  (\S+): \d+ pins in \d+ pieces} $line -> name]} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] != $count || ($count == 0) != ($status == 0)} {
+    error "open_nets: $report does not agree with itself or with the check's status: $output"
+  }
+  return $names
+}
+
+proc repair_open_nets {label drc_report} {
+  set block [ord::get_db_block]
+  set def_file $::env(OUT_DIR)/routed_repair_check.def
+  for {set attempt 1} {1} {incr attempt} {
+    write_def $def_file
+    set names [open_nets $def_file $::env(REPORT_DIR)/routed_repair_connectivity_$attempt.rpt]
+    puts "$label: connectivity check $attempt: [llength $names] nets open $names"
+    if {[llength $names] == 0} {
+      file delete $def_file
+      return
+    }
+    if {$attempt > 3} {
+      error "$label: [llength $names] nets still open after three routes of the open nets"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || $net eq ""} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || $net eq ""} {
+        error "$label: open net $name not in the database"
+      }
+      if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route \
+      -droute_end_iter 4 \
+      -or_seed 7 \
+      -output_drc $drc_report \
+      -verbose 1
+  }
 }

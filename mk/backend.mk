@@ -115,12 +115,13 @@ $(BACKEND_BUILD)/6_2_drt.odb: $(BACKEND_BUILD)/drt.stamp
 $(BACKEND_BUILD)/6_3_fill.odb: $(BACKEND_BUILD)/fill.stamp
 	$(call logged,$(OPENROAD) flow/fill.tcl,6_3_fill)
 
-# Up to three rounds of repair, each routed and extracted; a round that finds
-# nothing to repair writes a .clean mark and ends them.
+# Up to ECO_ROUNDS rounds of repair, each routed and extracted; a round that
+# finds nothing to repair writes a .clean mark and ends them.
+ECO_ROUNDS ?= 3
 $(BACKEND_BUILD)/6_4_eco.odb: $(BACKEND_BUILD)/eco.stamp
 	rm -f $(BACKEND_BUILD)/6_4_eco_*.clean
 	input=6_3_fill; \
-	for round in 1 2 3; do \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  output=6_4_eco_$$round; \
 	  start=$$(date +%s); \
 	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl \
