@@ -27,11 +27,11 @@ report_stage eco_${round}_before
 # each route after a repair reruns the router's passes over the whole die.
 # A clean database is passed on unchanged and ends the rounds.
 #
-# The router runs four passes. In both attempts of run 16's first round the
-# fifth pass left one router worker searching on one thread for over 23 and
-# over 45 minutes (at 87 and 68 markers), and both attempts were stopped;
-# run 15's round took 39 minutes for its fifth to ninth passes, which took
-# its markers from 99 to 6.
+# The router runs four passes. In the two tries of run 16's first round,
+# one router worker then searched on one thread for over 45 minutes in the
+# fifth pass (at 68 markers) and for over 23 minutes in the sixth (at 87),
+# and both tries were stopped; run 15's round took 39 minutes for its fifth
+# to ninth passes, which took its markers from 99 to 6.
 set antenna_report $::env(REPORT_DIR)/${output}_antennas_before.rpt
 set antennas [check_antennas -report_file $antenna_report]
 set routed [routed_repair "eco round $round" $antennas $antenna_report 4 $::env(REPORT_DIR)/${output}_drc.rpt]
