@@ -27,7 +27,8 @@ report_stage eco_${round}_before
 # each route after a repair reruns the router's passes over the whole die.
 # A clean database is passed on unchanged and ends the rounds.
 #
-# The router runs four passes. In the two tries of run 16's first round,
+# The router stops after its pass with index 4, the fifth (-droute_end_iter
+# 4). In the two tries of run 16's first round,
 # one router worker then searched on one thread for over 45 minutes in the
 # fifth pass (at 68 markers) and for over 23 minutes in the sixth (at 87),
 # and both tries were stopped; run 15's round took 39 minutes for its fifth

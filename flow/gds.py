@@ -107,19 +107,29 @@ for path in [os.path.join(rule_dir, "tech", "drc", "rule_decks", "sg13g2_tech_de
 # Metal fill is cut from the free area of a layer by a grid of squares, so no
 # shape is wider than the largest fill (5 um) and shapes of neighbouring
 # squares keep the gap. The gap sets what density an open area reaches.
+# Metal2 and Metal3 keep 0.43 um, just over the kit's filler space of
+# 0.42 um (M2Fil.b, M3Fil.b): with 0.5 um, run 16's layout reached 34.3 %
+# of Metal2 over the die (35 % needed) and 24.6 % of Metal3 in its lowest
+# 800 um window (25 % needed).
 metals = [
     # name      layer  square  gap   over macros
     ("Metal1",      8,    5.0,  0.5,  False),
-    ("Metal2",     10,    5.0,  0.5,  False),
-    ("Metal3",     30,    5.0,  0.5,  False),
+    ("Metal2",     10,    5.0,  0.43, False),
+    ("Metal3",     30,    5.0,  0.43, False),
     ("Metal4",     50,    5.0,  1.2,  False),
     ("Metal5",     67,    5.0,  2.6,  True),
 ]
-metal_space = 0.45
+# Fill keeps 0.43 um from drawn metal (the kit's 0.42 um and a margin) and
+# 0.5 um from an SRAM's outline, whose own shapes are not read. With 0.45
+# and 1.0 um, and the gaps of 0.43 um above, run 16's layout reached 34.9 %
+# of Metal2 over the die.
+metal_space = 0.43
 trans_space = 1.0
-macro_space = 1.0
+macro_space = 0.5
 least_width = 1.0
-fill_space = 0.45
+# Pieces closer than this are dropped; it lies between the kit's filler
+# space (0.42 um) and the least gap above.
+fill_space = 0.425
 
 cells = {}
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
