@@ -28,11 +28,12 @@ report_stage eco_${round}_before
 # A clean database is passed on unchanged and ends the rounds.
 #
 # The router stops after its pass with index 4, the fifth (-droute_end_iter
-# 4). In the two tries of run 16's first round,
-# one router worker then searched on one thread for over 45 minutes in the
-# fifth pass (at 68 markers) and for over 23 minutes in the sixth (at 87),
-# and both tries were stopped; run 15's round took 39 minutes for its fifth
-# to ninth passes, which took its markers from 99 to 6.
+# 4). In the two tries of run 16's first round, one router worker searched
+# on one thread for over 45 minutes in the fifth pass (at 68 markers), where
+# every trunk net was routed afresh, and for over 23 minutes in the sixth
+# (at 87), where the trunks kept their wires as now; both tries were
+# stopped. Run 15's round took 39 minutes for its fifth to ninth passes,
+# which took its markers from 99 to 6.
 set antenna_report $::env(REPORT_DIR)/${output}_antennas_before.rpt
 set antennas [check_antennas -report_file $antenna_report]
 set routed [routed_repair "eco round $round" $antennas $antenna_report 4 $::env(REPORT_DIR)/${output}_drc.rpt]
