@@ -170,3 +170,103 @@ outline (was 1.0 um). The stage then passed its density report (276 s on
    Metal5        36.7  35.0  60.0    26.2    42.3  25.0  75.0
 
 Metal2's global density has 0.2 points to spare.
+
+Sign-off
+--------
+
+``make NUM_THREADS=12 ECO_ROUNDS=1 signoff`` (from 09:43 UTC; the whole
+``signoff run signoff/nvmc.toml -j 12 --record`` took 5,010 s, drc the
+longest at 4,998 s). Its lines:
+
+.. code-block:: text
+
+   PASS lock, design, size, bench, structure, placement, coverage, crossings, equiv,
+        parasitics, grid, corners, macros, gatesim, power, exceptions, constrained,
+        mutants, sdc, ir, goals
+   OPEN  antenna      0 of 1 items passed
+   OPEN  electrical   19 of 28 items passed
+   OPEN  slack        54 of 57 items passed
+   OPEN  clocks       22 of 27 items passed
+   FAIL  rtl          4 of 6 items passed
+   OPEN  lvs          11 of 12 items passed
+   OPEN  routing      4 of 12 items passed
+   OPEN  drc          3 of 6 items passed
+   FAIL  record       0 of 1 items passed
+   SIGNOFF FAIL nvmc (not signed off): 21 passed; failed: rtl, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The failed and open items:
+
+.. code-block:: text
+
+   hold/func/fast_1p32V_m40C: -0.011721 ns, bank0_rdata[129] to cap_data[129]; 24 of 17013 endpoints (mbist the same; shift -0.010149 ns, 19 of 15696)
+   slew/*/slow_1p08V_125C: 3 pins over; worst g_pb[2]...u_macro/A_DIN[31] 0.7529 ns (at most 0.5952)
+   port_skew/func/slow_1p08V_125C/clk: 0.60965 ns (at most 0.5), s_axi_rdata[24]; 3 of 2337 port registers over
+   nets: 38 nets break an antenna rule: net23208 on Metal3 at _83358_/B1 (ratio 282.48, at most 200.00), ...
+   outputs: 1 of 1305 outputs differ from the RTL: s_axi_rresp[1]
+   registers: 1353 of 7838 registers' next states differ from the RTL
+   shorts (lvs): 7 shorts: VDD [place26424/VDD] with net21872 ..., VSS [place26424/VSS] with net27906 ...
+   routing: 42 shorts, 14 spacing items (Metal2 to Metal5), at x 813 to 826 um, y 725 to 744 um
+   rule/M2.b 2, rule/M3.b 2, rule/M4.b 4, at the same place
+   pending/*: nothing fails under the pending row nvmc:record: remove the row
+
+Setup is met in every mode and corner (+0.0238 ns). Every density and fill
+item of drc passes. The rtl item is new in this run and was not traced;
+equiv and gatesim pass on the same netlist, and the layout's shorts are a
+possible cause, not confirmed. ``signoff/pending`` now holds run 16's
+figures, a row for rtl, and no row for record (``runs/signoff.csv`` is
+this run's, written by ``--record``). Sign-off's figures: cell area
+1,126,410 um2, 6.79 m of wire, 79.0 mW at the workload.
+
+The project's checks beside and after sign-off:
+
+.. code-block:: text
+
+   scan_shift: PASS 0011 flush through 16 chains, lengths 250..503, 7783 flops, 19 synchronizer stages outside, 7524 cleared by the reset pins
+   reset_xcheck: FAIL the front end could not elaborate the RTL
+   check_spares: PASS 229 groups, 1603 spares = 2.55 % of 62788 instances, farthest row point 79.2 um from a group (26401 points)
+   check_decap: PASS spread decap 7940 cells, 100844 um2 = 8.95 % of 1126407 um2, 266 of 266 squares of 100.0 um hold spread decap
+   check_taps: PASS 5 TopMetal2 taps on each of 2 supply nets, 10 sources in signoff/nvmc.toml, nearest 436.3 um from the fuse keep-out
+   gated_resets: PASS 4 gates, 2000 registers behind them, every synchronous reset sees an open gate
+   check_route_connectivity: PASS
+   check_current_density: PASS worst 58.6 % of the DC limit at 1.25 x the current (VSS Metal1 0.28 um wide at (417.775, 117.537)), 2409569 segments of 2 nets
+   check_abstract: PASS 2364 ports, 2181.6 x 1818.18 um, keep-out on 14 layers, 10 supply taps
+   check_timing_model: FAIL 273 faults at slow, worst +53.1 ps (bank2_mask[163] fall), tolerance 20 ps
+   check_timing_model: FAIL 23 faults at typ, worst +27.6 ps (bank2_mask[163] fall)
+   check_timing_model: PASS at fast, worst -14.6 ps
+
+The reset X check on the RTL failed in its front end, and failed the same
+way when run again by hand; its cause was not traced. The timing model's
+misses at the slow and typical corners were not traced either.
+
+Stage times
+-----------
+
+.. code-block:: text
+
+   6_4_eco_1     4824 s   (third try; the two before were stopped after 76 and 59 min)
+   6_final        104 s
+   6_final_gds    276 s   (the last of three GDS runs; the first two failed their density report)
+   signoff       5010 s
+
+What this run decided
+---------------------
+
+- The ECO rounds' router opens clock trunk nets it reroutes in part; the
+  project's connectivity check finds them and the round now routes them
+  again until none is open. The second-round crash of runs 13 to 15 has
+  that cause.
+- With the delay cells barred, the ECO round keeps timing: sign-off's setup
+  is met everywhere and hold misses by 0.012 ns at the fast corner.
+- The ECO round's route is what blocks routing, drc and lvs now: its 247
+  markers gather in one square beside the west SRAM column, where its new
+  buffers' nets run. Placing the round's new cells away from that square,
+  or a second round, is the next step; neither was run.
+- Not a release run: it restarted run 15's build folder and ran one ECO
+  round; no whole ``make signoff`` from a clean checkout has been run since
+  run 9.
+
+.. image:: nvmc_run16.png
+   :width: 450
+   :alt: run 16 final layout
+
+The final layout (``flow/picture.py`` on ``6_final.def``).

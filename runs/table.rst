@@ -39,6 +39,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 14   ECO round 1         -6.214     -852.0     -0.072     0         78     n/a         c9e97ee,
                                                                                         8be857a
 15   ECO round 1         -2.074     -83.6      -0.130     0         6      n/a         ac8b367
+16   sign-off (GDS)      0.024      0.0        -0.012     0         247    1,126,410   7791857,
+     one ECO round                                                                      0c3c3fa
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -122,3 +124,9 @@ column is the slow corner's (-0.130 ns); the fast corner's is -0.106 ns.
 Its first detailed route, before the ECO stage, had setup +0.042 ns and
 hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction, and 41
 markers.
+
+Run 16 restarts run 15's build folder from its filled first route and runs
+one ECO round, the final stage, the GDS and the whole sign-off, described
+in run16.rst. Its setup and hold columns are sign-off's (hold at the fast
+corner), its DRC column the router's markers at the end of the ECO round,
+and its area sign-off's cell area.

@@ -10,21 +10,29 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_run15.png" width="320" alt="nvmc after detailed route and the first ECO round, run 15">
+<img src="runs/nvmc_run16.png" width="320" alt="nvmc final layout of run 16">
 
-Run 15 after detailed route, the first ECO round and the row fill
-(`flow/picture.py` on `6_4_eco_1.def`): eight SRAMs in columns east and
+Run 16's final database, the one that its sign-off run judged
+(`flow/picture.py` on `6_final.def`): eight SRAMs in columns east and
 west of the central spine, the fuse keep-out at the north-east corner, bank
 pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The last complete run is run 9: `make
-signoff` from a clean checkout to a filled GDS and a sign-off run on it in
-every mode and corner, which ended **SIGNOFF OPEN** with routing, antenna,
-drc, lvs, slack, clocks, electrical and record open (`signoff/pending`,
-`runs/run9.rst`). The table below still quotes run 9 where no later run has
-measured a figure.
+The block is **not signed off**. The last complete sign-off run is run 16's
+(`runs/run16.rst`): `make NUM_THREADS=12 ECO_ROUNDS=1 signoff` on run 15's
+first detailed route with one ECO round, the final stage, the filled GDS,
+the whole `signoff run signoff/nvmc.toml --record`, the project's checks
+and the views. It ended **SIGNOFF FAIL**: rtl and record failed (the
+record item only because `signoff/pending` still held a row for it, now
+removed), and routing, antenna, drc, lvs, slack, clocks and electrical are
+open under the rows of `signoff/pending`. Setup is met in every mode and
+corner (+0.024 ns); hold misses by 0.012 ns at the fast corner; 38 nets are
+over the antenna ratio; the router left 42 shorts and 14 spacing items in
+one square beside the west SRAM column; every density item passes. It is
+not a release run: it started from run 15's build folder, not a clean
+checkout. The table below quotes run 16 where it measured a figure and
+earlier runs elsewhere.
 
 Since run 9 the design and the flow were changed at the causes that run 9
 showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
@@ -139,6 +147,23 @@ four passes, when it listed 87 clock nets with pins that it had not reached;
 the cause was not traced. The GDS and sign-off on the final database were
 not reached.
 
+Run 16 (`runs/run16.rst`) traced round 2's stop: the ECO round's router
+writes back clock trunk nets (those under the double width and spacing
+rule) with segments missing where its search and repair tore up part of
+them, so run 15's first round had left 120 of 307 trunk nets open, which
+neither the router nor the extraction reported.
+`scripts/check_route_connectivity.py` now checks every routed net after the
+first route, after each ECO round and beside sign-off, and the ECO round
+routes the open nets again from their guides until none is left (118, then
+2, then 0 in run 16). With the delay cells barred from the electrical
+repair, the round met setup (+0.024 ns) and hold (+0.025 ns fast) on its
+extraction, took the antenna nets from 444 to 38, and ended at 247 router
+markers, 177 of them in one 100 um square. Two earlier tries of the round
+stalled in one router worker past the fourth pass and were stopped; the
+round now stops the router after its fifth pass, and ran once. The metal
+fill was tightened to the kit's filler spacing (Metal2 34.3 % to 35.2 %
+global). Sign-off's figures are in the Status paragraph and the table.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -160,7 +185,9 @@ configuration and the project's checks of b4af6ca. Run 13 used 41545ab up
 to the first route and 31bbc61 for the ECO stage; run 14 used c9e97ee up to
 the first route and 8be857a for the ECO stage; run 15 used run 14's stages
 up to func mode's repair rounds and ac8b367 from the test modes' sessions
-to its ECO rounds.
+to its ECO rounds. Run 16 used run 15's stages up to the filled first
+route, the ECO stage of 7791857 (one round), and the final stage, the GDS
+stage, the sign-off configuration and the project's checks of 0c3c3fa.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -170,7 +197,7 @@ to its ECO rounds.
 | Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 9's final database |
 | Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI (sign-off coverage passes on run 9's) |
 | Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database (mutants passes on run 9's) |
-| Equivalence, RTL match, gate simulation | pass | equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's final database |
+| Equivalence, RTL match, gate simulation | pass | run 16's final database: equiv 6 of 6, gatesim 22 of 22, rtl 4 of 6 (1 output and 1,353 registers' next states differ from the RTL; open, not traced). Earlier: equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's final database |
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
@@ -179,20 +206,20 @@ to its ECO rounds.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12 and 15, flow reports; met in run 15 |
-| Timing after detailed route, every mode and corner | met | run 15, first route: setup +0.042 ns (slow), hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction; sign-off's timing group on it: setup met in every mode and corner, hold -0.024 ns at the fast corner (5 endpoints in func and mbist, 3 in shift); after its first ECO round -2.074 ns (TNS -83.6 ns), hold -0.130 / -0.106 ns (flow report). Run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 to 15, flow reports; sign-off timing group on run 15's first route; sign-off on run 9's final database; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 15's first route: 3 of 28 items fail, one SRAM pin (`A_BIST_REN`, 0.624 ns against 0.595 ns at the slow corner) in each mode; run 9's final database: 16 of 28 items fail | sign-off electrical on run 15's first route and on run 9's final database; open |
-| Antennas | none | run 15: 601 nets repaired with 1,337 diodes at global route, 192 nets over the ratio on the route after the diodes' nets were repaired, 444 nets (488 pins) after the first detailed route, 41 after the first ECO round. Run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12 to 15, flow checks; open |
-| Port-register clock arrivals (DR-8) | sign-off window | inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
-| Power at the workload | none | 74.3 mW | sign-off power on run 9's final database |
+| Timing after detailed route, every mode and corner | met | run 16, sign-off on the final database: setup met in every mode and corner (+0.024 ns at the slow corner), hold -0.012 ns at the fast corner (24 endpoints in func and mbist, 19 in shift; bank0_rdata[129] to cap_data[129]); the ECO round's extraction read setup +0.024 ns, hold +0.137 / +0.025 ns in func. Earlier: run 15, first route: setup +0.042 ns (slow), hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction; sign-off's timing group on it: setup met in every mode and corner, hold -0.024 ns at the fast corner (5 endpoints in func and mbist, 3 in shift); after its first ECO round -2.074 ns (TNS -83.6 ns), hold -0.130 / -0.106 ns (flow report). Run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 to 15, flow reports; sign-off timing group on run 15's first route; sign-off on run 9's final database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 16's final database: 9 of 28 items fail, 3 SRAM pins over their slew limit in each mode (worst g_pb[2] A_DIN[31] 0.753 ns against 0.595 ns, slow). Earlier: run 15's first route: 3 of 28 items fail, one SRAM pin (`A_BIST_REN`, 0.624 ns against 0.595 ns at the slow corner) in each mode; run 9's final database: 16 of 28 items fail | sign-off electrical on run 15's first route and on run 9's final database; open |
+| Antennas | none | run 16: 38 nets (41 pins) after its ECO round's 488 diodes (444 before; sign-off antenna agrees). Earlier: run 15: 601 nets repaired with 1,337 diodes at global route, 192 nets over the ratio on the route after the diodes' nets were repaired, 444 nets (488 pins) after the first detailed route, 41 after the first ECO round. Run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12 to 15, flow checks; open |
+| Port-register clock arrivals (DR-8) | sign-off window | run 16, sign-off: 3 of 2,337 clk port registers over the window at the slow corner (s_axi_rdata[24] 0.610 ns after the mean, window 0.5 ns); 22 of 27 clocks items pass. Earlier: inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
+| Power at the workload | none | 78.997 mW (run 16); 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12 to 15; open |
+| Detailed route | no marker | run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12 to 15; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
-| Density | kit's global and 800 um window rules | run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
+| Density | kit's global and 800 um window rules | run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
 | Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
-| Current density | 70 % of the DC limit at 1.25 x | 55.3 % worst (VSS Metal1 0.26 um wide), 2,370,772 segments of 2 nets | scripts/check_current_density.py on run 9's IR files |
-| Routing checker | no marker | 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
-| DRC, LVS on the filled GDS | clean | DRC: 12 of 15 items fail (spacing at the router's markers; Metal2 to Metal4 density); LVS: 56 shorts | sign-off on run 9's filled GDS; open |
+| Current density | 70 % of the DC limit at 1.25 x | run 16: 58.6 % worst (VSS Metal1 0.28 um wide). Earlier: 55.3 % worst (VSS Metal1 0.26 um wide), 2,370,772 segments of 2 nets | scripts/check_current_density.py on run 9's IR files |
+| Routing checker | no marker | run 16: 42 shorts and 14 spacing items, 4 of 12 items pass. Earlier: 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
+| DRC, LVS on the filled GDS | clean | run 16: DRC 3 of 6 items fail (M2.b 2, M3.b 2, M4.b 4, at the router's markers); LVS 11 of 12, 7 shorts, two of them joining VDD and VSS to signal nets. Earlier: DRC: 12 of 15 items fail (spacing at the router's markers; Metal2 to Metal4 density); LVS: 56 shorts | sign-off on run 9's filled GDS; open |
 
 ## Build and test
 
@@ -254,7 +281,21 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   Metal2 and Metal3 had overflowed around an SRAM of the west column
   (`flow/grt_layers.tcl`), and the pin access points and the power grid's
   via stacks under the markers have not been compared with them.
-- The ECO stage makes timing worse. Run 15's first round went from setup
+- Run 16's ECO round met timing but its router left 247 markers where the
+  first route left 41, gathered beside the west SRAM column on the nets of
+  the round's new cells (a fanout buffer and hold buffers); the round also
+  reroutes the trunk nets that its router opened, and a second round has
+  not run. Two tries of the round stalled in one router worker (over 23 and
+  45 minutes), so the router now stops after its fifth pass. The cause of
+  the opened trunk nets lies in the router; the project's connectivity check
+  and the reroute of the open nets stand in for it.
+- In run 16's `make signoff`, the project's reset X check failed on the RTL
+  alone (`reset_xcheck: FAIL the front end could not elaborate the RTL`,
+  repeated by hand), and the Liberty model check failed at the slow (273
+  faults, worst +53.1 ps on bank2_mask[163]) and typical (23 faults)
+  corners against its 20 ps tolerance; it passed at the fast corner. Neither
+  was traced in that session.
+- The earlier ECO stages made timing worse. Run 15's first round went from setup
   +0.042 ns to -2.074 ns: with `buf_1` and `buf_2` barred, its electrical
   repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
   (`runs/run15.rst`). 9c02a0c bars the delay cells as well; no round has
