@@ -139,6 +139,7 @@ ci-flow: place units
 	$(MAKE) signoff-goals
 	$(MAKE) check-floorplan
 	$(MAKE) check-gated-resets
+	$(MAKE) check-reset-xcheck-rtl
 	$(MAKE) check-route-connectivity-cases
 
 ci:

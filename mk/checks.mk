@@ -29,8 +29,12 @@ CHECK_LAYOUT_TARGETS := $(filter-out check-current-density,$(CHECK_TARGETS))
 check-scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_DB) --work $(CHECK_WORK)/scan_shift
 
-check-reset-xcheck:
+# The RTL half needs no layout and runs in CI as well.
+.PHONY: check-reset-xcheck-rtl
+check-reset-xcheck-rtl:
 	python3 scripts/reset_xcheck.py --work $(CHECK_WORK)/reset_xcheck_rtl
+
+check-reset-xcheck: check-reset-xcheck-rtl
 	python3 scripts/reset_xcheck.py $(CHECK_DB) --work $(CHECK_WORK)/reset_xcheck_netlist
 
 check-spares:

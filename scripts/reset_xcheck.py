@@ -61,7 +61,9 @@ def delayed_cell_models(path):
 # structure arrays (AXI4 slave, read path), so the RTL is elaborated by the
 # synthesis front end and written back as plain Verilog with its hierarchy,
 # processes and reset styles. Multiplexers are then X-pessimistic where the
-# RTL's if statements were optimistic, which can only add unknowns.
+# RTL's if statements were optimistic, which can only add unknowns. The
+# RTL's assertions are left out, as in synthesis: the front end has no
+# $onehot, which the AXI4 slave's checks use.
 def elaborate_rtl(work, design_file):
     with open(design_file) as file:
         design = json.load(file)
@@ -72,7 +74,7 @@ def elaborate_rtl(work, design_file):
     output = os.path.join(work, "nvmc_rtl.v")
     script = [f"read_liberty -lib {CELL_LIBERTY}"]
     script += [f"read_liberty -lib {SRAM_LIBERTY}/{sram}_slow_1p08V_125C.lib" for sram in SRAMS]
-    script += [f"read_slang --top {design['top']} --keep-hierarchy {' '.join(files)}",
+    script += [f"read_slang --top {design['top']} --keep-hierarchy --ignore-assertions {' '.join(files)}",
                "proc", "bwmuxmap", "opt_clean", f"write_verilog -noattr {output}"]
     result = run(["yosys", "-q", "-p", "; ".join(script)], os.path.join(work, "elaborate.log"))
     if result.returncode != 0 or not os.path.isfile(output):
