@@ -239,6 +239,59 @@ foreach {name x y orientation} $placements {
 # core edge are dropped, because no TopMetal1 strap would feed their rails.
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0 -row_min_width 80.0
 
+# No cell goes beside an SRAM's pin edge where that edge ends in the core.
+# Run 16's first route left 37 of its 41 markers within 12 um of the
+# north-east corner of PB0, whose last data pins (x 811.6 um) meet the
+# channel mouth there; after the ECO round 177 of 247 markers were in that
+# square, and the other corners where a pin edge opens to the core (RQ2's
+# north-east, PB2's north-west) held most of the rest. Each such corner gets
+# a placement blockage of corner_clear um along the edge on both sides of the
+# corner and corner_clear um out from it, so that the pins' wires can leave
+# the corner before they meet cells. A corner within 50 um of the die edge or
+# of another SRAM is left alone.
+set corner_clear 24.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list $inst [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc macro_beside {x y others} {
+  foreach other $others {
+    lassign $other inst x1 y1 x2 y2
+    if {$x > $x1 - 50.0 && $x < $x2 + 50.0 && $y > $y1 - 1.0 && $y < $y2 + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+set corner_blockages 0
+foreach entry $macro_boxes {
+  lassign $entry inst x1 y1 x2 y2
+  set others [lsearch -all -inline -not -index 0 $macro_boxes $inst]
+  # Pins are on the bottom edge in R0 and on the top edge in MX
+  if {[$inst getOrient] eq "MX"} {
+    set edge_y $y2
+    set out_y  [expr {$y2 + $corner_clear}]
+  } else {
+    set edge_y $y1
+    set out_y  [expr {$y1 - $corner_clear}]
+  }
+  foreach corner_x [list $x1 $x2] {
+    if {$corner_x < 50.0 || $corner_x > $die_width - 50.0} continue
+    set outward [expr {$corner_x == $x1 ? -1.0 : 1.0}]
+    if {[macro_beside [expr {$corner_x + $outward * 10.0}] $edge_y $others]} continue
+    set box [list [expr {min($corner_x - $corner_clear, $corner_x + $corner_clear)}] [expr {min($edge_y, $out_y)}] \
+      [expr {max($corner_x - $corner_clear, $corner_x + $corner_clear)}] [expr {max($edge_y, $out_y)}]]
+    odb::dbBlockage_create $block {*}[microns_to_dbu $box]
+    incr corner_blockages
+    puts "corner blockage [$inst getName] $box"
+  }
+}
+puts "corner blockages: $corner_blockages"
+
 # Rows that reach into the keep-out end at its edge
 foreach row [$block getRows] {
   set box [$row getBBox]

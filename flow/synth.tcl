@@ -61,7 +61,14 @@ if {$units_only} {
 # Flat synthesis
 # ============================================================================
 
-synth -top $top -flatten
+# State machines keep the encoding that the RTL gives them. With Yosys's
+# one-hot recoding, sign-off's rtl check found 1 output and 1,353 register
+# next states of run 16's netlist different from the RTL (starting at the
+# recoded collar, test engine and TAP state registers) while equiv and
+# gatesim passed; the same RTL synthesised with -nofsm passed the rtl check
+# on all 27,018 compare points, 2 of them on random cycles. Whether the
+# recoded netlist differed in a reachable state was not decided.
+synth -top $top -flatten -nofsm
 opt -purge
 
 # Register cells take the names of the registers

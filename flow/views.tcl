@@ -39,11 +39,14 @@ set die [$block getDieArea]
 set die_x2 [$die xMax]
 set die_y2 [$die yMax]
 
-# The fuse keep-out is the placement blockage that the floorplan drew
+# The fuse keep-out is the placement blockage that the floorplan drew in the
+# die's north-east corner; the others keep cells from SRAM pin corners.
 set keepout {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMax] == $die_x2 && [$box yMax] == $die_y2} {
+    lappend keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 if {[llength $keepout] != 1} {
   error "expected one keep-out blockage, found [llength $keepout]"

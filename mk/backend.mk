@@ -42,7 +42,7 @@ $(BACKEND_BUILD)/fill.stamp: $(BACKEND_BUILD)/6_2_drt.odb FORCE
 	$(call stamp,$< flow/fill.tcl $(BACKEND_COMMON),)
 
 $(BACKEND_BUILD)/eco.stamp: $(BACKEND_BUILD)/6_3_fill.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/routed_repair.tcl $(BACKEND_COMMON) $(SDC_FILES),)
+	$(call stamp,$< flow/eco.tcl flow/routed_repair.tcl $(BACKEND_COMMON) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BACKEND_BUILD)/final.stamp: $(BACKEND_BUILD)/6_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(BACKEND_COMMON),)
