@@ -65,7 +65,8 @@ foreach path $files {
 
 # Every line of the Liberty file must be a group, an attribute, a complex
 # attribute or a closing brace. Arcs are kept by pin as
-# {related type {rise value_or_table} {fall value_or_table}}.
+# {related type {rise value_or_table} {fall value_or_table}}, and each pin's
+# capacitance in ::pin_capacitance.
 proc read_model {path} {
   set handle [open $path]
   set stack {}
@@ -109,7 +110,9 @@ proc read_model {path} {
       continue
     }
     if {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> name value]} {
-      if {[lindex $stack end] eq "timing" && $name eq "related_pin"} {
+      if {[lindex $stack end] eq "pin" && $name eq "capacitance"} {
+        dict set ::pin_capacitance $pin $value
+      } elseif {[lindex $stack end] eq "timing" && $name eq "related_pin"} {
         dict set arc related $value
       } elseif {[lindex $stack end] eq "timing" && $name eq "timing_type"} {
         dict set arc type $value
@@ -155,6 +158,7 @@ proc table_value {table load} {
   return [expr {$y1 + ($load - $x1) * ($y2 - $y1) / ($x2 - $x1)}]
 }
 
+set pin_capacitance [dict create]
 set arcs [read_model $model]
 
 # ============================================================================
@@ -278,7 +282,14 @@ foreach port $ports {
     }
   }
 
+  # The timer indexes an output's arcs by the net's whole capacitance, the
+  # model pin's own (the wire inside the block) with the outside load. Run
+  # 16's slow model differed from the flat timing by up to 45 ps on
+  # s_axi_rdata while the load alone was looked up.
   set load [expr {[dict exists $port_load $port] ? [dict get $port_load $port] : 0.0}]
+  if {$kind eq "output" && [dict exists $pin_capacitance $port]} {
+    set load [expr {$load + [dict get $pin_capacitance $port]}]
+  }
   foreach figure $flat {
     lassign $figure type edge value
     set found {}
