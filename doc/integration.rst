@@ -378,3 +378,17 @@ so the chip applies its own 5 % to their arcs as to its other cells.
 output arcs at the slow corner missed by up to 99 ps, because their port
 buffers stood up to 244 µm from the pins and the model leaves out that
 wire. The placement stage now puts every port buffer at its pin.
+
+On run 16's views (``make signoff`` on run 15's first route with run 16's
+ECO round), with the check reading each output's table at the outside load
+plus the model pin's own capacitance, as the timer reads it, every input
+figure agreed within 0.1 ps and every late clock-to-output figure within
+1.9 ps. The model holds one clock-to-output table per edge, written from the
+late path. The early arrival of 36 outputs at the slow corner and 15 at the
+typical corner is more than 20 ps sooner, up to 61 ps (``bank2_mask[160]``,
+31.7 ps typical), because the timer carries a smaller slew on the early path
+through the same cells. At the fast corner every figure agreed within 16 ps,
+so hold at the block's outputs can be timed with the fast model. At the slow
+and typical corners the chip either adds 61 ps (slow) or 32 ps (typical) to
+its hold margin at the bank and AXI4 read outputs, or times them from the
+netlist with its parasitics.
