@@ -270,3 +270,48 @@ What this run decided
    :alt: run 16 final layout
 
 The final layout (``flow/picture.py`` on ``6_final.def``).
+
+Traced after the run
+--------------------
+
+The failures that this record left untraced were followed up on run 16's
+build folder, after the run:
+
+- **rtl.** The failing points start at the state registers of the SRAM
+  collars, the test engine and the TAP, which Yosys had recoded to one-hot
+  (14 state machines, ``fsm`` in ``synth``). The same RTL synthesised with
+  ``synth -nofsm`` and every other step of ``flow/synth.tcl`` unchanged,
+  linked without layout and judged by ``signoff run signoff/nvmc.toml
+  -D stage=... --only rtl``, passed the rtl check: every item passed, 2 of
+  27,018 compare points on 20,000 random cycles, in 571 s (run 16's netlist:
+  1,964 s). The flow now synthesises with ``-nofsm`` (c9cd194). Whether
+  the recoded netlist differs from the RTL in a reachable state was not
+  decided; the layout's shorts were not the cause, since rtl reads the
+  database's netlist.
+- **reset_xcheck.** The synthesis front end has no ``$onehot``, which an
+  assertion of the AXI4 slave uses; the check now elaborates the RTL
+  without assertions, as synthesis does (05523b3). By hand on the RTL:
+  ``reset_xcheck: PASS no X or Z on RTL, 40 control output bits, 20 clk
+  cycles after all three resets``; on run 16's final database: ``PASS no X
+  or Z on build/nvmc/6_final.odb`` (the netlist half had not run, since the
+  recipe stopped at the RTL half).
+- **check_timing_model.** The check read an output's table at the outside
+  load alone, where the timer adds the model pin's own capacitance
+  (1813fec). Run again on run 16's views: slow FAIL 36 faults (+61.0 ps,
+  ``bank2_mask[160]`` fall), typ FAIL 15 (+31.7 ps), fast PASS (+16.0 ps).
+  Every remaining fault is an early clock-to-output figure: the model holds
+  one table per edge, from the late path, and the early path carries a
+  smaller slew through the same cells.
+- **hold at the bank read-data ports.** The port budgets take their
+  reference register from the clock arrivals (``at_mean_arrival``), and the
+  flow and sign-off pick different registers: the flow's views name
+  ``g_bank[2].u_bank_port.pin_mask[155]`` (1.096 ns at fast in the flow's
+  report), sign-off names ``u_axi_slave.fifo_q[747]`` (1.051 ns, derated
+  early). The flow's hold slack of ``bank0_rdata[129]`` to
+  ``cap_data[129]`` (+0.034 ns) is sign-off's (-0.012 ns) plus that
+  difference.
+- **router markers.** The first route (before any ECO cell) had already left
+  37 of its 41 markers in the same square, at the north-east corner of PB0,
+  where the last data pins of its north edge (x 811.6 um) meet the channel
+  mouth; the ECO round's route left 177 of its 247 there. The square is a
+  placement cause, not one of the ECO cells alone.
