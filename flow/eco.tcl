@@ -10,13 +10,18 @@ set output $::env(ECO_OUTPUT)
 set round  $::env(ECO_ROUND)
 
 open_stage $input.odb
-read_routed_constraints
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 
 # Extraction before write_db would drop the router's patches from the
 # database, so each round reads the extraction of the round before and
-# extracts its own only after writing.
+# extracts its own only after writing. The extraction goes in ahead of the
+# constraints, because the port budgets take their reference register from
+# the propagated clock arrivals (as the views' constraints do). Read in this
+# order, run 16's first-round database times bank0_rdata[129] to
+# cap_data[129] at -0.016 ns (fast), near sign-off's -0.012 ns; in the
+# other order the flow had read +0.034 ns.
 read_routed_parasitics $::env(OUT_DIR)/$input
+read_routed_constraints
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal3-Metal5
 report_stage eco_${round}_before
 
 # ============================================================================

@@ -314,7 +314,14 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
   unset_dont_use $small_buffers
   repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -max_utilization 75 -max_iterations 3000
-  repair_timing -hold -hold_margin 0.05 -max_utilization 75 -max_buffer_percent 2
+  # Hold is repaired to 0.1 ns. The port budgets time each port from a
+  # register near the mean clock arrival, and sign-off, with its own
+  # extraction and three corners, picks another one than the flow: on run
+  # 16, bank0_rdata[129] to cap_data[129] read +0.034 ns in the flow and
+  # -0.012 ns at sign-off, both at the fast corner. On run 16's final
+  # database 317 endpoints were under 0.1 ns at the fast corner (163 of them
+  # from ports), 147 under 0.05 ns.
+  repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 2
   dict for {name inst} $held {
     $inst setDoNotTouch 0
   }
