@@ -8,12 +8,15 @@ set mode  $::env(MODE)
 set stage $::env(STAGE)
 
 open_stage $::env(DATABASE)
-read_routed_constraints constraints/nvmc_$mode.sdc
 
-# A routed database is extracted, a placed one estimated
+# A routed database is extracted, a placed one estimated. The extraction
+# goes in ahead of the constraints, because the port budgets take their
+# reference register from the propagated clock arrivals (see eco.tcl).
 if {[string match 6_* $::env(DATABASE)] || [string match final* $::env(DATABASE)]} {
   extract_routed $::env(OUT_DIR)/${stage}_$mode.spef
+  read_routed_constraints constraints/nvmc_$mode.sdc
 } else {
+  read_routed_constraints constraints/nvmc_$mode.sdc
   estimate_parasitics -placement
 }
 
