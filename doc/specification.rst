@@ -21,7 +21,7 @@ Settings, status and the program command are reached through an AXI4-Lite
 register file that runs at half the core clock.
 
 The block is built in IHP SG13G2 as one flat level named ``nvmc`` on a die of
-2,181.60 × 1,818.18 µm, with eight SRAM macros and 63,893 cells in run 9's final
+2,181.60 × 1,818.18 µm, with eight SRAM macros and 64,383 cells in run 16's final
 database (``runs/``). The core clock is 115 MHz at the slow corner
 (1.08 V, 125 °C). The ports, registers and protocols are
 specified in the interface document, and this document describes how the
@@ -1005,30 +1005,31 @@ Global route                         61,828  1,068,998        54.6 %
 Final, after the ECO stage           63,893  1,094,980        55.3 %
 ===================================  ======  ===============  ===========
 
-The final database holds the kinds of cells listed below.
+The final database holds the kinds of cells listed below. The table is run
+16's, the last run that reached a final database (``make utilization
+CHECK_DB=build/nvmc/6_final.odb`` on its build folder); the stage table above
+is run 9's.
 
 ==================================  ======  ==========
 Kind                                Cells   Area (µm²)
 ==================================  ======  ==========
-Logic, scan flip-flops included     42,365  814,357
-Buffers and delay cells             15,803  189,668
-Clock tree, clock gates and muxes   1,925   48,221
+Logic, scan flip-flops included     42,026  815,346
+Buffers and delay cells             15,494  199,568
+Clock tree, clock gates and muxes   2,046   63,225
 Tie cells                           931     6,757
 Spare groups (229)                  2,061   31,578
-Antenna diodes                      808     4,398
-Total                               63,893  1,094,980
+Antenna diodes                      1,825   9,934
+Total                               64,383  1,126,407
 ==================================  ======  ==========
 
-Sign-off's placement check counts the same 63,893 cells and reads 52.6 %,
-because it divides by the whole core. From placement to the final database
-the cell count grew by 20 % and the cell area by 18 %. The final area is
-12.6 % above the 972,863 µm² projected for the die size, mainly because of
-the port buffers (2,326 placed before global placement and 1,334 added in
-the ECO stage) and the buffers and hold cells of timing repair, so the die
-runs at 55.3 % in place of 52 %. ``make utilization`` prints both figures and
-the kinds of cells for any database (``CHECK_DB``). The AXI4 read FIFO and
-the clock tree are being reworked, so these figures will change with the next
-run.
+Sign-off's placement check counts the same 64,383 cells and reads 53.4 %,
+because it divides by the whole core; over the core less the keep-out, as
+the die size is defined, the cells and the eight SRAMs take 56.1 %. The
+final cell area is 15.8 % above the 972,863 µm² projected for the die size,
+mainly because of the port buffers and the buffers and hold cells of timing
+repair. ``make utilization`` prints both figures and the kinds of cells for
+any database (``CHECK_DB``). Run 9's final database held 63,893 cells
+(1,094,980 µm², 55.3 %).
 
 Verification
 ============
