@@ -164,6 +164,42 @@ round now stops the router after its fifth pass, and ran once. The metal
 fill was tightened to the kit's filler spacing (Metal2 34.3 % to 35.2 %
 global). Sign-off's figures are in the Status paragraph and the table.
 
+Since run 16, its untraced failures were followed up on its build folder
+(`runs/run16.rst`, "Traced after the run") and fixed at their causes:
+
+- rtl: the failing points start at the state registers that Yosys had
+  recoded to one-hot. The same RTL synthesised with the encodings kept
+  passed sign-off's rtl check on all 27,018 compare points, so synthesis
+  now runs `synth -nofsm` (c9cd194). No layout of that netlist has reached
+  sign-off yet.
+- The reset X check elaborates the RTL without its assertions, as
+  synthesis does (the front end has no `$onehot`); it passes on the RTL and
+  on run 16's final database, and its RTL half runs in CI (05523b3).
+- The timing model check reads an output's table at the outside load plus
+  the model pin's own capacitance, as the timer does (1813fec). On run 16's
+  views it then fails at slow with 36 faults (+61.0 ps) and at typical with
+  15 (+31.7 ps), all early clock-to-output figures, which the model's one
+  table per edge cannot hold, and passes at fast (+16.0 ps).
+- Hold at the bank read-data ports: the port budgets take their reference
+  register from the clock arrivals, and the flow picked it on wire
+  estimates, so it read +0.034 ns where sign-off read -0.012 ns. The ECO
+  rounds and the routed stage reports now read the extraction first (the
+  flow then reads -0.016 ns on run 16's database), and the ECO rounds repair
+  hold to 0.1 ns (ca5a41a, 4326b4c). No ECO round has run with them.
+- The router's marker square beside the west SRAM column was already in
+  run 16's first route (37 of 41 markers), at the north-east corner of PB0
+  where its last data pins meet the channel mouth. The floorplan now puts a
+  placement blockage at each SRAM pin-edge corner that opens to the core
+  (c9cd194).
+
+Run 17 (`runs/run17.rst`) is `make signoff` from an empty build folder at
+c9cd194, to judge the last two changes. It placed with setup +0.069 ns,
+built the tree with setup +0.053 ns and hold +0.069 ns (fast), and its first
+global route had no overflow, but the global router stopped in the first
+repair round with GRT-0183 (heap underflow in the maze route of a clock
+net that crosses PB1), twice at the same net. It did not reach detailed
+routing, so the blockages' effect on the markers is not measured.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -187,7 +223,9 @@ the first route and 8be857a for the ECO stage; run 15 used run 14's stages
 up to func mode's repair rounds and ac8b367 from the test modes' sessions
 to its ECO rounds. Run 16 used run 15's stages up to the filled first
 route, the ECO stage of 7791857 (one round), and the final stage, the GDS
-stage, the sign-off configuration and the project's checks of 0c3c3fa.
+stage, the sign-off configuration and the project's checks of 0c3c3fa; the
+checks on its views quoted above were run again at 1813fec. Run 17 used
+c9cd194 and stopped in the global-route stage.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -197,7 +235,7 @@ stage, the sign-off configuration and the project's checks of 0c3c3fa.
 | Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 9's final database |
 | Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI (sign-off coverage passes on run 9's) |
 | Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database (mutants passes on run 9's) |
-| Equivalence, RTL match, gate simulation | pass | run 16's final database: equiv 6 of 6, gatesim 22 of 22, rtl 4 of 6 (1 output and 1,353 registers' next states differ from the RTL; open, not traced). Earlier: equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's final database |
+| Equivalence, RTL match, gate simulation | pass | run 16's final database: equiv 6 of 6, gatesim 22 of 22, rtl 4 of 6 (1 output and 1,353 registers' next states differ from the RTL, on a netlist with one-hot recoded state machines; the same RTL synthesised with `-nofsm` passed rtl alone, 27,018 points, no layout). Earlier: equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's and run 16's final databases, `signoff run --only rtl` on the `-nofsm` netlist; open until a layout of it is signed off |
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
@@ -239,7 +277,8 @@ endpoint, an SDC constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
 bench, placement and goals checks of `signoff` on the placed database (the
 outline goals come from the placement check), `scripts/check_floorplan.tcl`,
-the gated-reset check on the synthesized netlist and `make random-start`
+the gated-reset check on the synthesized netlist, the reset X check on the
+RTL, the connectivity check's two cases and `make random-start`
 (the testbench under Verilator from random initial values, 128 runs). The
 floorplan check's listed known misses (`scripts/check_floorplan.known`) are
 printed and do not fail it, and a listed miss that no longer occurs does.
@@ -289,12 +328,22 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   45 minutes), so the router now stops after its fifth pass. The cause of
   the opened trunk nets lies in the router; the project's connectivity check
   and the reroute of the open nets stand in for it.
-- In run 16's `make signoff`, the project's reset X check failed on the RTL
-  alone (`reset_xcheck: FAIL the front end could not elaborate the RTL`,
-  repeated by hand), and the Liberty model check failed at the slow (273
-  faults, worst +53.1 ps on bank2_mask[163]) and typical (23 faults)
-  corners against its 20 ps tolerance; it passed at the fast corner. Neither
-  was traced in that session.
+- The Liberty models hold one clock-to-output table per edge, written from
+  the late path. On run 16's views the early arrival of 36 outputs at the
+  slow corner is up to 61 ps sooner (15 outputs, 31.7 ps, typical), so the
+  timing model check fails there against its 20 ps tolerance; it passes at
+  the fast corner (16 ps). `doc/integration.rst` gives the chip the margin
+  it needs at the slow and typical corners.
+- Run 17's global-route stage stopped with GRT-0183 (heap underflow in the
+  global router's maze route) on a clock net whose sinks lie on both sides
+  of an SRAM, after the router dropped the trunk rule of two such nets; it
+  repeats on the same database. Run 11 stopped with the same message. The
+  fault lies in the router and was not traced further.
+- The SRAM data pins of run 16 over their slew limit are driven by buffers
+  of the placement stage (`place27888`, a `buf_16`, drives PB2's
+  `A_DIN[31]` with 0.753 ns of slew against 0.595 ns); why was not traced.
+  The port register `s_axi_rdata[24]` clocks 0.610 ns after the mean at the
+  slow corner (window 0.5 ns); not traced either.
 - The earlier ECO stages made timing worse. Run 15's first round went from setup
   +0.042 ns to -2.074 ns: with `buf_1` and `buf_2` barred, its electrical
   repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
@@ -325,9 +374,6 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   sign-off's DRC passes every density and fill item and fails only on run
   9's 100 routing markers (`runs/metal_fill.rst`). Metal5's lowest 800 um
   window has 26.2 % against 25 %.
-- The Liberty models' output arcs missed flat timing by up to 99 ps on run 9,
-  where port buffers stood up to 244 um from their pins; placement now puts
-  them at the pins, which no routed run has measured yet.
 - Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
   give, and mutant 30 is argued equivalent at the ports without a proof.
 - The random-start runs use their own models of the clock gate and clock
