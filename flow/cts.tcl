@@ -683,20 +683,62 @@ proc net_span_um {net} {
                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
 }
 
+# A net whose pins lie on both sides of an SRAM crosses it on Metal5, the
+# only clock layer over the macros, and keeps the default rule there too.
+# Run 17 gave the rule to 378 nets, 125 of them across an SRAM (run 16: 301
+# and 88), and its first repair round at global route stopped with
+# GRT-0183 on a clock net across PB1, after the router had dropped the rule
+# of two nets across RQ0 and PB0 to relieve congestion.
+set sram_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+proc crosses_sram {net} {
+  global sram_boxes
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set x2 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set y2 [tcl::mathfunc::max {*}$ys]
+  foreach box $sram_boxes {
+    set overlap_x [expr {$x1 < [$box xMax] && $x2 > [$box xMin]}]
+    set overlap_y [expr {$y1 < [$box yMax] && $y2 > [$box yMin]}]
+    if {($overlap_x && $y1 < [$box yMin] && $y2 > [$box yMax]) ||
+        ($overlap_y && $x1 < [$box xMin] && $x2 > [$box xMax])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set trunk_nets 0
 set short_nets 0
+set crossing_nets 0
 set leaf_nets 0
 dict for {net leaf} [clock_nets] {
   if {$leaf} {
     incr leaf_nets
   } elseif {[net_span_um $net] < 150.0} {
     incr short_nets
+  } elseif {[crosses_sram $net]} {
+    incr crossing_nets
   } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
 }
-puts "clock nets: $trunk_nets on the trunk rule, $short_nets short trunk nets and $leaf_nets leaves on the default rule"
+puts "clock nets: $trunk_nets on the trunk rule; $short_nets short trunk nets, $crossing_nets trunk nets across an SRAM and $leaf_nets leaves on the default rule"
 
 # ============================================================================
 # Timing repair
