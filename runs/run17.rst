@@ -65,6 +65,27 @@ fault was not traced further; it is the same message that stopped run 11's
 antenna repair. Whether the corner blockages or the new netlist brought it
 on was not decided.
 
+Third start, after d6ccb3c
+--------------------------
+
+The clock-tree stage gave the trunk rule to 378 nets, 125 of them with pins
+on both sides of an SRAM (run 16's tree: 301 and 88). Such a net crosses the
+macro on Metal5, the only clock layer over the SRAMs, and the rule doubles
+its width and spacing there. d6ccb3c keeps those nets on the default rule;
+the run was resumed from the clock-tree stage on that commit at 18:37 UTC
+(``make`` redid the tree, 654 s, and went on).
+
+.. code-block:: text
+
+   5_1_cts   654 s   clock nets: 270 on the trunk rule; 342 short trunk nets, 127 trunk nets across an SRAM and 1321 leaves on the default rule
+                     setup +0.053 ns (slow), hold +0.054 ns (slow), +0.069 ns (fast), as before
+   grt_1     first global route: no overflow, setup -4.675 ns (TNS -65.0 ns), hold -0.548 / -0.377 ns before repair
+
+The first repair round then went past the point where the two earlier
+starts had stopped, with no GRT-0273 and no GRT-0183, and was still
+repairing when this record was written (19:05 UTC). Its end, the later
+rounds and the detailed route were not reached in this session.
+
 What this run decided
 ---------------------
 

@@ -41,8 +41,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
 15   ECO round 1         -2.074     -83.6      -0.130     0         6      n/a         ac8b367
 16   sign-off (GDS)      0.024      0.0        -0.012     0         247    1,126,410   7791857,
      one ECO round                                                                      0c3c3fa
-17   global route        0.069      0.0        -0.560     0         n/a    n/a         c9cd194
-     (stopped)
+17   global route        0.069      0.0        -0.560     0         n/a    n/a         c9cd194,
+     (stopped)                                                                          d6ccb3c
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -137,4 +137,6 @@ Run 17 starts from an empty build folder in a worktree of c9cd194, with the
 state machines synthesised as written and placement blockages at the SRAM
 pin-edge corners, described in run17.rst. Its columns hold the placed
 figures, like runs 10 and 11, and the first global route's overflow; it
-stopped in the first repair round of the global-route stage (GRT-0183).
+stopped twice in the first repair round of the global-route stage
+(GRT-0183) and, resumed from the tree with d6ccb3c, had not finished that
+round when this record was written.

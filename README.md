@@ -197,8 +197,12 @@ c9cd194, to judge the last two changes. It placed with setup +0.069 ns,
 built the tree with setup +0.053 ns and hold +0.069 ns (fast), and its first
 global route had no overflow, but the global router stopped in the first
 repair round with GRT-0183 (heap underflow in the maze route of a clock
-net that crosses PB1), twice at the same net. It did not reach detailed
-routing, so the blockages' effect on the markers is not measured.
+net that crosses PB1), twice at the same net. The tree had put 125 nets
+with pins on both sides of an SRAM on the trunk rule (double width and
+spacing), which over the SRAMs have Metal5 alone; with those nets on the
+default rule (d6ccb3c) the round went past that point and was still
+repairing when these figures were written (19:05 UTC on 2026-12-23). It did not reach detailed routing, so the
+blockages' effect on the markers is not measured.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -225,7 +229,8 @@ to its ECO rounds. Run 16 used run 15's stages up to the filled first
 route, the ECO stage of 7791857 (one round), and the final stage, the GDS
 stage, the sign-off configuration and the project's checks of 0c3c3fa; the
 checks on its views quoted above were run again at 1813fec. Run 17 used
-c9cd194 and stopped in the global-route stage.
+c9cd194 up to placement and d6ccb3c from the clock tree on, and did not
+finish the global-route stage.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -337,8 +342,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 - Run 17's global-route stage stopped with GRT-0183 (heap underflow in the
   global router's maze route) on a clock net whose sinks lie on both sides
   of an SRAM, after the router dropped the trunk rule of two such nets; it
-  repeats on the same database. Run 11 stopped with the same message. The
-  fault lies in the router and was not traced further.
+  repeated on the same database. Run 11 stopped with the same message.
+  Keeping the trunk rule off nets across an SRAM took the round past that
+  point once (d6ccb3c); the fault itself lies in the router and was not
+  traced further.
 - The SRAM data pins of run 16 over their slew limit are driven by buffers
   of the placement stage (`place27888`, a `buf_16`, drives PB2's
   `A_DIN[31]` with 0.753 ns of slew against 0.595 ns); why was not traced.
