@@ -75,8 +75,6 @@ $(BACKEND_BUILD)/6_1_grt_repair.odb: $(BACKEND_BUILD)/grt.stamp
 	  GRT_INPUT=$$input GRT_OUTPUT=$$output GRT_ROUND=$$round $(OPENROAD) flow/global_route.tcl \
 	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
 	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
-	  python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/$$output.def \
-	    --report $(REPORTS)/$${output}_connectivity.rpt | tail -1 || exit 1; \
 	  input=$$output; \
 	  if [ -e $(BACKEND_BUILD)/$$output.clean ]; then break; fi; \
 	done; \
@@ -91,8 +89,6 @@ $(BACKEND_BUILD)/6_1_grt_modes.odb: $(BACKEND_BUILD)/grt_modes.stamp
 	  MODE=$$mode GRT_INPUT=$$input GRT_OUTPUT=$$output $(OPENROAD) flow/grt_mode_hold.tcl \
 	    > $(LOGS)/$$output.log 2>&1 || { tail -40 $(LOGS)/$$output.log; exit 1; }; \
 	  echo "$$output $$(( $$(date +%s) - start )) s $$(date -u +%FT%TZ)" >> $(LOGS)/times.txt; \
-	  python3 scripts/check_route_connectivity.py $(BACKEND_BUILD)/$$output.def \
-	    --report $(REPORTS)/$${output}_connectivity.rpt | tail -1 || exit 1; \
 	  input=$$output; \
 	done; \
 	cp $(BACKEND_BUILD)/$$input.odb $@

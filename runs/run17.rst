@@ -82,9 +82,14 @@ the run was resumed from the clock-tree stage on that commit at 18:37 UTC
    grt_1     first global route: no overflow, setup -4.675 ns (TNS -65.0 ns), hold -0.548 / -0.377 ns before repair
 
 The first repair round then went past the point where the two earlier
-starts had stopped, with no GRT-0273 and no GRT-0183, and was still
-repairing when this record was written (19:05 UTC). Its end, the later
-rounds and the detailed route were not reached in this session.
+starts had stopped, with no GRT-0273 and no GRT-0183, and finished in
+2,078 s (run 16's: 3,644 s): setup -0.446 ns (TNS -1.83 ns), hold +0.102 ns
+(slow) and -0.039 ns (fast), 60,750 logic cells. The recipe then stopped:
+92e898f had put the routed connectivity check after each global-route round
+and each test-mode session as well, which write no DEF
+(``FileNotFoundError: build/nvmc/6_1_grt_repair_1.def``); run 16 had not run
+those stages. The check is now only where a detailed route is written. The
+later rounds and the detailed route were not reached.
 
 What this run decided
 ---------------------

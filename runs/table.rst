@@ -138,5 +138,5 @@ state machines synthesised as written and placement blockages at the SRAM
 pin-edge corners, described in run17.rst. Its columns hold the placed
 figures, like runs 10 and 11, and the first global route's overflow; it
 stopped twice in the first repair round of the global-route stage
-(GRT-0183) and, resumed from the tree with d6ccb3c, had not finished that
-round when this record was written.
+(GRT-0183); resumed from the tree with d6ccb3c it finished that round and
+stopped at the connectivity check that 92e898f had put after it.

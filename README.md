@@ -200,8 +200,10 @@ repair round with GRT-0183 (heap underflow in the maze route of a clock
 net that crosses PB1), twice at the same net. The tree had put 125 nets
 with pins on both sides of an SRAM on the trunk rule (double width and
 spacing), which over the SRAMs have Metal5 alone; with those nets on the
-default rule (d6ccb3c) the round went past that point and was still
-repairing when these figures were written (19:05 UTC on 2026-12-23). It did not reach detailed routing, so the
+default rule (d6ccb3c) the round went past that point and finished (setup
+-0.446 ns, hold -0.039 ns fast), and the stage then stopped because the
+routed connectivity check had also been put after the global-route rounds,
+which write no DEF (now removed from there). It did not reach detailed routing, so the
 blockages' effect on the markers is not measured.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
