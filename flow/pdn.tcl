@@ -51,6 +51,95 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # ============================================================================
+# Via stacks out of the SRAM channel mouths
+# ============================================================================
+
+# The core grid feeds every rail from each TopMetal1 strap through a stack
+# of vias from Metal1 to TopMetal1, 4.8 um wide, one every 7.56 um up the
+# strap. Where a strap stands just outside the east or west edge of an SRAM,
+# beside the edge that carries its pins, the nets that leave the channel
+# between two SRAMs pass between the macro and a column of stacks that closes
+# Metal2 to Metal5 every 7.56 um. In run 18's first route the VDD strap
+# 6.2 um east of PB0 held 57 of the 76 markers left after eleven passes
+# there, and the one 11.9 um west of PB2 held 15 (runs/run18.rst). The
+# stacks within corner_reach_x um outside such an edge and corner_reach_y um
+# of the pin edge's height are removed; their rails stay fed from the next
+# straps along them, which check_power_grid below confirms.
+set corner_reach_x 30.0
+set corner_reach_y 40.0
+
+proc remove_corner_stacks {reach_x reach_y} {
+  global block dbu
+  set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set windows {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] / double($dbu) - 2.0}] [expr {[$box yMin] / double($dbu) - 2.0}] \
+      [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    # Mirrored SRAMs carry their pins on the north edge, the others on the
+    # south edge (flow/floorplan.tcl)
+    set edge_y [expr {([$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]) / double($dbu)}]
+    if {$x1 > 50.0} {
+      lappend windows [list [expr {$x1 - $reach_x}] [expr {$edge_y - $reach_y}] $x1 [expr {$edge_y + $reach_y}]]
+    }
+    if {$x2 < $die_width - 50.0} {
+      lappend windows [list $x2 [expr {$edge_y - $reach_y}] [expr {$x2 + $reach_x}] [expr {$edge_y + $reach_y}]]
+    }
+  }
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      set doomed {}
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$box getBlockVia]
+          }
+          # The stack's cuts below TopMetal1 (via1_2 to via5_6)
+          if {![regexp {^via[1-5]_} [$via getName]]} continue
+        } elseif {[[$box getTechLayer] getName] ne "Metal5" || [$box getDX] > 6 * $dbu} {
+          # The stack's Metal5 landing, not an SRAM strap
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        # The SRAM grid's own vias, over a macro and its 2 um halo, stay
+        set over_macro 0
+        foreach macro $macros {
+          lassign $macro mx1 my1 mx2 my2
+          if {$x >= $mx1 && $x <= $mx2 && $y >= $my1 && $y <= $my2} {
+            set over_macro 1
+            break
+          }
+        }
+        if {$over_macro} continue
+        foreach window $windows {
+          lassign $window wx1 wy1 wx2 wy2
+          if {$x >= $wx1 && $x <= $wx2 && $y >= $wy1 && $y <= $wy2} {
+            lappend doomed $box
+            break
+          }
+        }
+      }
+      foreach box $doomed {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "corner stacks: [llength $windows] windows beside SRAM pin edges, $removed via and landing shapes removed"
+  if {[llength $windows] == 0 || $removed == 0} {
+    error "corner stacks: nothing found to remove"
+  }
+}
+remove_corner_stacks $corner_reach_x $corner_reach_y
+
+# ============================================================================
 # Supply taps
 # ============================================================================
 
