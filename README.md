@@ -206,6 +206,25 @@ routed connectivity check had also been put after the global-route rounds,
 which write no DEF (now removed from there). It did not reach detailed routing, so the
 blockages' effect on the markers is not measured.
 
+Run 18 (`runs/run18.rst`) is `make NUM_THREADS=11 ECO_ROUNDS=1 signoff`
+from an empty build folder at 405e48d, on a replaced machine. It repeats
+run 17 to the tree, and its global-route stage ended with every slack met
+at both corners (setup +0.153 ns, hold +0.216 ns slow and +0.052 ns fast,
+no pin over an electrical limit, 928 antenna diodes) in 1 h 11 min. Its
+first detailed route came down to 76 markers after eleven passes in 1 h
+50 min; its twelfth pass then ran 84 minutes on one thread for no change,
+and its last pass had not ended when this record was made, so no routed
+database of it is measured here. 57 of the 76 markers lie at PB0's north-east corner, inside the
+corner blockage, so the blockages did not cure them. They lie against the
+via stacks that feed the rails from a TopMetal1 strap of the core grid
+6.2 um east of PB0, and 15 more against the strap 11.9 um west of PB2. The
+power grid now leaves those stacks out within 30 um of an SRAM's east or
+west edge beside its pin edge (85764b9). A bounded route of run 18's
+globally routed database without them (four passes, the old guides kept)
+ended at 1,166 markers against the run's 1,639 after the same pass, with
+50 at PB0's corner against 74: fewer, not none, so the corner's crowding
+stays open for a run with a fresh global route.
+
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
@@ -232,7 +251,8 @@ route, the ECO stage of 7791857 (one round), and the final stage, the GDS
 stage, the sign-off configuration and the project's checks of 0c3c3fa; the
 checks on its views quoted above were run again at 1813fec. Run 17 used
 c9cd194 up to placement and d6ccb3c from the clock tree on, and did not
-finish the global-route stage.
+finish the global-route stage. Run 18 used 405e48d throughout and did not
+finish its first detailed route in this record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -250,14 +270,14 @@ finish the global-route stage.
 | AXI4 port registers at placement | +0.3 ns | +0.363 ns at s_axi_rresp[1], the worst path into an AXI4 port register (run 11); run 10 had +0.260 ns there | run 11, flow report (4_place_axi.rpt) |
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
-| Timing at global route | met | run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12 and 15, flow reports; met in run 15 |
+| Timing at global route | met | run 18 at the end of the stage: setup +0.153 ns, hold +0.216 ns (slow) and +0.052 ns (fast), no pin over a slew, capacitance or fanout limit, after two repair rounds (the second met every slack: +0.011 ns, +0.206 / +0.049 ns); mbist setup +0.152 ns, shift hold +0.050 ns (fast) after their sessions. Earlier: run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12, 15 and 18, flow reports; met in runs 15 and 18 |
 | Timing after detailed route, every mode and corner | met | run 16, sign-off on the final database: setup met in every mode and corner (+0.024 ns at the slow corner), hold -0.012 ns at the fast corner (24 endpoints in func and mbist, 19 in shift; bank0_rdata[129] to cap_data[129]); the ECO round's extraction read setup +0.024 ns, hold +0.137 / +0.025 ns in func. Earlier: run 15, first route: setup +0.042 ns (slow), hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction; sign-off's timing group on it: setup met in every mode and corner, hold -0.024 ns at the fast corner (5 endpoints in func and mbist, 3 in shift); after its first ECO round -2.074 ns (TNS -83.6 ns), hold -0.130 / -0.106 ns (flow report). Run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 to 15, flow reports; sign-off timing group on run 15's first route; sign-off on run 9's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | run 16's final database: 9 of 28 items fail, 3 SRAM pins over their slew limit in each mode (worst g_pb[2] A_DIN[31] 0.753 ns against 0.595 ns, slow). Earlier: run 15's first route: 3 of 28 items fail, one SRAM pin (`A_BIST_REN`, 0.624 ns against 0.595 ns at the slow corner) in each mode; run 9's final database: 16 of 28 items fail | sign-off electrical on run 15's first route and on run 9's final database; open |
 | Antennas | none | run 16: 38 nets (41 pins) after its ECO round's 488 diodes (444 before; sign-off antenna agrees). Earlier: run 15: 601 nets repaired with 1,337 diodes at global route, 192 nets over the ratio on the route after the diodes' nets were repaired, 444 nets (488 pins) after the first detailed route, 41 after the first ECO round. Run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12 to 15, flow checks; open |
 | Port-register clock arrivals (DR-8) | sign-off window | run 16, sign-off: 3 of 2,337 clk port registers over the window at the slow corner (s_axi_rdata[24] 0.610 ns after the mean, window 0.5 ns); 22 of 27 clocks items pass. Earlier: inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 78.997 mW (run 16); 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9 and 12 to 15; open |
+| Detailed route | no marker | run 18: first route 76 markers after eleven passes in 1 h 50 min (59,627 after the first), 57 of them at PB0's north-east corner against the core grid's via stacks; its twelfth pass took 84 minutes on one thread for no change, and its last had not ended in this record. Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -326,8 +346,15 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   placement did not lower them (run 9: 54,748), though the route came down
   to 401 markers in five passes. Larger global-route layer reserves on
   Metal2 and Metal3 had overflowed around an SRAM of the west column
-  (`flow/grt_layers.tcl`), and the pin access points and the power grid's
-  via stacks under the markers have not been compared with them.
+  (`flow/grt_layers.tcl`). What the first route leaves sits at two SRAM
+  channel mouths (run 18: 57 and 15 of 76 markers), partly against the
+  core grid's via stacks, now removed there (85764b9); a bounded route
+  without them still left 50 markers at PB0's corner after four passes, on
+  the old guides (`runs/run18.rst`).
+- The first detailed route's last passes can run on one router worker for
+  a long time: run 18's pass 11 took 84 minutes on one thread for no
+  change at 76 markers, and the route writes nothing until it ends. The
+  route keeps its thirteen passes.
 - Run 16's ECO round met timing but its router left 247 markers where the
   first route left 41, gathered beside the west SRAM column on the nets of
   the round's new cells (a fanout buffer and hold buffers); the round also
