@@ -57,8 +57,21 @@ Pass 10 ended at 00:23 UTC, 1 h 50 min into the stage. Pass 11, the
 router's guide-tile pass, reached 80 % within four minutes and then ran on
 one thread (one router worker at 100 % of a core, the rest idle) until
 01:47 UTC, 84 minutes for no change (76 markers before and after). Pass
-12, the last, had started when this record was written; the database is
-written only when the router ends.
+12, the last, took the route to **1 marker** by 02:01 UTC: a Metal5 short
+between ``net27347`` and ``net28431`` at (813.04, 728.18) um, at PB0's
+north-east corner. The stage took 12,522 s (run 15's first route: 41
+markers after 6,352 s).
+
+.. code-block:: text
+
+   6_2_route   12522 s   1 marker after 13 passes
+   6_2_drt       132 s   extraction: setup -0.032 ns (TNS -0.032), hold +0.060 ns (slow), -0.073 ns (fast)
+                         433 nets (465 pins) over the antenna ratio; connectivity PASS, 62,458 nets in one piece
+   6_3_fill      134 s
+
+The ECO round started at 02:06 UTC and was running when this record was
+written; its figures, the final stage, sign-off and the views are not in
+this record.
 
 Where the markers are
 ~~~~~~~~~~~~~~~~~~~~~
@@ -135,15 +148,37 @@ which the next run judges with a new global route.
 grid's own vias over the macros and their halo kept, both rails connected,
 the supply taps unchanged).
 
+Antennas: the global route's prediction against the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_antennas -verbose`` on a fresh global route of ``6_1_grt.odb`` (a
+probe session with the stage's layer adjustments; 202 nets over the limit,
+168 in the stage itself) and on ``6_2_drt.odb`` gave each net's worst
+cumulative ratio as a fraction of its limit. Of the 433 nets over the
+limit after the detailed route, by their fraction on the global route:
+
+.. code-block:: text
+
+   fraction on the global route   0-0.1  0.1-0.3  0.3-0.5  0.5-0.7  0.7-1.0  over 1.0
+   nets over the limit after DRT    194       65       29       33       40        72
+
+   margin   DRT violators flagged at global route   nets flagged at global route
+   30 %                      112 of 433                           573
+   50 %                      145 of 433                         1,061
+   60 %                      160 of 433                         1,476
+   70 %                      174 of 433                         2,174
+
+Nearly half of the nets that the detailed route puts over the limit read
+under a tenth of it on the global route, so no diode margin at global
+route catches them: at 70 % it would flag four times the nets for 174 of
+the 433. The margin stays at 30 %, and the repair after the route (the ECO
+round's diodes) remains the cure. The 72 nets already over on the global
+route are those that the stage's last fresh route leaves unrepaired.
+
 Not done in this record
 -----------------------
 
-- The antenna comparison that was prepared: the global route's ratio per
-  net on ``6_1_grt`` (202 nets over the limit on a fresh route in a probe
-  session, 168 in the stage itself) against the nets over it after the
-  detailed route, to size the margin of the diodes at global route. It
-  needs the routed database.
-- Run 18's ECO round, final stage, GDS, sign-off and views.
+- Run 18's ECO round (running), final stage, GDS, sign-off and views.
 - A picture of this run: its placement repeats run 17's to the cell
   (``runs/nvmc_run17_place.png``).
 

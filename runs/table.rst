@@ -43,8 +43,7 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      one ECO round                                                                      0c3c3fa
 17   global route        0.069      0.0        -0.560     0         n/a    n/a         c9cd194,
      (stopped)                                                                          d6ccb3c
-18   detailed route      0.153      0.0        0.052      0         76     n/a         405e48d
-     (in its last pass)
+18   detailed route      0.153      0.0        0.052      0         1      n/a         405e48d
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -147,6 +146,6 @@ Run 18 is ``make NUM_THREADS=11 ECO_ROUNDS=1 signoff`` from an empty build
 folder on a replaced machine, described in run18.rst. Its timing columns
 are the figures at the end of the global-route stage (setup and TNS at the
 slow corner, hold the worst of both corners, the fast one), its overflow
-the global route's, and its DRC column the router's markers after the
-twelfth pass (pass 11) of the first detailed route, whose last pass had not
-ended when the record was written.
+the global route's, and its DRC column the router's markers at the end of
+the first detailed route (13 passes). Its ECO round was running when the
+record was written.

@@ -213,8 +213,10 @@ at both corners (setup +0.153 ns, hold +0.216 ns slow and +0.052 ns fast,
 no pin over an electrical limit, 928 antenna diodes) in 1 h 11 min. Its
 first detailed route came down to 76 markers after eleven passes in 1 h
 50 min; its twelfth pass then ran 84 minutes on one thread for no change,
-and its last pass had not ended when this record was made, so no routed
-database of it is measured here. 57 of the 76 markers lie at PB0's north-east corner, inside the
+and its last pass took it to 1 marker (3 h 29 min for the stage; run 15:
+41). On its extraction setup is -0.032 ns and hold -0.073 ns (fast), with
+433 nets over the antenna ratio, for the ECO round, which was running when
+this was written. 57 of the 76 markers lie at PB0's north-east corner, inside the
 corner blockage, so the blockages did not cure them. They lie against the
 via stacks that feed the rails from a TopMetal1 strap of the core grid
 6.2 um east of PB0, and 15 more against the strap 11.9 um west of PB2. The
@@ -251,8 +253,8 @@ route, the ECO stage of 7791857 (one round), and the final stage, the GDS
 stage, the sign-off configuration and the project's checks of 0c3c3fa; the
 checks on its views quoted above were run again at 1813fec. Run 17 used
 c9cd194 up to placement and d6ccb3c from the clock tree on, and did not
-finish the global-route stage. Run 18 used 405e48d throughout and did not
-finish its first detailed route in this record.
+finish the global-route stage. Run 18 used 405e48d throughout; its ECO
+round was running when this was written.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -277,7 +279,7 @@ finish its first detailed route in this record.
 | Port-register clock arrivals (DR-8) | sign-off window | run 16, sign-off: 3 of 2,337 clk port registers over the window at the slow corner (s_axi_rdata[24] 0.610 ns after the mean, window 0.5 ns); 22 of 27 clocks items pass. Earlier: inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
 | Power at the workload | none | 78.997 mW (run 16); 74.3 mW | sign-off power on run 9's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 18: first route 76 markers after eleven passes in 1 h 50 min (59,627 after the first), 57 of them at PB0's north-east corner against the core grid's via stacks; its twelfth pass took 84 minutes on one thread for no change, and its last had not ended in this record. Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
+| Detailed route | no marker | run 18: first route 1 marker after 13 passes in 3 h 29 min (59,627 after the first; 76 after eleven, 57 of them at PB0's north-east corner against the core grid's via stacks; the twelfth pass took 84 minutes on one thread for no change). Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
 | Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
 | Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
 | Density | kit's global and 800 um window rules | run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
@@ -353,8 +355,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   the old guides (`runs/run18.rst`).
 - The first detailed route's last passes can run on one router worker for
   a long time: run 18's pass 11 took 84 minutes on one thread for no
-  change at 76 markers, and the route writes nothing until it ends. The
-  route keeps its thirteen passes.
+  change at 76 markers, and the route writes nothing until it ends; its
+  last pass then took it to 1 marker. The stage took 3 h 29 min, which
+  with one ECO round and sign-off does not fit the 6 h 30 min of a
+  release run.
 - Run 16's ECO round met timing but its router left 247 markers where the
   first route left 41, gathered beside the west SRAM column on the nets of
   the round's new cells (a fanout buffer and hold buffers); the round also
