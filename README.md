@@ -313,7 +313,8 @@ floorplan check's listed known misses (`scripts/check_floorplan.known`) are
 printed and do not fail it, and a listed miss that no longer occurs does.
 It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
 29 minutes at be0ecad with `NUM_THREADS=6` beside other runs, and 28 minutes
-at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run.
+at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run, and 25
+minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
