@@ -15,7 +15,7 @@ VIEWS_TIMED    = /usr/bin/time -f "view $(notdir $@) %e s" -a -o $(LOGS)/views_t
 VIEWS_CORNERS := slow typ fast
 VIEWS_SPEFS   := $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef \
                  $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef
-VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner)_early.lib)
 VIEWS_SDCS    := $(foreach mode,func mbist shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS) \
                  $(VIEWS_DIR)/spare_map.rpt $(VIEWS_DIR)/ir_drop.rpt $(VIEWS_DIR)/current_density.rpt
@@ -70,14 +70,17 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_WORK)/final.stamp flow/views_constraints.tcl 
     $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef
 	$(call logged,MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_TIMED) $(OPENROAD) flow/views_constraints.tcl,views_sdc_$*)
 
-# One session a corner, so that no corner's delays leak into another's model
-$(VIEWS_DIR)/$(TOP)_slow.lib: $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.spef
-$(VIEWS_DIR)/$(TOP)_typ.lib:  $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef
-$(VIEWS_DIR)/$(TOP)_fast.lib: $(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.spef
-$(VIEWS_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_WORK)/final.stamp $(VIEWS_DIR)/$(TOP)_func.sdc \
-    flow/views_timing.tcl flow/common.tcl
-	$(call logged,CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
-	  $(VIEWS_TIMED) $(OPENROAD) flow/views_timing.tcl,views_lib_$*)
+# One session a corner, so that no corner's delays leak into another's
+# model. Each writes the late model and the early one beside it.
+define timing_model
+$(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_$(1)_early.lib &: $(VIEWS_WORK)/final.stamp \
+    $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_$(2).spef flow/views_timing.tcl flow/common.tcl
+	$$(call logged,CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	  $$(VIEWS_TIMED) $$(OPENROAD) flow/views_timing.tcl,views_lib_$(1))
+endef
+$(eval $(call timing_model,slow,slow_1p08V_125C))
+$(eval $(call timing_model,typ,typ_1p20V_25C))
+$(eval $(call timing_model,fast,fast_1p32V_m40C))
 
 # ============================================================================
 # Reports
