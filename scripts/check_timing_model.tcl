@@ -20,8 +20,8 @@ proc fail {message} {
 }
 
 set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
-if {[llength $arguments] < 1 || [llength $arguments] > 3} {
-  fail "usage: check_timing_model.tcl slow|typ|fast \[VIEWS_DIR \[LIBERTY\]\]"
+if {[llength $arguments] < 1 || [llength $arguments] > 4} {
+  fail "usage: check_timing_model.tcl slow|typ|fast \[VIEWS_DIR \[LIBERTY \[EARLY_LIBERTY\]\]\]"
 }
 set corner    [lindex $arguments 0]
 set views_dir [expr {[llength $arguments] > 1 ? [lindex $arguments 1] : "build/nvmc/views"}]
@@ -36,7 +36,11 @@ if {![dict exists $corner_names $corner]} {
 }
 lassign [dict get $corner_names $corner] signoff_corner sram_corner
 
-set model   [expr {[llength $arguments] > 2 ? [lindex $arguments 2] : "$views_dir/nvmc_$corner.lib"}]
+# A timer reads the late model for setup and late clock-to-output, and the
+# early one, its minimum library, for hold and early clock-to-output.
+set models [dict create \
+  late  [expr {[llength $arguments] > 2 ? [lindex $arguments 2] : "$views_dir/nvmc_$corner.lib"}] \
+  early [expr {[llength $arguments] > 3 ? [lindex $arguments 3] : "$views_dir/nvmc_${corner}_early.lib"}]]
 # The netlist with physical cells is read because the SPEF joins the antenna
 # diodes to their nets, and a net with a missing diode loses its parasitics.
 set netlist $views_dir/nvmc_phys.v
@@ -48,7 +52,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
-set files [list $model $netlist $spef $sdc $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
+set files [list {*}[dict values $models] $netlist $spef $sdc $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
   $platform_dir/lib/sg13g2_stdcell_$signoff_corner.lib]
 foreach sram $srams {
   lappend files $sram_dir/lef/$sram.lef $sram_dir/lib/${sram}_$sram_corner.lib
@@ -66,7 +70,7 @@ foreach path $files {
 # Every line of the Liberty file must be a group, an attribute, a complex
 # attribute or a closing brace. Arcs are kept by pin as
 # {related type {rise value_or_table} {fall value_or_table}}, and each pin's
-# capacitance in ::pin_capacitance.
+# capacitance under the file's path in ::pin_capacitance.
 proc read_model {path} {
   set handle [open $path]
   set stack {}
@@ -111,7 +115,7 @@ proc read_model {path} {
     }
     if {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $line -> name value]} {
       if {[lindex $stack end] eq "pin" && $name eq "capacitance"} {
-        dict set ::pin_capacitance $pin $value
+        dict set ::pin_capacitance $path $pin $value
       } elseif {[lindex $stack end] eq "timing" && $name eq "related_pin"} {
         dict set arc related $value
       } elseif {[lindex $stack end] eq "timing" && $name eq "timing_type"} {
@@ -159,7 +163,10 @@ proc table_value {table load} {
 }
 
 set pin_capacitance [dict create]
-set arcs [read_model $model]
+set arcs [dict create]
+dict for {analysis path} $models {
+  dict set arcs $analysis [read_model $path]
+}
 
 # ============================================================================
 # Flat constraints
@@ -242,7 +249,7 @@ foreach pattern $judged_ports {
 set ports [lsort -unique -dictionary $ports]
 
 set table [open $work/compare.tsv w]
-puts $table "port\ttype\tedge\tmodel_ns\tflat_ns"
+puts $table "port\ttype\tedge\tanalysis\tmodel_ns\tflat_ns"
 set faults {}
 set compared 0
 set constants 0
@@ -255,10 +262,11 @@ foreach port $ports {
   }
   lassign [dict get $port_clock $port] kind clock
   set period [get_property [get_clocks $clock] period]
-  set port_arcs [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
   if {[constant_port $port]} {
-    if {[llength $port_arcs]} {
-      lappend faults "$port is constant but has [llength $port_arcs] arcs"
+    dict for {analysis path} $models {
+      if {[dict exists $arcs $analysis $port]} {
+        lappend faults "$port is constant but has [llength [dict get $arcs $analysis $port]] arcs in [file tail $path]"
+      }
     }
     incr constants
     continue
@@ -274,11 +282,11 @@ foreach port $ports {
       continue
     }
     if {$kind eq "input"} {
-      lappend flat [list setup_rising $edge [expr {$period - $late}]]
-      lappend flat [list hold_rising  $edge [expr {-$early}]]
+      lappend flat [list setup_rising $edge late  [expr {$period - $late}]]
+      lappend flat [list hold_rising  $edge early [expr {-$early}]]
     } else {
-      lappend flat [list rising_edge $edge [expr {$period - $late}]]
-      lappend flat [list rising_edge $edge $early]
+      lappend flat [list rising_edge  $edge late  [expr {$period - $late}]]
+      lappend flat [list rising_edge  $edge early $early]
     }
   }
 
@@ -286,31 +294,42 @@ foreach port $ports {
   # model pin's own (the wire inside the block) with the outside load. Run
   # 16's slow model differed from the flat timing by up to 45 ps on
   # s_axi_rdata while the load alone was looked up.
-  set load [expr {[dict exists $port_load $port] ? [dict get $port_load $port] : 0.0}]
-  if {$kind eq "output" && [dict exists $pin_capacitance $port]} {
-    set load [expr {$load + [dict get $pin_capacitance $port]}]
-  }
+  set outside [expr {[dict exists $port_load $port] ? [dict get $port_load $port] : 0.0}]
   foreach figure $flat {
-    lassign $figure type edge value
+    lassign $figure type edge analysis value
+    set path [dict get $models $analysis]
+    set model [file tail $path]
+    set load $outside
+    if {$kind eq "output" && [dict exists $pin_capacitance $path $port]} {
+      set load [expr {$load + [dict get $pin_capacitance $path $port]}]
+    }
+    set port_arcs [expr {[dict exists $arcs $analysis $port] ? [dict get $arcs $analysis $port] : {}}]
     set found {}
     foreach arc $port_arcs {
       if {[dict get $arc type] eq $type && [dict get $arc related] eq $clock && [dict get $arc $edge] ne ""} {
-        set found [table_value [dict get $arc $edge] $load]
+        lappend found [table_value [dict get $arc $edge] $load]
       }
     }
-    if {$found eq ""} {
-      lappend faults "$port has no $type $edge arc from $clock"
+    if {![llength $found]} {
+      lappend faults "$port has no $type $edge arc from $clock in $model"
+      continue
+    }
+    # A timer keeps the first of several arcs between the same pins with the
+    # same type and drops the others, so a second arc is never read.
+    if {[llength $found] > 1} {
+      lappend faults "$port has [llength $found] $type $edge arcs from $clock in $model"
       continue
     }
     incr compared
-    puts $table [format "%s\t%s\t%s\t%.4f\t%.4f" $port $type $edge $found $value]
+    puts $table [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $port $type $edge $analysis $found $value]
+    set text [format "%s %s %s %s: model %.4f, flat %.4f ns" $port $type $edge $analysis $found $value]
     set difference [expr {$found - $value}]
     if {abs($difference) > abs($worst)} {
       set worst $difference
-      set worst_text [format "%s %s %s: model %.4f, flat %.4f ns" $port $type $edge $found $value]
+      set worst_text $text
     }
     if {abs($difference) > $tolerance} {
-      lappend faults [format "%s %s %s: model %.4f, flat %.4f ns" $port $type $edge $found $value]
+      lappend faults $text
     }
   }
 }
