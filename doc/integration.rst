@@ -351,7 +351,10 @@ File                                        Content
 ``nvmc.lef``                                abstract: outline, pins, supply taps, obstructions
                                             on Metal1 to Metal5, the keep-out on every layer
 ``nvmc_slow.lib``, ``nvmc_typ.lib``,        boundary timing of the routed block in func mode,
-``nvmc_fast.lib``                           one corner each
+``nvmc_fast.lib``                           one corner each, with late clock-to-output
+``nvmc_slow_early.lib``,                    the same models with early clock-to-output, read
+``nvmc_typ_early.lib``,                     as the minimum library of each corner
+``nvmc_fast_early.lib``
 ``nvmc.v``                                  final netlist with scan chains and spare cells,
                                             without fill, decap and diodes
 ``nvmc_phys.v``                             final netlist with every physical cell and the
@@ -369,6 +372,17 @@ File                                        Content
 ``views/bank/``                             bank model and Liberty views at three corners
 ==========================================  ===================================================
 
+Each corner has two models. ``nvmc_CORNER.lib`` holds the late
+clock-to-output of every output as the model writer gives it, and
+``nvmc_CORNER_early.lib`` holds the early clock-to-output, read from flat
+timing at each load point of the table. Their other arcs are the same. The
+chip reads the first as the maximum library of the corner and the second as
+its minimum library (``read_liberty -max`` and ``read_liberty -min`` in
+OpenSTA). The two tables cannot share one file as two arcs between the same
+pins, because OpenSTA keeps the first such arc and drops the other for late
+and early paths alike. ``tap_tdo`` is launched on the falling edge of tck
+and keeps its late table in both models.
+
 The Liberty models cover the func mode only. The mbist and shift modes are
 timed inside the block by sign-off, and the chip times them from the SDC of
 each mode with the netlist and parasitics. The models carry no OCV derate,
@@ -380,15 +394,9 @@ buffers stood up to 244 µm from the pins and the model leaves out that
 wire. The placement stage now puts every port buffer at its pin.
 
 On run 16's views (``make signoff`` on run 15's first route with run 16's
-ECO round), with the check reading each output's table at the outside load
-plus the model pin's own capacitance, as the timer reads it, every input
-figure agreed within 0.1 ps and every late clock-to-output figure within
-1.9 ps. The model holds one clock-to-output table per edge, written from the
-late path. The early arrival of 36 outputs at the slow corner and 15 at the
-typical corner is more than 20 ps sooner, up to 61 ps (``bank2_mask[160]``,
-31.7 ps typical), because the timer carries a smaller slew on the early path
-through the same cells. At the fast corner every figure agreed within 16 ps,
-so hold at the block's outputs can be timed with the fast model. At the slow
-and typical corners the chip either adds 61 ps (slow) or 32 ps (typical) to
-its hold margin at the bank and AXI4 read outputs, or times them from the
-netlist with its parasitics.
+ECO round), with one model per corner, the early arrival of 36 outputs at the
+slow corner and 15 at the typical corner was more than 20 ps sooner than the
+model, up to 61 ps (``bank2_mask[160]``, 31.7 ps typical), because the timer
+carries a smaller slew on the early path through the same cells. On views of
+run 18's filled database the model pair agrees with flat timing within 2.0 ps
+in every figure at all three corners.

@@ -177,9 +177,11 @@ Since run 16, its untraced failures were followed up on its build folder
   on run 16's final database, and its RTL half runs in CI (05523b3).
 - The timing model check reads an output's table at the outside load plus
   the model pin's own capacitance, as the timer does (1813fec). On run 16's
-  views it then fails at slow with 36 faults (+61.0 ps) and at typical with
+  views it then failed at slow with 36 faults (+61.0 ps) and at typical with
   15 (+31.7 ps), all early clock-to-output figures, which the model's one
-  table per edge cannot hold, and passes at fast (+16.0 ps).
+  table per edge cannot hold, and passed at fast (+16.0 ps). Each corner now
+  has an early model beside the late one, read as its minimum library, and
+  on views of run 18's filled database every corner passes within 2.0 ps.
 - Hold at the bank read-data ports: the port budgets take their reference
   register from the clock arrivals, and the flow picked it on wire
   estimates, so it read +0.034 ns where sign-off read -0.012 ns. The ECO
@@ -368,12 +370,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   45 minutes), so the router now stops after its fifth pass. The cause of
   the opened trunk nets lies in the router; the project's connectivity check
   and the reroute of the open nets stand in for it.
-- The Liberty models hold one clock-to-output table per edge, written from
-  the late path. On run 16's views the early arrival of 36 outputs at the
-  slow corner is up to 61 ps sooner (15 outputs, 31.7 ps, typical), so the
-  timing model check fails there against its 20 ps tolerance; it passes at
-  the fast corner (16 ps). `doc/integration.rst` gives the chip the margin
-  it needs at the slow and typical corners.
+- The early timing models (`nvmc_CORNER_early.lib`) were read back in
+  OpenSTA alone. How another timer reads a minimum library for a block was
+  not tried, and `tap_tdo`, launched on the falling edge of tck, keeps its
+  late table in the early model.
 - Run 17's global-route stage stopped with GRT-0183 (heap underflow in the
   global router's maze route) on a clock net whose sinks lie on both sides
   of an SRAM, after the router dropped the trunk rule of two such nets; it
