@@ -58,8 +58,17 @@ proc slack_line {label} {
   return $line
 }
 
+# Wall time of each step, for the run records
+set ::step_clock [clock seconds]
+proc report_step_time {step} {
+  set now [clock seconds]
+  puts [format "time %-24s %6d s" $step [expr {$now - $::step_clock}]]
+  set ::step_clock $now
+}
+
 # Worst slacks at both corners, appended to the stage's summary
 proc report_stage {stage} {
+  report_step_time $stage
   set line [slack_line $stage]
   puts $line
   set file [open $::env(REPORT_DIR)/backend_summary.rpt a]

@@ -73,8 +73,11 @@ if {[slacks_met]} {
 # the next round starts from a fresh route of the repaired netlist.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+report_step_time repair_design
 repair_timing -setup -setup_margin 0.15 -max_utilization 70 -max_iterations 4000
+report_step_time repair_setup
 repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
+report_step_time repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion_end.rpt

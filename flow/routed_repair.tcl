@@ -430,12 +430,15 @@ proc routed_repair {label antennas antenna_report end_iter drc_report} {
     return 0
   }
 
+  report_step_time repair
   detailed_route \
     -droute_end_iter $end_iter \
     -or_seed 7 \
     -output_drc $drc_report \
     -verbose 1
+  report_step_time detailed_route
   repair_open_nets $label $drc_report
+  report_step_time open_nets
 
   check_placement -verbose
   return [expr {[dict size $touched] + [dict size $diode_nets]}]
