@@ -43,7 +43,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      one ECO round                                                                      0c3c3fa
 17   global route        0.069      0.0        -0.560     0         n/a    n/a         c9cd194,
      (stopped)                                                                          d6ccb3c
-18   detailed route      0.153      0.0        0.052      0         1      n/a         405e48d
+18   sign-off (GDS)      0.099      0.0        0.041      0         36     1,128,860   405e48d
+     one ECO round
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -143,9 +144,10 @@ stopped twice in the first repair round of the global-route stage
 stopped at the connectivity check that 92e898f had put after it.
 
 Run 18 is ``make NUM_THREADS=11 ECO_ROUNDS=1 signoff`` from an empty build
-folder on a replaced machine, described in run18.rst. Its timing columns
-are the figures at the end of the global-route stage (setup and TNS at the
-slow corner, hold the worst of both corners, the fast one), its overflow
-the global route's, and its DRC column the router's markers at the end of
-the first detailed route (13 passes). Its ECO round was running when the
-record was written.
+folder on a replaced machine, resumed at its ECO round with seven threads
+after the session that started it ended, described in run18.rst. Its
+timing columns are sign-off's on the final database (setup at the slow
+corner, hold the worst of every mode and corner, shift mode at the fast
+corner), its overflow the global route's, its DRC column the router
+markers that sign-off's routing check counts, and its area sign-off's
+cell area.

@@ -10,29 +10,34 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_run16.png" width="320" alt="nvmc final layout of run 16">
+<img src="runs/nvmc_run18.png" width="320" alt="nvmc final layout of run 18">
 
-Run 16's final database, the one that its sign-off run judged
+Run 18's final database, the one that its sign-off run judged
 (`flow/picture.py` on `6_final.def`): eight SRAMs in columns east and
 west of the central spine, the fuse keep-out at the north-east corner, bank
 pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The last complete sign-off run is run 16's
-(`runs/run16.rst`): `make NUM_THREADS=12 ECO_ROUNDS=1 signoff` on run 15's
-first detailed route with one ECO round, the final stage, the filled GDS,
-the whole `signoff run signoff/nvmc.toml --record`, the project's checks
-and the views. It ended **SIGNOFF FAIL**: rtl and record failed (the
-record item only because `signoff/pending` still held a row for it, now
-removed), and routing, antenna, drc, lvs, slack, clocks and electrical are
-open under the rows of `signoff/pending`. Setup is met in every mode and
-corner (+0.024 ns); hold misses by 0.012 ns at the fast corner; 38 nets are
-over the antenna ratio; the router left 42 shorts and 14 spacing items in
-one square beside the west SRAM column; every density item passes. It is
-not a release run: it started from run 15's build folder, not a clean
-checkout. The table below quotes run 16 where it measured a figure and
-earlier runs elsewhere.
+The block is **not signed off**. The last complete sign-off run is run 18's
+(`runs/run18.rst`): `make NUM_THREADS=11 ECO_ROUNDS=1 signoff` from an empty
+build folder at 405e48d, resumed at its ECO round on seven threads after
+the session that started it ended, through the final stage, the filled
+GDS, the whole `signoff run signoff/nvmc.toml --record`, the project's
+checks and the views. It ended **SIGNOFF FAIL** with 20 checks passed.
+rtl and slack failed only because `signoff/pending` still held rows for
+them, now removed: the netlist synthesised without state recoding matches
+the RTL, and timing is met in every mode and corner (setup +0.099 ns at
+the slow corner, hold +0.041 ns at the fast corner in shift mode). Open
+under the rows of `signoff/pending` are routing (21 shorts and 1 spacing
+item, 36 router markers, nearly all at PB2's north-west corner), antenna
+(33 nets), drc (M2.b twice at the same markers), lvs (10 shorts), clocks
+(one clk port register 0.601 ns after the mean, window 0.5 ns) and
+electrical (two SRAM data pins 0.6003 and 0.5955 ns against 0.5952 ns of
+slew, and two pins over their capacitance limit). Every density item and
+every project check passes. It is not a release run: it was resumed, and
+its ECO stage alone took 2 h 32 min. The table below quotes run 18 where
+it measured a figure and earlier runs elsewhere.
 
 Since run 9 the design and the flow were changed at the causes that run 9
 showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
@@ -187,7 +192,7 @@ Since run 16, its untraced failures were followed up on its build folder
   estimates, so it read +0.034 ns where sign-off read -0.012 ns. The ECO
   rounds and the routed stage reports now read the extraction first (the
   flow then reads -0.016 ns on run 16's database), and the ECO rounds repair
-  hold to 0.1 ns (ca5a41a, 4326b4c). No ECO round has run with them.
+  hold to 0.1 ns (ca5a41a, 4326b4c). Run 18's ECO round ran with them, and its sign-off met hold in every mode and corner.
 - The router's marker square beside the west SRAM column was already in
   run 16's first route (37 of 41 markers), at the north-east corner of PB0
   where its last data pins meet the channel mouth. The floorplan now puts a
@@ -215,19 +220,21 @@ at both corners (setup +0.153 ns, hold +0.216 ns slow and +0.052 ns fast,
 no pin over an electrical limit, 928 antenna diodes) in 1 h 11 min. Its
 first detailed route came down to 76 markers after eleven passes in 1 h
 50 min; its twelfth pass then ran 84 minutes on one thread for no change,
-and its last pass took it to 1 marker (3 h 29 min for the stage; run 15:
-41). On its extraction setup is -0.032 ns and hold -0.073 ns (fast), with
-433 nets over the antenna ratio, for the ECO round, which was running when
-this was written. 57 of the 76 markers lie at PB0's north-east corner, inside the
-corner blockage, so the blockages did not cure them. They lie against the
-via stacks that feed the rails from a TopMetal1 strap of the core grid
-6.2 um east of PB0, and 15 more against the strap 11.9 um west of PB2. The
-power grid now leaves those stacks out within 30 um of an SRAM's east or
-west edge beside its pin edge (85764b9). A bounded route of run 18's
-globally routed database without them (four passes, the old guides kept)
-ended at 1,166 markers against the run's 1,639 after the same pass, with
-50 at PB0's corner against 74: fewer, not none, so the corner's crowding
-stays open for a run with a fresh global route.
+and its last pass took it to 1 marker (3 h 29 min for the stage). Its ECO
+round, resumed on seven threads, took the antenna nets from 433 to 33 and
+met timing on its extraction (setup +0.099 ns, hold +0.077 ns fast), but
+took 2 h 32 min and left 81 markers, 62 of them at PB2's north-west corner.
+Sign-off followed (see Status). The power grid now leaves out the core
+grid's via stacks beside the SRAM pin-edge corners (85764b9). A full route
+trial on run 18's antenna database with the stacks removed and a fresh
+global route cleared PB2's corner and reached 99 markers after six passes
+(run 18: 170), but the 97 left at PB0's north-east channel mouth did not
+move, and its seventh pass then ran single-threaded for hours. The
+trial's guides fill Metal3 at that mouth to about 85 % of its tracks (43 %
+at the same mouth's other corner); among the nets there are the page
+buffer's write data for the east SRAM column, which one write-beat register
+beside the west column drives for both halves. Those nets are also the two
+pins over the slew limit at sign-off.
 
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
@@ -255,8 +262,9 @@ route, the ECO stage of 7791857 (one round), and the final stage, the GDS
 stage, the sign-off configuration and the project's checks of 0c3c3fa; the
 checks on its views quoted above were run again at 1813fec. Run 17 used
 c9cd194 up to placement and d6ccb3c from the clock tree on, and did not
-finish the global-route stage. Run 18 used 405e48d throughout; its ECO
-round was running when this was written.
+finish the global-route stage. Run 18 used 405e48d throughout, its sign-off configuration and the
+project's checks included; its timing models and their check were built
+again at c0b746c, where every corner passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -266,7 +274,7 @@ round was running when this was written.
 | Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 9's final database |
 | Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI (sign-off coverage passes on run 9's) |
 | Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database (mutants passes on run 9's) |
-| Equivalence, RTL match, gate simulation | pass | run 16's final database: equiv 6 of 6, gatesim 22 of 22, rtl 4 of 6 (1 output and 1,353 registers' next states differ from the RTL, on a netlist with one-hot recoded state machines; the same RTL synthesised with `-nofsm` passed rtl alone, 27,018 points, no layout). Earlier: equiv 6 of 6, rtl 6 of 6, gatesim 22 of 22 | sign-off on run 9's and run 16's final databases, `signoff run --only rtl` on the `-nofsm` netlist; open until a layout of it is signed off |
+| Equivalence, RTL match, gate simulation | pass | run 18's final database (`-nofsm` netlist): equiv 6 of 6, gatesim 22 of 22, rtl passes on all 27,018 compare points (2 on 20,000 random cycles, scan outputs with `scan_en` low; the check failed only on a stale pending row). Earlier: run 16 (one-hot recoded netlist): rtl 4 of 6 | sign-off on run 18's final database |
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
@@ -275,20 +283,20 @@ round was running when this was written.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 18 at the end of the stage: setup +0.153 ns, hold +0.216 ns (slow) and +0.052 ns (fast), no pin over a slew, capacitance or fanout limit, after two repair rounds (the second met every slack: +0.011 ns, +0.206 / +0.049 ns); mbist setup +0.152 ns, shift hold +0.050 ns (fast) after their sessions. Earlier: run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12, 15 and 18, flow reports; met in runs 15 and 18 |
-| Timing after detailed route, every mode and corner | met | run 16, sign-off on the final database: setup met in every mode and corner (+0.024 ns at the slow corner), hold -0.012 ns at the fast corner (24 endpoints in func and mbist, 19 in shift; bank0_rdata[129] to cap_data[129]); the ECO round's extraction read setup +0.024 ns, hold +0.137 / +0.025 ns in func. Earlier: run 15, first route: setup +0.042 ns (slow), hold +0.093 ns (slow) and -0.024 ns (fast) on its extraction; sign-off's timing group on it: setup met in every mode and corner, hold -0.024 ns at the fast corner (5 endpoints in func and mbist, 3 in shift); after its first ECO round -2.074 ns (TNS -83.6 ns), hold -0.130 / -0.106 ns (flow report). Run 14, first route's extraction, func: setup -0.260 ns (slow), hold +0.098 ns (slow) and -0.021 ns (fast); after its first ECO round -6.214 ns (TNS -852 ns), hold -0.072 / -0.039 ns (flow report). Run 13, first route's extraction, func: setup -0.182 ns (slow), hold +0.100 ns (slow) and +0.007 ns (fast) (flow report). Run 9, sign-off: setup -4.190 ns (func and mbist, slow; met at typical and fast), hold -0.934 ns (slow), -0.882 ns (typical), -0.808 ns (fast) in every mode | runs 13 to 15, flow reports; sign-off timing group on run 15's first route; sign-off on run 9's final database; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 16's final database: 9 of 28 items fail, 3 SRAM pins over their slew limit in each mode (worst g_pb[2] A_DIN[31] 0.753 ns against 0.595 ns, slow). Earlier: run 15's first route: 3 of 28 items fail, one SRAM pin (`A_BIST_REN`, 0.624 ns against 0.595 ns at the slow corner) in each mode; run 9's final database: 16 of 28 items fail | sign-off electrical on run 15's first route and on run 9's final database; open |
-| Antennas | none | run 16: 38 nets (41 pins) after its ECO round's 488 diodes (444 before; sign-off antenna agrees). Earlier: run 15: 601 nets repaired with 1,337 diodes at global route, 192 nets over the ratio on the route after the diodes' nets were repaired, 444 nets (488 pins) after the first detailed route, 41 after the first ECO round. Run 14 (diodes only at global route, 1,300 diodes): 384 nets (422 gate pins) after the first detailed route, 61 after the first ECO round. Run 13: 413 nets (454 gate pins, worst ratio 1,005 against 200) after the first detailed route, though the global-route stage had left none. Run 12 at global route: 587 nets over the ratio with a 30 % margin, repaired with 521 jumpers and 303 diodes, none left before the detailed route. Run 9: 343 nets after the first detailed route, repaired with 509 diodes and 5 jumpers; 79 after the ECO stage's route | runs 9 and 12 to 15, flow checks; open |
-| Port-register clock arrivals (DR-8) | sign-off window | run 16, sign-off: 3 of 2,337 clk port registers over the window at the slow corner (s_axi_rdata[24] 0.610 ns after the mean, window 0.5 ns); 22 of 27 clocks items pass. Earlier: inside in func, mbist and shift after the tree (run 8, flow report); after the ECO stage up to 1.45 ns after the clk mean (window 0.5 ns), where it routed two clock nets again | run 9, flow report; sign-off clocks 11 of 27 items fail; open |
-| Power at the workload | none | 78.997 mW (run 16); 74.3 mW | sign-off power on run 9's final database |
+| Timing after detailed route, every mode and corner | met | run 18, sign-off on the final database: met in every mode and corner, setup +0.099 ns (slow), hold +0.041 ns (shift, fast) and +0.086 ns (func, fast). Earlier: run 16: setup +0.024 ns, hold -0.012 ns at the fast corner; run 9: setup -4.190 ns, hold -0.934 ns | sign-off on run 18's final database; met |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 18's final database: 16 of 28 items pass; 2 SRAM data pins over the slew limit in each mode (g_pb[3] A_DIN[28] 0.6003 ns and g_pb[2] A_DIN[24] 0.5955 ns against 0.5952 ns, slow), 2 pins over the capacitance limit (305.1 fF against 300; an SRAM output 66.85 fF against 64). Earlier: run 16: 9 of 28 (worst 0.753 ns at g_pb[2] A_DIN[31]); run 9: 16 of 28 items fail | sign-off electrical on run 18's final database; open |
+| Antennas | none | run 18: 33 nets after its ECO round's 465 diodes (433 after the first detailed route; 928 diodes at global route). Earlier: run 16: 38 nets after 488 diodes; run 9: 79 after the ECO stage | sign-off antenna on run 18's final database; open |
+| Port-register clock arrivals (DR-8) | sign-off window | run 18, sign-off: 1 of 2,339 clk port registers over the window at the slow corner (u_axi_slave.fifo_q[671], 0.601 ns after the mean, window 0.5 ns); 25 of 27 clocks items pass. Earlier: run 16: 3 of 2,337 (0.610 ns); run 9: up to 1.45 ns | sign-off clocks on run 18's final database; open |
+| Power at the workload | none | 83.07 mW (run 18); 78.997 mW (run 16); 74.3 mW (run 9) | sign-off power |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 18: first route 1 marker after 13 passes in 3 h 29 min (59,627 after the first; 76 after eleven, 57 of them at PB0's north-east corner against the core grid's via stacks; the twelfth pass took 84 minutes on one thread for no change). Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
-| Decap | 8 % of cell area, every 100 um square | spread decap 9.98 % before the row fill and 8.80 % on the final database, 266 of 266 squares; row decap reported apart | run 9, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 2.57 % of 62,298 instances (229 groups), farthest row point 80.3 um | run 9's final database, scripts/check_spares.tcl |
-| Density | kit's global and 800 um window rules | run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); open until a new routed run has it |
+| Detailed route | no marker | run 18: the ECO round's routes ended at 81 markers (62 at PB2's north-west corner; 72 and 70 min, each ending in single-threaded guides-tiles passes); a route trial without the core grid's stacks near the corners, 99 after six passes, 97 of them at PB0's north-east channel mouth (run 18 after six: 170). Run 18's first route: 1 marker after 13 passes in 3 h 29 min (59,627 after the first; 76 after eleven, 57 of them at PB0's north-east corner against the core grid's via stacks; the twelfth pass took 84 minutes on one thread for no change). Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
+| Decap | 8 % of cell area, every 100 um square | spread decap 8.82 % on run 18's final database, 266 of 266 squares; row decap reported apart | run 18, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.56 % of 62,560 instances (229 groups), farthest row point 78.5 um | run 18's final database, scripts/check_spares.tcl |
+| Density | kit's global and 800 um window rules | run 18's GDS: every density and fill item passes. Run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); met in runs 16 and 18 |
 | Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
-| Current density | 70 % of the DC limit at 1.25 x | run 16: 58.6 % worst (VSS Metal1 0.28 um wide). Earlier: 55.3 % worst (VSS Metal1 0.26 um wide), 2,370,772 segments of 2 nets | scripts/check_current_density.py on run 9's IR files |
-| Routing checker | no marker | run 16: 42 shorts and 14 spacing items, 4 of 12 items pass. Earlier: 796 shorts and 150 spacing markers | sign-off routing on run 9's final database; open |
-| DRC, LVS on the filled GDS | clean | run 16: DRC 3 of 6 items fail (M2.b 2, M3.b 2, M4.b 4, at the router's markers); LVS 11 of 12, 7 shorts, two of them joining VDD and VSS to signal nets. Earlier: DRC: 12 of 15 items fail (spacing at the router's markers; Metal2 to Metal4 density); LVS: 56 shorts | sign-off on run 9's filled GDS; open |
+| Current density | 70 % of the DC limit at 1.25 x | run 18: 40.5 % worst (VSS Metal1 0.26 um wide), 2,398,686 segments of 2 nets. Earlier: run 16: 58.6 %; run 9: 55.3 % | scripts/check_current_density.py on run 18's IR files |
+| Routing checker | no marker | run 18: 21 shorts and 1 spacing item, 36 router markers, 4 of 10 items pass, nearly all at PB2's north-west corner. Earlier: run 16: 42 shorts and 14 spacing items; run 9: 796 shorts and 150 spacing markers | sign-off routing on run 18's final database; open |
+| DRC, LVS on the filled GDS | clean | run 18: DRC 3 of 4 items pass (M2.b 2, at the router's markers at PB2's corner; every density and fill item passes); LVS 11 of 12, 10 shorts, one of them VDD to a signal net. Earlier: run 16: DRC 3 of 6, LVS 7 shorts; run 9: DRC 12 of 15 items fail, LVS 56 shorts | sign-off on run 18's filled GDS; open |
 
 ## Build and test
 
@@ -353,15 +361,28 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   Metal2 and Metal3 had overflowed around an SRAM of the west column
   (`flow/grt_layers.tcl`). What the first route leaves sits at two SRAM
   channel mouths (run 18: 57 and 15 of 76 markers), partly against the
-  core grid's via stacks, now removed there (85764b9); a bounded route
-  without them still left 50 markers at PB0's corner after four passes, on
-  the old guides (`runs/run18.rst`).
-- The first detailed route's last passes can run on one router worker for
-  a long time: run 18's pass 11 took 84 minutes on one thread for no
-  change at 76 markers, and the route writes nothing until it ends; its
-  last pass then took it to 1 marker. The stage took 3 h 29 min, which
-  with one ECO round and sign-off does not fit the 6 h 30 min of a
-  release run.
+  core grid's via stacks, now removed there (85764b9). A full route trial
+  without them cleared PB2's corner but left 97 of 99 markers at PB0's
+  north-east mouth, where the guides fill Metal3 to about 85 % of its
+  tracks (`runs/run18.rst`). A global-route region adjustment there made
+  the router report more resources than the layers have, and was dropped.
+- Once a pass after the third ends under 100 markers, the router switches
+  to guides-tiles passes, which run on one worker around the guides of the
+  nets with markers. At the channel mouths these are long nets, and each
+  such pass took 23 to 84 minutes in run 18 (first route, both ECO routes)
+  and over three hours in the route trial, mostly without progress. The
+  first route took 3 h 29 min and the ECO round 2 h 32 min, so a whole
+  `make signoff` does not fit the 6 h 30 min of a release run.
+- The page buffer feeds both halves from the AXI4 slave's one write-beat
+  register (`pb_din[h] = hw_data`), which stands beside the west SRAM
+  column, so its 144 bits reach PB2 and PB3 over about 1,100 um. Two of
+  those pins are over the slew limit at run 18's sign-off, and the nets add
+  to the crowding at PB0's north-east mouth. A register for each half,
+  kept apart in synthesis, was written and reviewed but is not in the
+  design: nothing yet places the east copy at its column, the inputs would
+  still cross the channel, and the extra area moves ABC's mapped area
+  across the library's wire-load step (54,464 to 91,793 synthesized cells,
+  +2.4 % area after the floorplan's buffer removal).
 - Run 16's ECO round met timing but its router left 247 markers where the
   first route left 41, gathered beside the west SRAM column on the nets of
   the round's new cells (a fanout buffer and hold buffers); the round also
@@ -381,11 +402,12 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   Keeping the trunk rule off nets across an SRAM took the round past that
   point once (d6ccb3c); the fault itself lies in the router and was not
   traced further.
-- The SRAM data pins of run 16 over their slew limit are driven by buffers
-  of the placement stage (`place27888`, a `buf_16`, drives PB2's
-  `A_DIN[31]` with 0.753 ns of slew against 0.595 ns); why was not traced.
-  The port register `s_axi_rdata[24]` clocks 0.610 ns after the mean at the
-  slow corner (window 0.5 ns); not traced either.
+- The port register `u_axi_slave.fifo_q[671]` clocks 0.601 ns after the
+  mean at the slow corner in run 18 (window 0.5 ns; run 16:
+  `s_axi_rdata[24]`, 0.610 ns); not traced.
+- Run 18's ECO router opened 70 nets that the round had not asked it to
+  route, 69 of them clock nets, and the round routed them again, so the
+  tree's wires after the round are not those that the tree stage judged.
 - The earlier ECO stages made timing worse. Run 15's first round went from setup
   +0.042 ns to -2.074 ns: with `buf_1` and `buf_2` barred, its electrical
   repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
