@@ -324,7 +324,8 @@ printed and do not fail it, and a listed miss that no longer occurs does.
 It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
 29 minutes at be0ecad with `NUM_THREADS=6` beside other runs, and 28 minutes
 at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run, and 25
-minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route.
+minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route,
+and 25 minutes at c0b746c with `NUM_THREADS=4` beside a sign-off run.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
@@ -336,7 +337,11 @@ step's wall time goes to `build/nvmc/logs/times.txt`. Each stage writes its
 database, and a stage is redone only when the content of its inputs
 changes, so an interrupted run resumes from its last finished stage. Run 9
 took about ten hours in all, of which the first detailed route took
-2 h 55 min on 12 threads.
+2 h 55 min on 12 threads. Run 18 took 1 h 40 min to the end of global
+route and 3 h 29 min for the first detailed route on 11 threads, then
+2 h 32 min for one ECO round, 8 min for the final stage and the GDS, and
+1 h 34 min for sign-off on 7 threads, about 9 h 45 min in all with the
+extraction, the filler cells, the checks and the views.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
