@@ -57,7 +57,8 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=tap",
-      "+test=regs"
+      "+test=regs",
+      "+test=tap_handshake"
     ]
   },
   "spec": "doc/specification.rst",

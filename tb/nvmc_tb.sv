@@ -69,17 +69,25 @@ module nvmc_tb;
   end
 
   // tck_hold stops tck low, and tck resumes in its old phase
+  real tck_half_ns = 20.0;
+
   initial begin
     tck      = 1'b0;
     tck_hold = 1'b0;
     #(3.3);
     forever begin
-      #(20.0);
+      #(tck_half_ns);
       if (tck || !tck_hold) begin
         tck = ~tck;
       end
     end
   end
+
+  // the new period takes effect from the next tck edge
+  task automatic tck_period(input real period);
+    tck_half_ns = period / 2.0;
+    @(posedge tck);
+  endtask
 
   initial begin
     cycle  = 0;
@@ -308,6 +316,13 @@ module nvmc_tb;
     u_bank3.erase_all();
   endfunction
 
+  function automatic void banks_clear_faults();
+    u_bank0.clear_faults();
+    u_bank1.clear_faults();
+    u_bank2.clear_faults();
+    u_bank3.clear_faults();
+  endfunction
+
   function automatic void banks_checking(bit on);
     u_bank0.checking = on;
     u_bank1.checking = on;
@@ -489,6 +504,13 @@ module nvmc_tb;
     #1;
     if (ports_judged && axi.arvalid && axi.arready) ar_accepts.push_back(cycle);
     if (ports_judged && axi.rvalid && axi.rready && axi.rlast) burst_ends.push_back(cycle);
+  end
+
+  // bank commands counted up to the last release of rst_n
+  int commands_at_release;
+
+  always @(posedge rst_n) begin
+    commands_at_release = commands;
   end
 
   // waits until bank b carries a pulse of cmd at line (the bank line)
@@ -983,8 +1005,9 @@ module nvmc_tb;
   endtask
 
   // rst_n alone, asserted `offset` ns after a falling clk edge, then a read
-  // from the first cycle after release
-  task automatic core_reset(input int cycles, input real offset = 1.0);
+  // of array line `line` from the first cycle after release (none for a
+  // negative line)
+  task automatic core_reset(input int cycles, input real offset = 1.0, input int line = 0);
     @(negedge clk);
     #(offset);
     rst_n = 1'b0;
@@ -993,8 +1016,10 @@ module nvmc_tb;
     #1;
     rst_n = 1'b1;
     axi.resume();
-    axi.read(array_address(0), 1);
-    axi.read_wait();
+    if (line >= 0) begin
+      axi.read(array_address(line), 1);
+      axi.read_wait();
+    end
   endtask
 
   // lite_rst_n alone, then a register read from the first lite_clk cycle
@@ -1266,6 +1291,69 @@ module nvmc_tb;
       end
     end
   endfunction
+
+  // First and last cycle of the bank commands on a page, and the first
+  // cycle of each engine on it
+  longint span_first;
+  longint span_last;
+  longint span_engine_first [4];
+
+  function automatic void span_note(int bank, longint start, longint stop);
+    int engine;
+
+    engine = bank / (4 / engines);
+    if (span_first < 0 || start < span_first) span_first = start;
+    if (stop > span_last) span_last = stop;
+    if (span_engine_first[engine] < 0 || start < span_engine_first[engine]) span_engine_first[engine] = start;
+  endfunction
+
+  function automatic void page_span(int page);
+    span_first = -1;
+    span_last  = -1;
+    for (int e = 0; e < 4; e++) span_engine_first[e] = -1;
+    foreach (pulse_log[i]) begin
+      if (pulse_log[i].line / 128 == page) begin
+        span_note(pulse_log[i].bank, pulse_log[i].cycle, pulse_log[i].cycle + pulse_log[i].width - 1);
+      end
+    end
+    foreach (read_log[i]) begin
+      if (read_log[i].line / 128 == page) span_note(read_log[i].bank, read_log[i].cycle, read_log[i].cycle);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Two queued pages behind a slow engine
+  // ==========================================================================
+
+  function automatic bit last_engine_bank(int bank);
+    return bank / (4 / engines) == engines - 1;
+  endfunction
+
+  // Page `first` from half A at 3-cycle pulses, with a weak cell that takes
+  // eight pulses in 32 lines of each bank of the last engine, so that engine
+  // retries and drains its queue well after the others have finished their
+  // shares. Page `second` is then queued from half B.
+  task automatic slow_engine_pages(input int first, input int second, input bit commit_second);
+    int n;
+    int bits [4];
+
+    reg_write(REG_PULSE, 32'h0000_0303);
+    plan_page(first);
+    for (int l = 0; l < PAGE_LINES; l++) begin
+      if (!last_engine_bank(l % 4) || l / 4 >= 32) continue;
+      n = first * PAGE_LINES + l;
+      changing_bits(n, (l / 4) % 4, 1, bits);
+      bank_weak(l % 4, n / 4, bits[0], 8, 0);
+    end
+    fill_half(0);
+    monitor_clear();
+    program_expect(0, first, OKAY);
+
+    plan_page(second);
+    fill_half(1);
+    program_expect(1, second, OKAY, commit_second);
+    reg_check(REG_STATUS, 32'h3, 32'h3, "STATUS with two pages queued");
+  endtask
 
   // ==========================================================================
   // Runs
@@ -1943,6 +2031,46 @@ module nvmc_tb;
     // stuck lines read back corrected
     axi.read(array_address(384 * 4), 16, READ_CHECK, INCR, 3'd4, 4'd1);
     axi.read_wait();
+
+    reg_write(REG_RETRY, 32'h0000_0032);
+    retry_page_order();
+  endtask
+
+  // The queued page starts only when every engine has finished the page
+  // before it, and then on every engine together.
+  task automatic retry_page_order();
+    longint      done_cycle;
+    longint      first_end;
+    longint      second_start;
+    longint      engine_start [4];
+    logic [31:0] pages_before;
+    logic [31:0] hardfails_before;
+
+    reg_read(REG_PAGES_DONE, pages_before);
+    reg_read(REG_HARDFAIL_COUNT, hardfails_before);
+    slow_engine_pages(4, 5, 1'b1);
+    wait_free(8 * nominal_page_cycles, done_cycle, "two queued pages");
+    reg_write(REG_PULSE, 32'h0000_0F0F);
+
+    page_span(4);
+    first_end = span_last;
+    page_span(5);
+    second_start = span_first;
+    engine_start = span_engine_first;
+    $display("queued pages: page 4 ends in cycle %0d, page 5 starts in cycle %0d", first_end, second_start);
+    if (second_start <= first_end + 3) begin
+      fail($sformatf("queued page 5: first bank command in cycle %0d, while page 4 ran until its verify read in cycle %0d",
+                     second_start, first_end));
+    end
+    for (int e = 0; e < engines; e++) begin
+      if (engine_start[e] < 0 || engine_start[e] > second_start + 8) begin
+        fail($sformatf("queued page 5: engine %0d starts in cycle %0d, the first engine in cycle %0d",
+                       e, engine_start[e], second_start));
+      end
+    end
+    reg_check(REG_PAGES_DONE, pages_before + 2, 32'hFFFF, "PAGES_DONE after two queued pages");
+    reg_check(REG_HARDFAIL_COUNT, hardfails_before, 32'hFFFF, "HARDFAIL_COUNT after two queued pages");
+    check_array(4 * PAGE_LINES, 2 * PAGE_LINES, "two queued pages");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2155,6 +2283,40 @@ module nvmc_tb;
     reg_check(REG_PAGES_DONE, 2, 32'hFFFF, "PAGES_DONE");
     check_array(0, 4, "lines under the RRAM test");
     check_array(4, 12 * PAGE_LINES - 4, "pages 0 to 11");
+
+    ownership_last_line();
+  endtask
+
+  // After memory BIST, a burst whose last beat is line 511 of one half
+  // clears the invalid mark of that half alone. The rest of the half holds
+  // what the BIST left, so only the four written lines are checked.
+  task automatic ownership_last_line();
+    logic [31:0] status;
+    logic [3:0]  state;
+    longint      done_cycle;
+    int          page;
+    string       name;
+
+    for (int half = 0; half < 2; half++) begin
+      page = 13 + half;
+      name = half ? "B" : "A";
+      mbist_request(1'b1, state);
+      mbist_wait_done(40000, state, status);
+      if (state !== 4'b0110) fail($sformatf("memory BIST state %b, expected done and pass", state));
+      wait_test_active(1'b0, 2000, "memory BIST end");
+      reg_check(REG_STATUS, 32'h4C, 32'h7F, "STATUS after memory BIST");
+
+      // beats at lines 508 to 511
+      for (int l = 508; l < PAGE_LINES; l++) page_plan[l] = random_data();
+      write_lines(half, 508, 4);
+      reg_check(REG_STATUS, half ? 32'h44 : 32'h48, 32'h7F,
+                $sformatf("STATUS after a burst ending on line 511 of half %s", name));
+      program_expect(1 - half, page + 2, SLVERR, 1'b0);
+      program_expect(half, page, OKAY, 1'b0);
+      for (int l = 508; l < PAGE_LINES; l++) expected_line[page * PAGE_LINES + l] = page_plan[l];
+      wait_free(3 * nominal_page_cycles, done_cycle, $sformatf("page of half %s after memory BIST", name));
+      check_array(page * PAGE_LINES + 508, 4, $sformatf("lines 508 to 511 of half %s after memory BIST", name));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2367,6 +2529,42 @@ module nvmc_tb;
     axi.read_wait();
     lite_reset(2);
     reg_check(REG_UNDEF, 0, 32'hFFFF_FFFF, "UNDEF after lite_rst_n");
+
+    reset_core_queued_page();
+  endtask
+
+  // rst_n while the last engine drains the first of two queued pages: the
+  // first page is recorded in UNDEF, and the second, not yet started, is
+  // dropped with its lines unchanged.
+  task automatic reset_core_queued_page();
+    int waited;
+    bit draining;
+
+    slow_engine_pages(20, 21, 1'b0);
+
+    // a drain pulse of the last engine, which comes after its share
+    waited   = 0;
+    draining = 1'b0;
+    while (!draining && waited < 8 * nominal_page_cycles) begin
+      @(negedge clk);
+      #0.5;
+      waited++;
+      for (int b = 0; b < 4; b++) begin
+        if (last_engine_bank(b) && pulse_open[b] && open_pulse[b].line / 128 == 20 &&
+            pulse_level(open_pulse[b]) >= 1) begin
+          draining = 1'b1;
+        end
+      end
+    end
+    if (!draining) fail("page 20: no drain pulse of the last engine");
+
+    core_reset(8);
+    reg_check(REG_UNDEF, {1'b1, 26'd0, 5'd20}, 32'h8000_001F, "UNDEF after rst_n with a page queued");
+    reg_check(REG_STATUS, 32'h40, 32'h7F, "STATUS after rst_n with a page queued");
+    reg_check(REG_PAGES_DONE, 0, 32'hFFFF, "PAGES_DONE after rst_n with a page queued");
+    reg_write(REG_PULSE, 32'h0000_0F0F);
+    expect_quiet(300, "after rst_n with a page queued");
+    check_array(21 * PAGE_LINES, PAGE_LINES, "queued page dropped by rst_n");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2702,6 +2900,7 @@ module nvmc_tb;
     tap_rtest_core_reset();
     tap_forming();
     tap_scan_mode();
+    tap_log_after_bist();
   endtask
 
   // every command of the RRAM test on the enabled banks, below `lines`,
@@ -2929,6 +3128,277 @@ module nvmc_tb;
     reset_all();
   endtask
 
+  // Log entries read after memory BIST has been granted, at indices that the
+  // RRAM test wrote and at others
+  int log_indices [8] = '{0, 1, 20, 39, 40, 511, 512, 1023};
+
+  task automatic expect_log_clear(input string what);
+    logic [31:0] entry;
+
+    foreach (log_indices[i]) begin
+      log_read(log_indices[i], entry);
+      if (entry !== 32'd0) begin
+        fail($sformatf("%s: log entry %0d reads 0x%08h, expected 0", what, log_indices[i], entry));
+      end
+    end
+  endtask
+
+  // Memory BIST writes the log SRAMs, so once it has been granted no entry
+  // of the RRAM test before it may be read back, while the result of that
+  // test stays.
+  task automatic tap_log_after_bist();
+    logic [11:0] rtest_state;
+    logic [11:0] state_after;
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [3:0]  state;
+
+    // a stuck-at-0 cell on five lines of each bank
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 5; k++) begin
+        bank_stuck(b, 3 * k + 1, (37 * (5 * b + k)) % 176, 1'b0);
+      end
+    end
+    rtest_request(rtest_word(1'b1, 0, 4'hF, 8), rtest_state);
+    rtest_wait_done(60000, status);
+    wait_test_active(1'b0, 2000, "March C- with stuck cells");
+    rtest_result(rtest_state);
+    if (rtest_state[3:0] !== 4'b1010 || int'(rtest_state[11:4]) < 20) begin
+      fail($sformatf("March C- with 20 stuck lines: RTEST state 0x%03h, expected done and fail with 20 entries or more",
+                     rtest_state));
+    end
+    log_read(0, entry);
+    if (entry[31] !== 1'b1) fail($sformatf("March C- with stuck cells: log entry 0 reads 0x%08h", entry));
+
+    // memory BIST aborted about 1,000 cycles in
+    mbist_request(1'b1, state);
+    wait_test_active(1'b1, 4000, "memory BIST after the March C-");
+    repeat (1000) @(negedge clk);
+    mbist_request(1'b0, state);
+    wait_test_active(1'b0, 400, "memory BIST aborted after the March C-");
+    expect_log_clear("after an aborted memory BIST");
+    rtest_result(state_after);
+    if (state_after !== rtest_state) begin
+      fail($sformatf("RTEST state 0x%03h after an aborted memory BIST, 0x%03h before", state_after, rtest_state));
+    end
+
+    // a whole memory BIST
+    mbist_request(1'b1, state);
+    mbist_wait_done(40000, state, status);
+    if (state !== 4'b0110) fail($sformatf("memory BIST after the March C-: state %b, expected done and pass", state));
+    wait_test_active(1'b0, 2000, "memory BIST after the March C-");
+    expect_log_clear("after memory BIST");
+    rtest_result(state_after);
+    if (state_after !== rtest_state) begin
+      fail($sformatf("RTEST state 0x%03h after memory BIST, 0x%03h before", state_after, rtest_state));
+    end
+
+    // stuck cells read 0, as the march left them
+    banks_clear_faults();
+    for (int n = 0; n < 64; n++) expected_line[n] = '0;
+    check_array(0, 64, "lines after the March C- with stuck cells");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tap_handshake: run bits against rst_n and against short tests
+  // --------------------------------------------------------------------------
+  task automatic run_tap_handshake();
+    tap_reset_running();
+    tap_reset_waiting();
+    tap_short_tests();
+  endtask
+
+  function automatic string test_title(bit bist);
+    if (bist) return "memory BIST";
+    return "an RRAM test";
+  endfunction
+
+  task automatic test_request(input bit bist);
+    logic [3:0]  state;
+    logic [11:0] rtest_state;
+
+    if (bist) begin
+      mbist_request(1'b1, state);
+    end else begin
+      rtest_request(rtest_word(1'b1, 0, 4'hF, 6), rtest_state);
+    end
+  endtask
+
+  // After rst_n has ended a test or a request waiting for the block, nothing
+  // starts again: no bank command after the release, STATUS idle with both
+  // halves free and valid, and the test neither busy, done nor passed. A
+  // test that started all the same is aborted, so that the next case starts
+  // from an idle block.
+  task automatic expect_test_ended(input bit bist, input string what);
+    logic [31:0] status;
+    logic [3:0]  state;
+    logic [11:0] rtest_state;
+    bit          started;
+    longint      start;
+
+    started = 1'b0;
+    start   = cycle;
+    while (cycle - start < 400 && !started) begin
+      reg_read(REG_STATUS, status);
+      if (status[6:0] !== 7'h40) begin
+        fail($sformatf("%s: STATUS 0x%08h after the release, expected 0x40", what, status));
+        started = 1'b1;
+      end
+    end
+    if (commands != commands_at_release) begin
+      fail($sformatf("%s: %0d bank commands after the release", what, commands - commands_at_release));
+      started = 1'b1;
+    end
+    tap_status(status);
+    if ((bist ? status[2:0] : status[5:3]) !== 3'b000) begin
+      fail($sformatf("%s: TAP STATUS 0x%08h, expected %s neither busy, done nor passed", what, status,
+                     test_title(bist)));
+      started = 1'b1;
+    end
+    if (started) begin
+      if (bist) begin
+        mbist_request(1'b0, state);
+      end else begin
+        rtest_request(rtest_word(1'b0, 0, 4'h0, 0), rtest_state);
+      end
+      wait_test_active(1'b0, 400, {what, ", abort"});
+    end
+  endtask
+
+  // a new request of each test is taken and runs to its end
+  task automatic expect_tests_whole(input string what);
+    logic [3:0]  state;
+    logic [11:0] rtest_state;
+    logic [31:0] status;
+
+    monitor_clear();
+    rtest_request(rtest_word(1'b1, 0, 4'hF, 12), rtest_state);
+    rtest_wait_done(20000, status);
+    if (status[5:3] !== 3'b110) fail($sformatf("%s: TAP STATUS 0x%08h after a March C- of line 0", what, status));
+    wait_test_active(1'b0, 2000, {what, ": March C- of line 0"});
+    check_rtest_commands(4'hF, 1, 1'b0, {what, ": March C- of line 0"});
+    for (int n = 0; n < 4; n++) expected_line[n] = '0;
+    check_array(0, 4, {what, ": lines after the March C-"});
+
+    mbist_request(1'b1, state);
+    mbist_wait_done(40000, state, status);
+    if (state !== 4'b0110) fail($sformatf("%s: memory BIST state %b, expected done and pass", what, state));
+    wait_test_active(1'b0, 2000, {what, ": memory BIST"});
+  endtask
+
+  // rst_n of five clk edges 1,500 to 1,900 cycles into a test. The steps of
+  // 57 cycles put the reset at eight tck phases spread over the period. No
+  // access follows the release, because an open burst would hold the test
+  // start back until the run bit had cleared.
+  task automatic tap_reset_running();
+    bit    bist;
+    int    delay;
+    string what;
+
+    for (int i = 0; i < 16; i++) begin
+      bist  = (i >= 8);
+      delay = 1500 + 57 * (i % 8);
+      what  = $sformatf("rst_n %0d cycles into %s", delay, test_title(bist));
+      test_request(bist);
+      wait_test_active(1'b1, 4000, what);
+      repeat (delay) @(negedge clk);
+      core_reset(5, 1.0, -1);
+      expect_test_ended(bist, what);
+    end
+    expect_tests_whole("after rst_n ended running tests");
+  endtask
+
+  // rst_n of 5 to 12 clk edges while a test request waits for a page in
+  // flight, at tck from 5 to 25 MHz, again with no access after the release.
+  // Each case programs a page of its own, pages 8 to 25, from random data
+  // over erased lines, so that no page ends before its reset.
+  real wait_tck_periods [3] = '{40.0, 100.0, 200.0};
+  int  wait_reset_edges [3] = '{5, 8, 12};
+
+  task automatic tap_reset_waiting();
+    logic [31:0] status;
+    bit          bist;
+    int          page;
+    string       what;
+
+    for (int l = 0; l < PAGE_LINES; l++) page_plan[l] = random_data();
+    fill_half(0);
+    page = 8;
+    foreach (wait_tck_periods[p]) begin
+      tck_period(wait_tck_periods[p]);
+      foreach (wait_reset_edges[w]) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          bist = kind;
+          what = $sformatf("rst_n of %0d edges, tck %0.0f ns, %s waiting", wait_reset_edges[w],
+                           wait_tck_periods[p], test_title(bist));
+
+          // one beat clears the invalid mark that a memory BIST leaves
+          write_lines(0, 0, 1);
+          program_expect(0, page, OKAY, 1'b0);
+          page++;
+          test_request(bist);
+          tap_status(status);
+          if ((bist ? status[2:0] : status[5:3]) !== 3'b001) begin
+            fail($sformatf("%s: TAP STATUS 0x%08h before rst_n, expected the request busy", what, status));
+          end
+          reg_check(REG_STATUS, 32'h01, 32'h11, {what, ": STATUS before rst_n"});
+          core_reset(wait_reset_edges[w], 1.0, -1);
+          expect_test_ended(bist, what);
+        end
+      end
+    end
+    tck_period(40.0);
+    expect_tests_whole("after rst_n ended waiting requests");
+  endtask
+
+  // Tests that end within one tck period: an RRAM test of no bank at 6 to
+  // 10 MHz, and forming all-one of one line at 1 MHz. Each must end with its
+  // result readable, and the next request must be taken. tck returns to
+  // 25 MHz once the forming has ended, to keep the polling short.
+  real short_tck_periods [5] = '{100.0, 150.0, 155.0, 160.0, 166.0};
+
+  task automatic tap_short_tests();
+    logic [11:0] rtest_state;
+    logic [31:0] status;
+    real         period;
+    string       what;
+
+    monitor_clear();
+    foreach (short_tck_periods[i]) begin
+      period = short_tck_periods[i];
+      what   = $sformatf("RRAM test of no bank, pattern %0d, span %0d, tck %0.0f ns", i % 3, 7 + 2 * i, period);
+      tck_period(period);
+      rtest_request(rtest_word(1'b1, i % 3, 4'h0, 7 + 2 * i), rtest_state);
+      rtest_wait_done(20000, status);
+      rtest_result(rtest_state);
+      if (rtest_state[1:0] !== 2'b10 || rtest_state[2] === rtest_state[3]) begin
+        fail($sformatf("%s: RTEST state 0x%03h, expected done with pass or fail", what, rtest_state));
+      end
+    end
+    if (commands != 0) fail($sformatf("RRAM tests of no bank: %0d bank commands", commands));
+
+    // forming all-one of bank 1 line 0
+    tck_period(1000.0);
+    rtest_request(rtest_word(1'b1, 2, 4'b0010, 12), rtest_state);
+    tck_period(40.0);
+    rtest_wait_done(20000, status);
+    rtest_result(rtest_state);
+    if (rtest_state !== 12'h006) begin
+      fail($sformatf("forming all-one of one line at tck 1 MHz: RTEST state 0x%03h, expected done and pass",
+                     rtest_state));
+    end
+    check_rtest_commands(4'b0010, 1, 1'b1, "forming all-one of one line at tck 1 MHz");
+    if (bank_peek(1, 0) !== ~176'd0) fail($sformatf("forming all-one at tck 1 MHz: bank 1 line 0 holds 0x%044h", bank_peek(1, 0)));
+
+    // the next request is taken, and a March C- puts the line back to 0
+    monitor_clear();
+    rtest_request(rtest_word(1'b1, 0, 4'b0010, 12), rtest_state);
+    rtest_wait_done(20000, status);
+    if (status[5:3] !== 3'b110) fail($sformatf("TAP STATUS 0x%08h after the March C- that follows the short tests", status));
+    check_rtest_commands(4'b0010, 1, 1'b0, "March C- that follows the short tests");
+    check_array(0, 4, "lines after the short tests");
+  endtask
+
   // --------------------------------------------------------------------------
   // regs: reset values, access types, interrupts
   // --------------------------------------------------------------------------
@@ -3075,13 +3545,14 @@ module nvmc_tb;
       $finish;
     end
     case (test_name)
-      "workload":    watchdog_cycles = 40000;
-      "retry":       watchdog_cycles = 80000;
-      "inflight":    watchdog_cycles = 80000;
-      "crossing":    watchdog_cycles = 80000;
-      "ownership":   watchdog_cycles = 120000;
-      "tap":         watchdog_cycles = 150000;
-      default:       watchdog_cycles = 40000;
+      "workload":      watchdog_cycles = 40000;
+      "retry":         watchdog_cycles = 80000;
+      "inflight":      watchdog_cycles = 80000;
+      "crossing":      watchdog_cycles = 80000;
+      "ownership":     watchdog_cycles = 120000;
+      "tap":           watchdog_cycles = 150000;
+      "tap_handshake": watchdog_cycles = 250000;
+      default:         watchdog_cycles = 40000;
     endcase
 
     reset_all(1'b1);
@@ -3105,20 +3576,21 @@ module nvmc_tb;
 
   bit    run_started = 1'b0;
   int    run_id;
-  string run_names [11] = '{"workload", "program", "latency_ecc", "retry", "inflight", "ownership",
-                            "crossing", "reset_core", "reset_lite", "tap", "regs"};
+  string run_names [12] = '{"workload", "program", "latency_ecc", "retry", "inflight", "ownership",
+                            "crossing", "reset_core", "reset_lite", "tap", "regs", "tap_handshake"};
 
   // one process per run keeps each run a separate routine for the compiler
-  initial begin wait (run_started && run_id == 0);  run_workload();    finish_run(); end
-  initial begin wait (run_started && run_id == 1);  run_program();     finish_run(); end
-  initial begin wait (run_started && run_id == 2);  run_latency_ecc(); finish_run(); end
-  initial begin wait (run_started && run_id == 3);  run_retry();       finish_run(); end
-  initial begin wait (run_started && run_id == 4);  run_inflight();    finish_run(); end
-  initial begin wait (run_started && run_id == 5);  run_ownership();   finish_run(); end
-  initial begin wait (run_started && run_id == 6);  run_crossing();    finish_run(); end
-  initial begin wait (run_started && run_id == 7);  run_reset_core();  finish_run(); end
-  initial begin wait (run_started && run_id == 8);  run_reset_lite();  finish_run(); end
-  initial begin wait (run_started && run_id == 9);  run_tap();         finish_run(); end
-  initial begin wait (run_started && run_id == 10); run_regs();        finish_run(); end
+  initial begin wait (run_started && run_id == 0);  run_workload();      finish_run(); end
+  initial begin wait (run_started && run_id == 1);  run_program();       finish_run(); end
+  initial begin wait (run_started && run_id == 2);  run_latency_ecc();   finish_run(); end
+  initial begin wait (run_started && run_id == 3);  run_retry();         finish_run(); end
+  initial begin wait (run_started && run_id == 4);  run_inflight();      finish_run(); end
+  initial begin wait (run_started && run_id == 5);  run_ownership();     finish_run(); end
+  initial begin wait (run_started && run_id == 6);  run_crossing();      finish_run(); end
+  initial begin wait (run_started && run_id == 7);  run_reset_core();    finish_run(); end
+  initial begin wait (run_started && run_id == 8);  run_reset_lite();    finish_run(); end
+  initial begin wait (run_started && run_id == 9);  run_tap();           finish_run(); end
+  initial begin wait (run_started && run_id == 10); run_regs();          finish_run(); end
+  initial begin wait (run_started && run_id == 11); run_tap_handshake(); finish_run(); end
 
 endmodule
