@@ -1077,26 +1077,32 @@ test=program        page programming at the nominal profile, 40 cycles per line 
 test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorrectable
                     codewords, counters, WRAP bursts, DECERR and SLVERR cases, zero data
                     on error beats right behind a line read for another ID
-test=retry          weak bits, retries, queue escalation, hard failure, and a queue holding
-                    253 entries when a line fails in all four codewords
+test=retry          weak bits, retries, queue escalation, hard failure, a queue holding
+                    253 entries when a line fails in all four codewords, and a queued page
+                    held back until a draining engine has finished the page before it
 test=inflight       reads of a page in flight before, during and after its sequence and with
                     a queued codeword, a continuous read stream against programming (bound
                     of 2 at both ports), PROGRAM of the page in flight in the other half
 test=ownership      PROGRAM against open write bursts, a second PROGRAM to an owned half,
-                    write bursts into an owned half, halves invalid after BIST
+                    write bursts into an owned half, halves invalid after BIST, and a burst
+                    ending on line 511 of a half clearing the mark of that half alone
 test=crossing       commands and events on both lite_clk phases taken exactly once, each
                     of ``rst_n`` and ``lite_rst_n`` alone with requests pending, settings
                     seen old or reset
-test=reset_core     ``rst_n`` in mid-pulse and in mid-traffic, UNDEF, and an access in the
-                    first cycle after the release
+test=reset_core     ``rst_n`` in mid-pulse and in mid-traffic, UNDEF, an access in the
+                    first cycle after the release, and a queued page dropped with its lines
+                    unchanged
 test=reset_lite     ``lite_rst_n`` in mid-traffic, settings back to defaults, the page in
                     flight continuing, and an access in the first cycle after the release
 test=tap            every instruction, BIST and RRAM test with the idle rule during traffic,
                     the run rules and BISTADDR, PROGRAM refused while a test runs, abort by
                     ``trst_n`` and an access in the first cycle after it, the collar enable
-                    rule
+                    rule, and the log reading 0 once memory BIST has been granted
 test=regs           reset value and access of every register, write strobes, unmapped and
                     read-only addresses, interrupt enable and clear
+test=tap_handshake  ``rst_n`` during a test and while a request waits, over tck phases,
+                    tck rates and reset widths, with no restart at the release, and tests
+                    that end within one tck period at tck rates of 1 to 10 MHz
 ==================  ==========================================================================
 
 The collar's enable rule is also checked by an assertion in every run. The two
@@ -1135,7 +1141,7 @@ Up to NUM_THREADS runs go at a time. A run passes when the simulator exits with
 0 and the last line of the testbench is BENCH PASS. The target prints one line
 for each run with its test, seed and verdict, then the count of runs passed. It
 fails when any run fails or leaves no result, and when the testbench cannot be
-built. Its work folder is ``build/random_start``. The 128 runs and the build
+built. Its work folder is ``build/random_start``. The 136 runs and the build
 take about three minutes with two threads, of which the build is two. CI runs
 the target on every landing.
 

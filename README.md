@@ -318,7 +318,7 @@ bench, placement and goals checks of `signoff` on the placed database (the
 outline goals come from the placement check), `scripts/check_floorplan.tcl`,
 the gated-reset check on the synthesized netlist, the reset X check on the
 RTL, the connectivity check's two cases and `make random-start`
-(the testbench under Verilator from random initial values, 128 runs). The
+(the testbench under Verilator from random initial values, 136 runs). The
 floorplan check's listed known misses (`scripts/check_floorplan.known`) are
 printed and do not fail it, and a listed miss that no longer occurs does.
 It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
@@ -454,7 +454,7 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench (eleven runs) |
+| `tb/` | self-checking testbench (twelve runs) |
 | `views/bank/` | bank interface model and its Liberty views at three corners |
 | `model/` | Python reference model, Murphi models |
 | `constraints/` | SDC by clock and interface, one top file per mode |
