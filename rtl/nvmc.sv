@@ -668,10 +668,14 @@ module nvmc
   logic        mbist_run_sync;
   logic        rtest_run_sync;
   logic        log_req_sync;
+  logic        mbist_armed;
+  logic        mbist_answer;
   logic        mbist_busy;
   logic        mbist_done;
   logic        mbist_pass;
   logic [9:0]  mbist_fail_map;
+  logic        rtest_armed;
+  logic        rtest_answer;
   logic        rtest_busy;
   logic        rtest_done;
   logic        rtest_pass;
@@ -704,11 +708,13 @@ module nvmc
     .rtest_span      (rtest_span),
     .log_req         (log_req),
     .log_index       (log_index),
+    .mbist_answer    (mbist_answer),
     .mbist_busy      (mbist_busy),
     .mbist_done      (mbist_done),
     .mbist_pass      (mbist_pass),
     .mbist_fail_map  (mbist_fail_map),
     .mbist_fail_addr (bist_fail_addr),
+    .rtest_answer    (rtest_answer),
     .rtest_busy      (rtest_busy),
     .rtest_done      (rtest_done),
     .rtest_pass      (rtest_pass),
@@ -738,24 +744,17 @@ module nvmc
     .q       (log_req_sync)
   );
 
-  // The test clock runs one cycle past the fall of a run level. Without it
-  // the controllers would keep run_q at 1 and miss the next rising edge.
-  logic test_run_hold_q;
-
-  always_ff @(posedge core_clk or negedge core_rst_a_n) begin
-    if (!core_rst_a_n) begin
-      test_run_hold_q <= 1'b0;
-    end else begin
-      test_run_hold_q <= mbist_run_sync | rtest_run_sync;
-    end
-  end
-
-  assign test_clk_en = mbist_run_sync | rtest_run_sync | test_run_hold_q | log_req_sync | log_ack | mbist_busy | rtest_busy;
+  // The test clock also runs while a controller has not seen its run level
+  // low since its reset or its last request. It then sees the fall, which
+  // drops its answer and arms the next request.
+  assign test_clk_en = mbist_run_sync | rtest_run_sync | ~mbist_armed | ~rtest_armed | log_req_sync | log_ack | mbist_busy | rtest_busy;
 
   nvmc_mbist_ctrl u_mbist_ctrl (
     .clk        (test_clk),
     .rst_a_n    (core_rst_a_n),
     .run        (mbist_run_sync),
+    .armed      (mbist_armed),
+    .answer     (mbist_answer),
     .test_req   (test_req[0]),
     .test_grant (test_grant[0]),
     .busy       (mbist_busy),
@@ -771,6 +770,9 @@ module nvmc
     .clk         (test_clk),
     .rst_a_n     (core_rst_a_n),
     .run         (rtest_run_sync),
+    .armed       (rtest_armed),
+    .answer      (rtest_answer),
+    .bist_run    (bist_bus.run),
     .pattern     (rtest_pattern),
     .banks       (rtest_banks),
     .span        (rtest_span),

@@ -537,6 +537,7 @@ module nvmc_axi_slave (
   logic [1:0]   aw_resp;
   logic [3:0]   w_id;
   logic [17:0]  w_addr;
+  logic         w_half;
   logic [3:0]   w_low_mask;
   logic [7:0]   w_wrap_mask;
   logic [1:0]   w_resp;
@@ -566,6 +567,7 @@ module nvmc_axi_slave (
       b_valid_q    <= 1'b0;
       w_id         <= '0;
       w_addr       <= '0;
+      w_half       <= 1'b0;
       w_low_mask   <= '0;
       w_wrap_mask  <= '0;
       w_resp       <= '0;
@@ -584,6 +586,9 @@ module nvmc_axi_slave (
             w_ready_q   <= 1'b1;
             w_id        <= s_axi_awid;
             w_addr      <= s_axi_awaddr[17:0];
+            // The half is kept from the handshake, since the address is
+            // stepped past the last beat before the response.
+            w_half      <= s_axi_awaddr[13];
             w_low_mask  <= size_mask(s_axi_awsize);
             w_wrap_mask <= wrap_mask(s_axi_awburst, s_axi_awsize, s_axi_awlen[3:0]);
             if ((aw_resp == RESP_OKAY) && aw_refuse) begin
@@ -615,7 +620,7 @@ module nvmc_axi_slave (
             aw_ready_q   <= 1'b1;
             wr_open      <= '0;
             wr_done      <= w_write;
-            wr_done_half <= w_addr[13];
+            wr_done_half <= w_half;
           end
         end
       endcase
@@ -633,7 +638,7 @@ module nvmc_axi_slave (
     end else begin
       hw_valid <= w_fire && w_write;
       if (w_fire && w_write) begin
-        hw_half <= w_addr[13];
+        hw_half <= w_half;
         hw_line <= w_addr[12:4];
         hw_data <= s_axi_wdata;
         hw_strb <= s_axi_wstrb;

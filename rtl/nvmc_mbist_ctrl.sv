@@ -9,6 +9,8 @@ module nvmc_mbist_ctrl
   input  logic       rst_a_n,
 
   input  logic       run,
+  output logic       armed,
+  output logic       answer,
   output logic       test_req,
   input  logic       test_grant,
 
@@ -31,7 +33,8 @@ module nvmc_mbist_ctrl
   } state_t;
 
   state_t     state_q;
-  logic       run_q;
+  logic       armed_q;
+  logic       answer_q;
   logic       req_q;
   logic       busy_q;
   logic       bus_run_q;
@@ -45,10 +48,17 @@ module nvmc_mbist_ctrl
 
   // A collar clears its done flag two cycles after the bus rises, so the
   // flags are not read before SETTLE has counted down.
+  //
+  // A run level is a new request only once it has been seen low since the
+  // reset and since the last request, so a level left high across a core
+  // reset never starts a test. The answer is held from the end of a test,
+  // or from a level that is not a new request, until run falls. The TAP
+  // clears its run bit on it.
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       state_q    <= IDLE;
-      run_q      <= 1'b0;
+      armed_q    <= 1'b0;
+      answer_q   <= 1'b0;
       req_q      <= 1'b0;
       busy_q     <= 1'b0;
       bus_run_q  <= 1'b0;
@@ -57,16 +67,23 @@ module nvmc_mbist_ctrl
       pass_q     <= 1'b0;
       fail_map_q <= '0;
     end else begin
-      run_q <= run;
+      answer_q <= 1'b0;
+      if (!run) begin
+        armed_q <= 1'b1;
+      end
+
       case (state_q)
         IDLE: begin
-          if (run && !run_q) begin
+          if (run && armed_q) begin
+            armed_q    <= 1'b0;
             req_q      <= 1'b1;
             busy_q     <= 1'b1;
             done_q     <= 1'b0;
             pass_q     <= 1'b0;
             fail_map_q <= '0;
             state_q    <= GRANT;
+          end else begin
+            answer_q <= run;
           end
         end
 
@@ -116,6 +133,8 @@ module nvmc_mbist_ctrl
     end
   end
 
+  assign armed        = armed_q;
+  assign answer       = answer_q;
   assign test_req     = req_q;
   assign busy         = busy_q;
   assign done         = done_q;

@@ -131,39 +131,28 @@ module nvmc_page_buffer
   logic                head;
   logic [1:0]          eligible;
   logic [ENGINES-1:0]  wants_head;
-  logic [ENGINES-1:0]  wants_second;
   logic                dispatch;
   logic                dispatch_half;
   logic [ENGINES-1:0]  dispatch_engines;
 
   // A page starts only while its half has no open write burst and the
-  // engine clocks already run, so a gated engine sees the pulse.
+  // engine clocks already run, so a gated engine sees the pulse. Only the
+  // older half's page is dispatched. An engine that has finished its share
+  // waits for the release, so a queued page never starts before the page
+  // ahead of it has ended.
   assign head        = older_half;
   assign eligible[0] = owned[0] && !wr_open[0] && run_q;
   assign eligible[1] = owned[1] && !wr_open[1] && run_q;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      wants_head[e]   = !engine_active[e] && owned[head] && !started[head][e];
-      wants_second[e] = !engine_active[e] && !wants_head[e] && owned[!head] && !started[!head][e];
+      wants_head[e] = !engine_active[e] && owned[head] && !started[head][e];
     end
   end
 
-  always_comb begin
-    if (eligible[head] && (|wants_head)) begin
-      dispatch         = 1'b1;
-      dispatch_half    = head;
-      dispatch_engines = wants_head;
-    end else if (eligible[!head] && (|wants_second)) begin
-      dispatch         = 1'b1;
-      dispatch_half    = !head;
-      dispatch_engines = wants_second;
-    end else begin
-      dispatch         = 1'b0;
-      dispatch_half    = head;
-      dispatch_engines = '0;
-    end
-  end
+  assign dispatch         = eligible[head] && (|wants_head);
+  assign dispatch_half    = head;
+  assign dispatch_engines = dispatch ? wants_head : '0;
 
   // ==========================================================================
   // Next ownership state
@@ -475,18 +464,8 @@ module nvmc_page_buffer
   // holds the page in flight when the core reset clears the ownership.
   assign active_update = dispatch || (|release_half);
 
-  always_comb begin
-    if (owned_d[older_half_d] && (|started_d[older_half_d])) begin
-      active_valid_d = 1'b1;
-      active_half_d  = older_half_d;
-    end else if (owned_d[!older_half_d] && (|started_d[!older_half_d])) begin
-      active_valid_d = 1'b1;
-      active_half_d  = !older_half_d;
-    end else begin
-      active_valid_d = 1'b0;
-      active_half_d  = older_half_d;
-    end
-  end
+  assign active_valid_d = owned_d[older_half_d] && (|started_d[older_half_d]);
+  assign active_half_d  = older_half_d;
 
   always_ff @(posedge clk) begin
     if (!rst_s_n) begin
@@ -546,6 +525,9 @@ module nvmc_page_buffer
 
   // one grant per cycle on the engine port
   assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(pr_grant && grant_fetch));
+
+  // the younger half's page never starts while the older one is owned
+  assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !(owned[older_half] && (|started[!older_half])));
 
   // both halves never hold the same page
   assert property (@(posedge clk) !rst_a_n || !$past(rst_a_n) || !((owned == 2'b11) && (page_q[0] == page_q[1])));

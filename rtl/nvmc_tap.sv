@@ -19,11 +19,13 @@ module nvmc_tap (
   output logic [9:0]      log_index,
 
   // status from the clk domain
+  input  logic            mbist_answer,
   input  logic            mbist_busy,
   input  logic            mbist_done,
   input  logic            mbist_pass,
   input  logic [9:0]      mbist_fail_map,
   input  logic [9:0][8:0] mbist_fail_addr,
+  input  logic            rtest_answer,
   input  logic            rtest_busy,
   input  logic            rtest_done,
   input  logic            rtest_pass,
@@ -91,11 +93,27 @@ module nvmc_tap (
   // Status synchronizers
   // ==========================================================================
 
+  logic mbist_answer_sync;
   logic mbist_busy_sync;
   logic mbist_done_sync;
+  logic rtest_answer_sync;
   logic rtest_busy_sync;
   logic rtest_done_sync;
   logic log_ack_sync;
+
+  nvmc_sync u_mbist_answer_sync (
+    .clk     (tck),
+    .rst_a_n (rst_a_n),
+    .d       (mbist_answer),
+    .q       (mbist_answer_sync)
+  );
+
+  nvmc_sync u_rtest_answer_sync (
+    .clk     (tck),
+    .rst_a_n (rst_a_n),
+    .d       (rtest_answer),
+    .q       (rtest_answer_sync)
+  );
 
   nvmc_sync u_mbist_busy_sync (
     .clk     (tck),
@@ -253,23 +271,23 @@ module nvmc_tap (
   // Run levels and settings
   // ==========================================================================
 
-  // A run bit is cleared when the TAP sees busy of its test fall, so a
-  // later core reset cannot start the test again. A write of run = 1 is
-  // taken only while the run bit is 0 and busy was low in the last two
-  // samples, which keeps it clear of the cycle that clears the bit. The
+  // A run bit is cleared by the answer of its controller, which is held
+  // until the controller has seen the bit low. A write of run = 1 is taken
+  // only while the run bit, the answer and busy (in the last two samples)
+  // are low, so a new request never meets the answer to the last one. The
   // settings load with it. A write of run = 0 is always taken (abort).
   logic       mbist_busy_seen_q;
   logic       rtest_busy_seen_q;
-  logic       mbist_end;
-  logic       rtest_end;
+  logic       mbist_idle;
+  logic       rtest_idle;
   logic       mbist_update;
   logic       rtest_update;
   logic [1:0] pattern_q;
   logic [3:0] banks_q;
   logic [3:0] span_q;
 
-  assign mbist_end    = mbist_busy_seen_q & ~mbist_busy_sync;
-  assign rtest_end    = rtest_busy_seen_q & ~rtest_busy_sync;
+  assign mbist_idle   = ~mbist_run_q & ~mbist_answer_sync & ~mbist_busy_seen_q & ~mbist_busy_sync;
+  assign rtest_idle   = ~rtest_run_q & ~rtest_answer_sync & ~rtest_busy_seen_q & ~rtest_busy_sync;
   assign mbist_update = (state_q == UPDATE_DR) && (ir_q == IR_MBIST);
   assign rtest_update = (state_q == UPDATE_DR) && (ir_q == IR_RTEST);
 
@@ -294,19 +312,19 @@ module nvmc_tap (
       mbist_run_q <= 1'b0;
       rtest_run_q <= 1'b0;
     end else begin
-      if (mbist_end) begin
+      if (mbist_answer_sync) begin
         mbist_run_q <= 1'b0;
       end else if (mbist_update && !dr_q[0]) begin
         mbist_run_q <= 1'b0;
-      end else if (mbist_update && !mbist_run_q && !mbist_busy_seen_q && !mbist_busy_sync) begin
+      end else if (mbist_update && mbist_idle) begin
         mbist_run_q <= 1'b1;
       end
 
-      if (rtest_end) begin
+      if (rtest_answer_sync) begin
         rtest_run_q <= 1'b0;
       end else if (rtest_update && !dr_q[0]) begin
         rtest_run_q <= 1'b0;
-      end else if (rtest_update && !rtest_run_q && !rtest_busy_seen_q && !rtest_busy_sync) begin
+      end else if (rtest_update && rtest_idle) begin
         rtest_run_q <= 1'b1;
         pattern_q   <= dr_q[2:1];
         banks_q     <= dr_q[6:3];

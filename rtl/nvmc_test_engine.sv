@@ -10,6 +10,9 @@ module nvmc_test_engine
 
   // control from the TAP
   input  logic             run,
+  output logic             armed,
+  output logic             answer,
+  input  logic             bist_run,
   input  logic [1:0]       pattern,
   input  logic [3:0]       banks,
   input  logic [3:0]       span,
@@ -64,7 +67,8 @@ module nvmc_test_engine
   } state_t;
 
   state_t      state_q;
-  logic        run_q;
+  logic        armed_q;
+  logic        answer_q;
   logic        req_q;
   logic        busy_q;
   logic        done_q;
@@ -94,6 +98,7 @@ module nvmc_test_engine
 
   // log
   logic [10:0] log_count_q;
+  logic        log_kept_q;
 
   // ==========================================================================
   // Patterns
@@ -244,7 +249,8 @@ module nvmc_test_engine
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       state_q      <= IDLE;
-      run_q        <= 1'b0;
+      armed_q      <= 1'b0;
+      answer_q     <= 1'b0;
       req_q        <= 1'b0;
       busy_q       <= 1'b0;
       done_q       <= 1'b0;
@@ -266,8 +272,18 @@ module nvmc_test_engine
       fail_bank_q  <= '0;
       fail_index_q <= '0;
       log_count_q  <= '0;
+      log_kept_q   <= 1'b0;
     end else begin
-      run_q <= run;
+      // run handshake, as in the memory BIST controller
+      answer_q <= 1'b0;
+      if (!run) begin
+        armed_q <= 1'b1;
+      end
+
+      // memory BIST overwrites TL0 and TL1
+      if (bist_run) begin
+        log_kept_q <= 1'b0;
+      end
 
       // bank handshakes
       for (int b = 0; b < 4; b++) begin
@@ -285,7 +301,8 @@ module nvmc_test_engine
 
       case (state_q)
         IDLE: begin
-          if (run && !run_q) begin
+          if (run && armed_q) begin
+            armed_q     <= 1'b0;
             req_q       <= 1'b1;
             busy_q      <= 1'b1;
             done_q      <= 1'b0;
@@ -299,7 +316,10 @@ module nvmc_test_engine
             phase_q     <= '0;
             line_q      <= '0;
             log_count_q <= '0;
+            log_kept_q  <= 1'b1;
             state_q     <= GRANT;
+          end else begin
+            answer_q <= run;
           end
         end
 
@@ -378,6 +398,8 @@ module nvmc_test_engine
     end
   end
 
+  assign armed     = armed_q;
+  assign answer    = answer_q;
   assign test_req  = req_q;
   assign busy      = busy_q;
   assign done      = done_q;
@@ -460,7 +482,7 @@ module nvmc_test_engine
       case (read_state_q)
         READ_IDLE: begin
           if (read_start) begin
-            index_valid_q <= ({1'b0, log_index} < log_count_q);
+            index_valid_q <= log_kept_q && ({1'b0, log_index} < log_count_q);
             read_state_q  <= READ_ISSUED;
           end
         end
