@@ -68,7 +68,7 @@ reason = "TAP settings are held stable while the synchronized run or log request
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["mbist_busy", "mbist_done", "rtest_busy", "rtest_done", "log_ack"]
+from   = ["mbist_answer", "mbist_busy", "mbist_done", "rtest_answer", "rtest_busy", "rtest_done", "log_ack"]
 reason = "test status levels are taken into tck by nvmc_sync in the TAP"
 
 [[crossing]]
