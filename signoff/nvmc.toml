@@ -99,11 +99,14 @@ reason = "scan chains are stitched after placement, and scan_en is low in functi
 # Power
 # ----------------------------------------------------------------------------
 
-# Five TopMetal2 taps per rail from the chip grid. The power grid stage writes
-# them for the die it builds, and scripts/check_floorplan.tcl fails when this
-# table differs.
+# The peak workload is the full-rate read stream, so power is averaged over
+# the stream alone, between the bench's figures. Five TopMetal2 taps per rail
+# from the chip grid. The power grid stage writes them for the die it builds,
+# and scripts/check_floorplan.tcl fails when this table differs.
 [power]
 workload = "test=workload"
+from_ns  = "stream_start_ns"
+to_ns    = "stream_end_ns"
 
 [power.sources]
 VDD = [["TopMetal2", 327.24, 295.94], ["TopMetal2", 1527.12, 295.94], ["TopMetal2", 981.72, 900.74], ["TopMetal2", 327.24, 1581.14], ["TopMetal2", 1308.96, 1581.14]]
