@@ -108,6 +108,10 @@ between the two pins is not covered by the block's margins. It takes slack
 from the paths between the two domains, which do not appear in the Liberty
 model, so it must be held within the chip's clock uncertainty.
 
+clk and lite_clk may be stopped together, both low, while the block is idle
+(no AXI4 burst open, both halves free, no PROGRAM pending and every retry queue
+empty) and no test is requested. They may be restarted with no reset.
+
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. The mean arrivals of run 9 are listed
 below (sign-off, func mode).
@@ -138,8 +142,10 @@ Each clock has its own active-low reset: ``rst_n`` for clk, ``lite_rst_n`` for
 lite_clk and ``trst_n`` for tck. Each is asserted asynchronously and released
 through a two-stage synchronizer of its own clock, so the chip needs no
 timing relation between a reset pin and its clock. A reset is released at the
-second rising edge of its clock after the pin rises, and the block accepts a
-transfer from the following cycle.
+second rising edge of its clock after the pin rises. The ready outputs of the
+AXI4 and AXI4-Lite ports are registers cleared by the reset and rise one cycle
+after the release, so a transfer presented from the first cycle after the
+release is taken at the second rising edge of its clock after the release.
 
 Registers that are read across clk and lite_clk are reset synchronously, so
 a reset acts on them only while its clock runs. Each reset must stay asserted

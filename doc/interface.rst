@@ -371,7 +371,8 @@ STATUS             2      half A invalid
 STATUS             3      half B invalid
 STATUS             4      test active
 STATUS             5      core in reset
-STATUS             6      every retry queue empty
+STATUS             6      every retry queue empty (an entry counts as queued until its drain
+                          ends)
 STATUS             12:8   active page
 STATUS             13     active page valid
 STATUS             14     active half
@@ -398,9 +399,9 @@ PAGES_DONE         15:0   count
 CONFIG             3:0    number of write engines (2, or 4 in the four-engine build)
 =================  =====  ===================================================================
 
-STATUS reads 0 after ``rst_n`` apart from bit 6, which is 1, and bit 5, which is
-1 while the core is in reset. The active page is the page being programmed, and
-it is not valid while no page is programmed.
+STATUS reads 0x20 while the core is in reset and 0x40 after the release. The
+active page is the page being programmed, and it is not valid while no page is
+programmed.
 
 Writing PROGRAM sends the command to the core, and the B response is sent after
 the core's answer: OKAY when the PROGRAM is accepted and SLVERR when it is
@@ -409,8 +410,9 @@ and is not sent.
 
 The settings (PULSE to STEP) are copied by each engine at the start of its share
 of a page, so a write takes effect from the next page. The ECC counters count
-codewords of lines read from the array. Lines of a page in flight, which are
-answered from the page buffer, are not counted.
+codewords of lines read from the array. Every beat reads its line from the
+bank and is counted, so a narrow burst counts one line once per beat. Lines of
+a page in flight, which are answered from the page buffer, are not counted.
 
 When ``rst_n`` is asserted while a page is being programmed, UNDEF records that
 page with bit 31 set. UNDEF is cleared only by ``lite_rst_n``.
@@ -429,7 +431,8 @@ Bit         Set when
 ==========  ====================================================================
 0           a page is done (its half is freed) and PAGES_DONE is incremented
 1           a codeword is dropped as a hard failure and HARDFAIL is written
-2           the core refuses a PROGRAM
+2           the core refuses a PROGRAM (before the B response of that PROGRAM is
+            sent)
 ==========  ====================================================================
 
 Test access port
@@ -500,19 +503,25 @@ BISTADDR  15      capture  fail flag of the selected SRAM
 The SRAMs are numbered 0 to 3 for PB0 to PB3, 4 to 7 for RQ0 to RQ3 and 8 and 9
 for TL0 and TL1. With two engines RQ1 and RQ3 (5 and 7) are not fitted. They
 never fail, and BISTADDR reads 0 for them and for an index above 9. Pattern
-code 3 is reserved.
+code 3 is reserved. Busy is 1 from the accepted request until the test ends,
+including while the request waits for the block.
 
 Running a test
 --------------
 
 Writing run = 1 requests the test. The write is accepted only while the test's
-run bit is 0 and the test is not busy, and it is ignored otherwise. The RTEST
-settings load only with an accepted request. The request is taken into clk and
-the test starts when the block is idle (see Collisions). The run bit clears by
-itself when the TAP sees the test's busy fall, whether the test finished, was
-aborted or was ended by ``rst_n``, so the next test needs only another write of
-run = 1. Writing run = 0 always aborts the test, and an aborted test reports
-neither done nor pass. The two tests run one at a time.
+run bit is 0, the test is not busy and the core's answer to the previous
+request has fallen, and it is ignored otherwise. The RTEST settings load only
+with an accepted request. The run level is taken into clk, and the core takes
+it as a new request only if it has seen the level low since its own reset and
+since its last request. The test starts when the block is idle (see
+Collisions). When the test ends, because it finished or was ended by
+``rst_n``, the core raises an answer and holds it until it sees the run level
+low. The TAP clears the run bit when it sees the answer. Every test, however
+short and at any tck rate up to 25 MHz, therefore ends with its run bit clear,
+and the next test needs only another write of run = 1. Writing run = 0 aborts
+the test and clears the run bit at once, and an aborted test reports neither
+done nor pass. The two tests run one at a time.
 
 While a run bit is 1 the result fields of its test read 0. These are done,
 pass, fail, the log count, the failing SRAM map and BISTADDR, and busy shows
@@ -521,20 +530,26 @@ test is polled through STATUS. The result stays until the next accepted
 request.
 
 March C- writes and reads the selected lines with 176-bit patterns, as SET and
-RESET pulses of the default widths and codes and as READs. Forming all-one
-pulses FORM on every bit, and forming all-zero pulses FORM and then RESET on
-every bit. Each line is then read back and compared.
+RESET pulses of the default widths and codes and as READs. Its elements 0 and 5
+run upward. Forming takes one bank line at a time in every selected bank. It
+pulses FORM on every bit of the line, pulses RESET on every bit for all-zero,
+and then reads the line back and compares it.
 
 Between the Update-DR of LOGREAD and the Capture-DR that reads the entry, at
-least 8 tck cycles must pass, for example in Run-Test/Idle. The log is read
-after the test is done.
+least 8 tck cycles must pass (for example in Run-Test/Idle), counted from the
+rising edge of tck that enters Update-DR to the one that enters Capture-DR.
+The log is read after the test is done.
 
 Test log
 --------
 
 The log holds up to 1,024 entries, 0 to 511 in TL0 and 512 to 1,023 in TL1, in
-the order in which failures are found. Failures found after the log is full are
-not logged, and an index that the last test did not write reads as 0. An entry
+the order in which failures are found. An entry is written for each failing
+read, so a line can be logged in several elements, and the failures of one
+step are logged in bank order. Failures found after the log is full are not
+logged, and an index that the last RRAM test did not write reads as 0. After
+memory BIST has been granted, every index reads 0 until the next RRAM test,
+while the RTEST result fields (done, pass, fail and log count) stay. An entry
 has the format below.
 
 =======  ===================================================
@@ -542,7 +557,7 @@ Bits     Field
 =======  ===================================================
 11:0     bank line
 13:12    bank
-21:14    first failing bit of the line (0 to 175)
+21:14    lowest-numbered failing bit of the line (0 to 175)
 24:22    March C- element in which the line failed (0 to 5), 0 for forming
 30:25    zero
 31       valid
@@ -611,8 +626,8 @@ one address or resource, or states that their order is free.
      - Refused.
    * - Memory BIST and RRAM test
      - One runs at a time. A request made while the other test is active waits
-       until it ends and the block is idle. The order of two requests in the
-       same cycle is free.
+       until it ends and the block is idle. When both requests wait for the
+       block, memory BIST starts first.
    * - Settings written while a page is programmed
      - The page in flight keeps the settings copied at its start. A write in
        the cycle of a page start gives the old or the new value of each
@@ -645,15 +660,23 @@ the second rising edge of its own clock after the pin rises.
        response. Both halves are free and not invalid, every queue is empty,
        and the core registers are 0 with STATUS bit 5 set. The page being
        programmed is left undefined and recorded in UNDEF. A page accepted but
-       not yet started is dropped with no UNDEF record, and its lines keep their
-       old data. A running test is aborted, its TAP run bit clears, and it does
-       not restart at the release. The register file answers PROGRAM with
-       SLVERR at once, and a PROGRAM waiting for its answer is answered SLVERR,
-       including one written in the cycles before the register file saw the
-       core in reset.
-     - An AR or AW presented in the first cycle after the release is accepted
-       and served normally, with the first beat of a read in cycle 9. A PROGRAM
-       sent after STATUS bit 5 reads 0 is judged normally.
+       not yet started is dropped with no UNDEF record, and its lines keep
+       their old data. A page freed in the cycle in which ``rst_n`` arrives is
+       counted done (with its event), recorded in UNDEF, or both. A running
+       test is aborted, and a request that waits for the block is ended.
+       Neither issues a bank command after the release or reports done or pass.
+       The core answers the request after the release, so its TAP run bit
+       clears, and the test does not restart. The register file answers PROGRAM
+       with SLVERR at once, and a PROGRAM still waiting for its answer when the
+       register file sees the core in reset is answered SLVERR, including one
+       written in the cycles before. A PROGRAM that the core accepted before
+       ``rst_n`` may still be answered OKAY, and its page is then dropped like
+       any page not yet started.
+     - The ready outputs rise one cycle after the release, so an AR or AW
+       presented from the first cycle after the release is taken at the second
+       rising edge of clk after the release. It is then served normally, and
+       the first beat of a read follows in cycle 9 from that handshake. A
+       PROGRAM sent after STATUS bit 5 reads 0 is judged normally.
    * - ``lite_rst_n``
      - AXI4-Lite ready and valid outputs are low, and a transaction in progress
        is dropped. Every register-file register returns to its reset value, so
@@ -662,9 +685,11 @@ the second rising edge of its own clock after the pin rises.
        keeps running, and a page in flight continues with the settings copied at
        its start. A PROGRAM answer still outstanding is lost, but the command
        takes effect if it had reached the core, which STATUS shows.
-     - A transaction presented in the first cycle after the release is
-       accepted and served normally. The next page uses the default settings
-       unless they are written first.
+     - The ready outputs rise one cycle after the release, so an AW, W or AR
+       transfer presented from the first cycle after the release is taken at
+       the second rising edge of lite_clk after the release and served
+       normally. The next page uses the default settings unless they are
+       written first.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset with IDCODE in the instruction register.
        A running memory BIST or RRAM test is aborted and the test is no longer

@@ -223,7 +223,7 @@ refused, with no effect, in each of these cases:
 * the half is owned,
 * memory BIST or the RRAM test is active,
 * the half is marked invalid, which it is after memory BIST until a write burst
-  into it completes with OKAY,
+  into it completes with OKAY or ``rst_n`` clears the mark,
 * the page is the target of the other half's PROGRAM in flight.
 
 An accepted PROGRAM makes the half owned and queues its page. If a write burst
@@ -234,12 +234,12 @@ per burst, when its address is accepted, so a burst into a free half always
 completes in full.
 
 Pages are programmed in PROGRAM order. Each engine programs the 256 lines of
-the page that lie in its two banks, one line at a time and alternately from
-each bank, and then drains its retry queue. When both engines have finished,
-the half is freed, the page-done event is raised, and the other queued page,
-if any, starts. Each engine copies the settings of the register file at the start
-of its share of a page, so a change or a reset of the settings never alters a
-page in flight.
+the page that lie in its two banks, one line at a time and in ascending order,
+starting with its lower bank and then alternating between the two. It then
+drains its retry queue. When both engines have finished, the half is freed,
+the page-done event is raised, and the other queued page, if any, starts. Each
+engine copies the settings of the register file at the start of its share of a
+page, so a change or a reset of the settings never alters a page in flight.
 
 Write sequence
 --------------
@@ -264,14 +264,19 @@ With the grant of the read before write in cycle 0 and pulse widths Wr and Ws,
 the read line and the masks are ready in cycle 4, the reset pulse is granted in
 cycle 5, the set pulse in cycle 5 + Wr and the verify read in cycle
 5 + Wr + Ws. The compare is made in cycle 9 + Wr + Ws, and the next line's read
-before write is granted in cycle 10 + Wr + Ws.
+before write is granted in cycle 10 + Wr + Ws. With RETRY = 0x30 (no retries)
+and a line that fails in n codewords, the engine first writes the n queue
+entries, one per cycle, and the next read before write is granted in cycle
+10 + Wr + Ws + n (1 to 4 cycles late).
 
 A pulse whose mask is empty keeps the command IDLE for its width, so the timing
 is unchanged. When both masks are empty after the read before write (the line
-already holds its target), the line ends after the mask cycle. A retry repeats
-the two pulses with the masks from the compare cycle, then the verify read and
-the compare, which adds Wr + Ws + 5 cycles (35 at the nominal profile).
-Pulses of a first pass and its retries use the slice codes of level 0.
+already holds its target), the line ends after the mask cycle. The next read
+before write is then granted once its target has been fetched, at the earliest
+in the cycle after the mask cycle. A retry repeats the two pulses with the
+masks from the compare cycle, then the verify read and the compare, which adds
+Wr + Ws + 5 cycles (35 at the nominal profile). Pulses of a first pass and its
+retries use the slice codes of level 0.
 
 The next target is fetched from the page buffer while the current line is
 programmed, so lines follow each other with no gap. Each engine programs one
@@ -309,21 +314,24 @@ Bits     Field
 63:62    zero
 =======  ==============================================================
 
-A line's failing codewords are written into the queue one per cycle after the
-compare cycle. The count of free entries includes the writes still pending,
-and a pop for draining waits until they are written.
+A line's failing codewords are written into the queue in codeword order, one
+per cycle from the cycle after the compare cycle, and the engine takes its next
+step only after the last write. The queue is drained first in, first out.
 
-An engine with fewer than four free entries drains its queue before it takes
-the next line, and it drains the queue when its share of the page is done. A
-drain drops the target already fetched for the next line and fetches it again
-afterwards, and the mask cycle always waits until the target is valid. To
-drain, it pops an entry, fetches the line's target again from the page buffer
-(the half is still owned), reads before write and pulses only the residual bits
-at the entry's level. It then verifies and retries up to the retry count as in
-a first pass. A codeword that still fails is pushed again at the next level. If
-that level is above RETRY[6:4] (default 3), the codeword is a hard failure
-instead: its bank, line and codeword are recorded in HARDFAIL, the hard-failure
-event is raised and the entry is dropped. The queue therefore always drains.
+An engine with fewer than four free entries drains its queue until it is empty
+before it takes the next line, and it drains the queue when its share of the
+page is done. A drain drops the target already fetched for the next line and
+fetches it again afterwards, and the mask cycle always waits until the target
+is valid. To drain, it pops an entry, fetches the line's target again from the
+page buffer (the half is still owned), reads before write and pulses only the
+residual bits at the entry's level. It then verifies and retries up to the
+retry count as in a first pass. A codeword that still fails is pushed again at
+the next level. If that level is above RETRY[6:4] (default 3), the codeword is
+a hard failure instead. Its bank, line and codeword are recorded in HARDFAIL,
+the hard-failure event is raised and the entry is dropped. The queue therefore
+always drains. The same rule applies to the first push, so with RETRY[6:4] = 0
+a codeword that still fails after its retries is a hard failure at once and
+nothing is queued.
 
 At level L the codes of slice j (0 to 10) are these, with ILIM, WTERM and STEP
 from the register file:
@@ -379,11 +387,19 @@ Forming all-one leaves every cell at 1, and the all-one word is not a codeword,
 so an AXI4 read of such a line is answered SLVERR until the line is
 programmed.
 
-Each test is requested by a run bit in the TAP, which is a level taken into clk
-by a synchronizer. The run bit clears by itself when the TAP sees the test's
-busy fall, whether the test finished, was aborted or was ended by ``rst_n``. A
-run bit left at 1 would start a finished test again after a core reset, which
-clears the test controller and lets it see the request as new.
+Each test is requested by a run bit in the TAP, and the TAP and the test
+controller use a complete handshake. The run bit is a level taken into clk by a
+synchronizer, and the controller takes it as a new request only if it has seen
+it low since its own reset and since its last request. When the test ends,
+because it finished or was ended by ``rst_n``, the controller raises an answer,
+which is taken into tck, and holds it until it sees the run level low. The TAP
+clears the run bit when it sees the answer, and it accepts the next request
+only after the answer has fallen. Every test therefore ends with its run bit
+clear, however short it is, and a run bit left at 1 cannot start a test again
+after a core reset. A core reset aborts a running test and ends a request that
+waits for the block. The controller answers the request after the release, and
+the test does not restart. The rules seen at the TAP, aborts included, are
+given in the interface document.
 
 A test starts only when the block is idle, which means that all of the
 following hold in the same cycle:
@@ -562,7 +578,10 @@ sides keep them in registers with the synchronous reset, as described above.
 
 The TAP and the core exchange levels only. The run and log-read requests of the
 TAP are taken into clk by two-stage synchronizers (``nvmc_sync``), and the
-core's answers are held stable until the TAP has captured them.
+core's answers are taken into tck in the same way. Each answer is held until
+the core sees its request low, which completes the handshake (described under
+Tests for the run bits). The results and the log data are held stable until the
+TAP has captured them.
 
 Memories
 ========
