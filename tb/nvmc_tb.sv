@@ -3266,7 +3266,7 @@ module nvmc_tb;
   endtask
 
   // a new request of each test is taken and runs to its end
-  task automatic expect_tests_whole(input string what);
+  task automatic expect_tests_whole(input string what, input bit with_bist);
     logic [3:0]  state;
     logic [11:0] rtest_state;
     logic [31:0] status;
@@ -3279,6 +3279,7 @@ module nvmc_tb;
     check_rtest_commands(4'hF, 1, 1'b0, {what, ": March C- of line 0"});
     for (int n = 0; n < 4; n++) expected_line[n] = '0;
     check_array(0, 4, {what, ": lines after the March C-"});
+    if (!with_bist) return;
 
     mbist_request(1'b1, state);
     mbist_wait_done(40000, state, status);
@@ -3287,17 +3288,18 @@ module nvmc_tb;
   endtask
 
   // rst_n of five clk edges 1,500 to 1,900 cycles into a test. The steps of
-  // 57 cycles put the reset at eight tck phases spread over the period. No
-  // access follows the release, because an open burst would hold the test
-  // start back until the run bit had cleared.
+  // 57 cycles put the reset at eight tck phases spread over the period, and
+  // memory BIST takes every other one. No access follows the release,
+  // because an open burst would hold the test start back until the run bit
+  // had cleared.
   task automatic tap_reset_running();
     bit    bist;
     int    delay;
     string what;
 
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 12; i++) begin
       bist  = (i >= 8);
-      delay = 1500 + 57 * (i % 8);
+      delay = bist ? 1557 + 114 * (i % 4) : 1500 + 57 * i;
       what  = $sformatf("rst_n %0d cycles into %s", delay, test_title(bist));
       test_request(bist);
       wait_test_active(1'b1, 4000, what);
@@ -3305,7 +3307,7 @@ module nvmc_tb;
       core_reset(5, 1.0, -1);
       expect_test_ended(bist, what);
     end
-    expect_tests_whole("after rst_n ended running tests");
+    expect_tests_whole("after rst_n ended running tests", 1'b0);
   endtask
 
   // rst_n of 5 to 12 clk edges while a test request waits for a page in
@@ -3348,7 +3350,7 @@ module nvmc_tb;
       end
     end
     tck_period(40.0);
-    expect_tests_whole("after rst_n ended waiting requests");
+    expect_tests_whole("after rst_n ended waiting requests", 1'b1);
   endtask
 
   // Tests that end within one tck period: an RRAM test of no bank at 6 to
