@@ -52,8 +52,8 @@ SRAM wrapper        nvmc_sram            8            macro, DOUT register, A_DL
 TAP                 nvmc_tap             1            IEEE 1149.1 controller and data registers
 Clock gate          nvmc_clock_gate      4            one per engine, decoders, test logic
 Clock mux           nvmc_clock_mux       2            tck onto the clk and lite_clk roots in scan
-Synchronizer        nvmc_sync            8            two-stage bit synchronizer, three into clk and
-                                                      five into tck
+Synchronizer        nvmc_sync            10           two-stage bit synchronizer, three into clk and
+                                                      seven into tck
 Reset synchronizer  nvmc_reset_sync      3            one per clock domain
 ==================  ===================  ===========  ==============================================
 
@@ -493,8 +493,10 @@ Gate                   Enable            Open in operation while                
 =====================  ================  ========================================  ====================================
 g_engine_gate[0], [1]  ``engines_run``   a half is owned or an engine is busy      write engine 0, write engine 1
 u_dec_clock_gate       ``dec_clk_en``    a line is in the decoder stages           the four decoders of the read path
-u_test_clock_gate      ``test_clk_en``   a test is requested or busy, or a log     memory BIST controller, RRAM test
-                                         entry is read                             engine
+u_test_clock_gate      ``test_clk_en``   a test is requested or busy, a            memory BIST controller, RRAM test
+                                         controller has not seen its run level     engine
+                                         low since its reset or last request, or
+                                         a log entry is read
 =====================  ================  ========================================  ====================================
 
 While ``rst_s_n`` of the clk domain is asserted every gate is held open, because
