@@ -696,7 +696,7 @@ the second rising edge of its own clock after the pin rises.
        active, with the collar enable rule kept at every SRAM. Halves stay
        invalid after an aborted memory BIST. The core and the register file are
        not affected.
-     - TMS is ignored at the first two rising edges of tck after the release.
+     - TMS is ignored at the first two rising edges of tck after the pin rises.
        From the third, the TAP follows TMS, and the first DR scan shifts out
        IDCODE. AXI4 requests are served normally once the test is no longer
        active.
