@@ -512,9 +512,10 @@ Running a test
 Writing run = 1 requests the test. The write is accepted only while the test's
 run bit is 0, the test is not busy and the core's answer to the previous
 request has fallen, and it is ignored otherwise. The RTEST settings load only
-with an accepted request. The run level is taken into clk, and the core takes
-it as a new request only if it has seen the level low since its own reset and
-since its last request. The test starts when the block is idle (see
+with an accepted request. The run level is taken into clk, also during a core
+reset, and the core takes it as a new request only if it has seen the level low
+since its last request. A level that rises while ``rst_n`` is asserted is
+therefore taken at the release. The test starts when the block is idle (see
 Collisions). When the test ends, because it finished or was ended by
 ``rst_n``, the core raises an answer and holds it until it sees the run level
 low. The TAP clears the run bit when it sees the answer. Every test, however

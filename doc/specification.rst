@@ -389,8 +389,10 @@ programmed.
 
 Each test is requested by a run bit in the TAP, and the TAP and the test
 controller use a complete handshake. The run bit is a level taken into clk by a
-synchronizer, and the controller takes it as a new request only if it has seen
-it low since its own reset and since its last request. When the test ends,
+synchronizer without reset, and the controller takes it as a new request only
+if it has seen it low since its last request. The controller samples the level
+through a core reset (the test clock gate is open then) and keeps this mark in
+a register without reset. When the test ends,
 because it finished or was ended by ``rst_n``, the controller raises an answer,
 which is taken into tck, and holds it until it sees the run level low. The TAP
 clears the run bit when it sees the answer, and it accepts the next request

@@ -723,16 +723,18 @@ module nvmc
     .log_data        (log_data)
   );
 
+  // The run levels are sampled through a core reset, since the test
+  // controllers judge a new request by the level that they last saw.
   nvmc_sync u_mbist_run_sync (
     .clk     (core_clk),
-    .rst_a_n (core_rst_a_n),
+    .rst_a_n (1'b1),
     .d       (mbist_run),
     .q       (mbist_run_sync)
   );
 
   nvmc_sync u_rtest_run_sync (
     .clk     (core_clk),
-    .rst_a_n (core_rst_a_n),
+    .rst_a_n (1'b1),
     .d       (rtest_run),
     .q       (rtest_run_sync)
   );

@@ -46,18 +46,25 @@ module nvmc_mbist_ctrl
 
   assign all_done = &bist_done;
 
-  // A collar clears its done flag two cycles after the bus rises, so the
-  // flags are not read before SETTLE has counted down.
-  //
   // A run level is a new request only once it has been seen low since the
-  // reset and since the last request, so a level left high across a core
-  // reset never starts a test. The answer is held from the end of a test,
-  // or from a level that is not a new request, until run falls. The TAP
-  // clears its run bit on it.
+  // last request. The mark is kept through a core reset, and the run
+  // synchronizer has no reset, so a level left high across a core reset
+  // never starts a test again.
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      armed_q <= 1'b1;
+    end else if (state_q != IDLE) begin
+      armed_q <= 1'b0;
+    end
+  end
+
+  // A collar clears its done flag two cycles after the bus rises, so the
+  // flags are not read before SETTLE has counted down. The answer is held
+  // from the end of a test, or from a level that is not a new request,
+  // until run falls, and the TAP clears its run bit on it.
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       state_q    <= IDLE;
-      armed_q    <= 1'b0;
       answer_q   <= 1'b0;
       req_q      <= 1'b0;
       busy_q     <= 1'b0;
@@ -68,14 +75,10 @@ module nvmc_mbist_ctrl
       fail_map_q <= '0;
     end else begin
       answer_q <= 1'b0;
-      if (!run) begin
-        armed_q <= 1'b1;
-      end
 
       case (state_q)
         IDLE: begin
           if (run && armed_q) begin
-            armed_q    <= 1'b0;
             req_q      <= 1'b1;
             busy_q     <= 1'b1;
             done_q     <= 1'b0;

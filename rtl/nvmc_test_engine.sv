@@ -246,10 +246,18 @@ module nvmc_test_engine
 
   assign log_write = (state_q == LOG) && (|fail_bank_q) && !log_full;
 
+  // run handshake, as in the memory BIST controller
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      armed_q <= 1'b1;
+    end else if (state_q != IDLE) begin
+      armed_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_a_n) begin
     if (!rst_a_n) begin
       state_q      <= IDLE;
-      armed_q      <= 1'b0;
       answer_q     <= 1'b0;
       req_q        <= 1'b0;
       busy_q       <= 1'b0;
@@ -274,11 +282,7 @@ module nvmc_test_engine
       log_count_q  <= '0;
       log_kept_q   <= 1'b0;
     end else begin
-      // run handshake, as in the memory BIST controller
       answer_q <= 1'b0;
-      if (!run) begin
-        armed_q <= 1'b1;
-      end
 
       // memory BIST overwrites TL0 and TL1
       if (bist_run) begin
@@ -302,7 +306,6 @@ module nvmc_test_engine
       case (state_q)
         IDLE: begin
           if (run && armed_q) begin
-            armed_q     <= 1'b0;
             req_q       <= 1'b1;
             busy_q      <= 1'b1;
             done_q      <= 1'b0;
