@@ -239,8 +239,17 @@ pins over the slew limit at sign-off.
 **RTL freeze.** The RTL was frozen at commit ddf7be3 of 2026-12-20, on which
 runs 5 to 9 were made. A later RTL change needs a reason from a report, a
 review or a failing test. It has changed since for such reasons only: the
-AXI4 read FIFO for run 9's worst setup path and review finding R3-1, and the
-clock gates and assertions for the failing random-start runs.
+AXI4 read FIFO for run 9's worst setup path and review finding R3-1, the
+clock gates and assertions for the failing random-start runs, and four
+faults found after run 18, each with a bench case that fails before its
+mend (60b1387, 359dbbe): a write burst ending on line 511 of a half cleared
+the other half's invalid mark (`ownership`), a queued page started on an
+engine that had finished its share before the page ahead of it had ended
+(`retry`, `reset_core`), the TAP run bits had no acknowledgement, so a
+test restarted after `rst_n` or never cleared its run bit when shorter
+than a tck period (`tap_handshake`), and the test log returned memory
+BIST's pattern after an aborted memory BIST (`tap`). Runs up to 18 were
+made before these mends.
 
 **Die outline.** 52 % utilization (placed cells with spares, macros, over the
 core less the fuse keep-out, grown for scan, placement, the tree and repair
@@ -271,9 +280,9 @@ again at c0b746c, where every corner passed.
 | Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload |
 | AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc |
 | Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program |
-| Bench runs | all pass | 16 of 16 bench items, every run | sign-off on run 9's final database |
-| Coverage | 90 % of lines and branches | lines 97.92 %, branches 95.23 %, no exclusion | sign-off on run 8's database, and CI (sign-off coverage passes on run 9's) |
-| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 28 of 30, 18 of 20 | sign-off on run 8's database (mutants passes on run 9's) |
+| Bench runs | all pass | 17 of 17 bench items, twelve runs (7.6 s together) | sign-off design and bench at 359dbbe; on a layout: 16 of 16 on run 9's final database |
+| Coverage | 90 % of lines and branches | lines 98.60 %, branches 95.96 %, no exclusion | sign-off coverage at 359dbbe |
+| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 27 of 30, 18 of 20 (survivors 4, 9, 16, 96, 101; see the known weaknesses) | sign-off mutants at 359dbbe |
 | Equivalence, RTL match, gate simulation | pass | run 18's final database (`-nofsm` netlist): equiv 6 of 6, gatesim 22 of 22, rtl passes on all 27,018 compare points (2 on 20,000 random cycles, scan outputs with `scan_en` low; the check failed only on a stale pending row). Earlier: run 16 (one-hot recoded netlist): rtl 4 of 6 | sign-off on run 18's final database |
 | Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
@@ -443,8 +452,12 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   sign-off's DRC passes every density and fill item and fails only on run
   9's 100 routing markers (`runs/metal_fill.rst`). Metal5's lowest 800 um
   window has 26.2 % against 25 %.
-- Mutants 4, 96 and 100 need an SRAM fault that the kit's model cannot
-  give, and mutant 30 is argued equivalent at the ports without a proof.
+- Mutants 4, 96 and 101 need an SRAM fault that the kit's model cannot
+  give. Mutants 9 and 16 are argued equivalent at the ports without a
+  proof: 9 sets memory BIST's pass register on an abort, which the TAP
+  reads only together with done, and done is 0 after an abort; 16 holds the
+  decoders' clock gate open, so their stage registers load again from the
+  transport register, which changes only with a valid line.
 - The random-start runs use their own models of the clock gate and clock
   multiplexer (`tb/nvmc_kit_cells.sv`), since the kit's Verilog leaves
   Verilator's timing-check nets undriven.
