@@ -45,6 +45,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      (stopped)                                                                          d6ccb3c
 18   sign-off (GDS)      0.099      0.0        0.041      0         36     1,128,860   405e48d
      one ECO round
+19   sign-off (GDS)      -0.161     -0.197     0.007      0         130    1,112,900   359dbbe
+     one ECO round
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -151,3 +153,8 @@ corner, hold the worst of every mode and corner, shift mode at the fast
 corner), its overflow the global route's, its DRC column the router
 markers that sign-off's routing check counts, and its area sign-off's
 cell area.
+
+Run 19 is ``make NUM_THREADS=12 ECO_ROUNDS=1 signoff`` from an empty build
+folder at 359dbbe, the first layout of the RTL after its four mends, in one
+session of 3 h 9 min, described in run19.rst. Its columns hold what run
+18's hold; hold is func mode's at the fast corner.

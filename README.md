@@ -10,34 +10,38 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_run18.png" width="320" alt="nvmc final layout of run 18">
+<img src="runs/nvmc_run19.png" width="320" alt="nvmc final layout of run 19">
 
-Run 18's final database, the one that its sign-off run judged
+Run 19's final database, the one that its sign-off run judged
 (`flow/picture.py` on `6_final.def`): eight SRAMs in columns east and
 west of the central spine, the fuse keep-out at the north-east corner, bank
 pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The last complete sign-off run is run 18's
-(`runs/run18.rst`): `make NUM_THREADS=11 ECO_ROUNDS=1 signoff` from an empty
-build folder at 405e48d, resumed at its ECO round on seven threads after
-the session that started it ended, through the final stage, the filled
-GDS, the whole `signoff run signoff/nvmc.toml --record`, the project's
-checks and the views. It ended **SIGNOFF FAIL** with 20 checks passed.
-rtl and slack failed only because `signoff/pending` still held rows for
-them, now removed: the netlist synthesised without state recoding matches
-the RTL, and timing is met in every mode and corner (setup +0.099 ns at
-the slow corner, hold +0.041 ns at the fast corner in shift mode). Open
-under the rows of `signoff/pending` are routing (21 shorts and 1 spacing
-item, 36 router markers, nearly all at PB2's north-west corner), antenna
-(33 nets), drc (M2.b twice at the same markers), lvs (10 shorts), clocks
-(one clk port register 0.601 ns after the mean, window 0.5 ns) and
-electrical (two SRAM data pins 0.6003 and 0.5955 ns against 0.5952 ns of
-slew, and two pins over their capacitance limit). Every density item and
-every project check passes. It is not a release run: it was resumed, and
-its ECO stage alone took 2 h 32 min. The table below quotes run 18 where
-it measured a figure and earlier runs elsewhere.
+The block is **not signed off**. The last complete sign-off run is run 19
+(`runs/run19.rst`): `make NUM_THREADS=12 ECO_ROUNDS=1 signoff` from an
+empty build folder at 359dbbe, the first layout of the RTL after its four
+mends (see RTL freeze below), through one ECO round, the final stage, the
+filled GDS, the whole `signoff run signoff/nvmc.toml --record`, the
+project's checks and the views, in 3 h 9 min. It ended **SIGNOFF FAIL**
+with 22 checks passed. slack failed: setup -0.161 ns at the slow corner
+in func and mbist on two endpoints, behind a hold delay cell that the ECO
+round put on the path from `s_axi_rready` to `s_axi_rdata[45]`; hold is
+met in every mode and corner (+0.007 ns, func, fast). Open under the rows
+of `signoff/pending` are routing (112 shorts and 18 spacing items, at the
+north-west corner of PB3 and the south-west corner of PB2, beside the via
+stacks of the core grid's VDD strap 12 um west of the east SRAM column),
+antenna (29 nets), drc (13 spacing and width items at the same corners),
+lvs (9 shorts, two of them to a supply), clocks (22 clk port registers up
+to 0.623 ns after the mean, window 0.5 ns, and two clock pins over the
+slew limit at the typical corner) and electrical (three data pins of RQ2
+over their slew limit). bench, coverage, mutants, equiv, rtl, gatesim,
+crossings, power, ir and the grid pass; power is 82.69 mW over the
+workload's read stream, static IR drop 0.30 % (VDD) and 0.21 % (VSS), and
+current density 46.5 % of the DC limit at 1.25 times. It is not a release
+run, since its ECO stage was cut to one round. The table below quotes run
+19 where it measured a figure and earlier runs elsewhere.
 
 Since run 9 the design and the flow were changed at the causes that run 9
 showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
@@ -280,11 +284,11 @@ again at c0b746c, where every corner passed.
 | Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload |
 | AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc |
 | Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program |
-| Bench runs | all pass | 17 of 17 bench items, twelve runs (7.6 s together) | sign-off design and bench at 359dbbe; on a layout: 16 of 16 on run 9's final database |
+| Bench runs | all pass | 17 of 17 bench items, twelve runs (7.6 s together) | sign-off design and bench at 359dbbe, and sign-off on run 19's final database |
 | Coverage | 90 % of lines and branches | lines 98.60 %, branches 95.96 %, no exclusion | sign-off coverage at 359dbbe |
 | Mutants caught | 85 % of 30, 70 % of 20 in control logic | 27 of 30, 18 of 20 (survivors 4, 9, 16, 96, 101; see the known weaknesses) | sign-off mutants at 359dbbe |
-| Equivalence, RTL match, gate simulation | pass | run 18's final database (`-nofsm` netlist): equiv 6 of 6, gatesim 22 of 22, rtl passes on all 27,018 compare points (2 on 20,000 random cycles, scan outputs with `scan_en` low; the check failed only on a stale pending row). Earlier: run 16 (one-hot recoded netlist): rtl 4 of 6 | sign-off on run 18's final database |
-| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 9's final database |
+| Equivalence, RTL match, gate simulation | pass | run 19's final database: equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6 (compared with `scan_en` low; the scan outputs not compared) | sign-off on run 19's final database |
+| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 19's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
 | Placed timing, slow corner | WNS no worse than -0.43 ns | +0.212 ns, TNS 0 (run 11, routability-driven placement and setup repair); +0.260 ns (run 10); -1.603 ns (run 9) | runs 9 to 11, flow report |
@@ -292,20 +296,20 @@ again at c0b746c, where every corner passed.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 18 at the end of the stage: setup +0.153 ns, hold +0.216 ns (slow) and +0.052 ns (fast), no pin over a slew, capacitance or fanout limit, after two repair rounds (the second met every slack: +0.011 ns, +0.206 / +0.049 ns); mbist setup +0.152 ns, shift hold +0.050 ns (fast) after their sessions. Earlier: run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12, 15 and 18, flow reports; met in runs 15 and 18 |
-| Timing after detailed route, every mode and corner | met | run 18, sign-off on the final database: met in every mode and corner, setup +0.099 ns (slow), hold +0.041 ns (shift, fast) and +0.086 ns (func, fast). Earlier: run 16: setup +0.024 ns, hold -0.012 ns at the fast corner; run 9: setup -4.190 ns, hold -0.934 ns | sign-off on run 18's final database; met |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 18's final database: 16 of 28 items pass; 2 SRAM data pins over the slew limit in each mode (g_pb[3] A_DIN[28] 0.6003 ns and g_pb[2] A_DIN[24] 0.5955 ns against 0.5952 ns, slow), 2 pins over the capacitance limit (305.1 fF against 300; an SRAM output 66.85 fF against 64). Earlier: run 16: 9 of 28 (worst 0.753 ns at g_pb[2] A_DIN[31]); run 9: 16 of 28 items fail | sign-off electrical on run 18's final database; open |
-| Antennas | none | run 18: 33 nets after its ECO round's 465 diodes (433 after the first detailed route; 928 diodes at global route). Earlier: run 16: 38 nets after 488 diodes; run 9: 79 after the ECO stage | sign-off antenna on run 18's final database; open |
-| Port-register clock arrivals (DR-8) | sign-off window | run 18, sign-off: 1 of 2,339 clk port registers over the window at the slow corner (u_axi_slave.fifo_q[671], 0.601 ns after the mean, window 0.5 ns); 25 of 27 clocks items pass. Earlier: run 16: 3 of 2,337 (0.610 ns); run 9: up to 1.45 ns | sign-off clocks on run 18's final database; open |
-| Power at the workload | none | 83.07 mW (run 18); 78.997 mW (run 16); 74.3 mW (run 9) | sign-off power |
+| Timing after detailed route, every mode and corner | met | run 19, sign-off on the final database: setup -0.161 ns at the slow corner in func and mbist (2 of 16,958 endpoints, TNS -0.197 ns, behind an ECO hold delay cell), met elsewhere; hold met in every mode and corner, +0.007 ns (func, fast). Run 18: setup +0.099 ns, hold +0.041 ns | sign-off slack on run 19's final database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 19's final database: 19 of 28 items pass; 3 data pins of RQ2 over the slew limit at the slow corner in each mode (g_rq[2] A_DIN[52] 0.963 ns against 0.5952 ns), 2 at typical, 1 at fast; capacitance and fanout pass | sign-off electrical on run 19's final database; open |
+| Antennas | none | run 19: 29 nets after its ECO round's 477 diodes (445 after the first detailed route). Run 18: 33 | sign-off antenna on run 19's final database; open |
+| Port-register clock arrivals (DR-8) | sign-off window | run 19, sign-off: 22 of 2,336 clk port registers over the 0.5 ns window at the slow corner in func and mbist (worst s_axi_rdata[66], 0.623 ns after the mean of 2.433 ns); 2 clock pins at 339.7 ps against the 150 ps slew limit at the typical corner; 22 of 27 clocks items pass | sign-off clocks on run 19's final database; open |
+| Power at the workload | none | 82.69 mW over the workload's read stream (run 19, 591.3 to 18,389.9 ns); run 18: 83.07 mW over the whole run | sign-off power on run 19's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 18: the ECO round's routes ended at 81 markers (62 at PB2's north-west corner; 72 and 70 min, each ending in single-threaded guides-tiles passes); a route trial without the core grid's stacks near the corners, 99 after six passes, 97 of them at PB0's north-east channel mouth (run 18 after six: 170). Run 18's first route: 1 marker after 13 passes in 3 h 29 min (59,627 after the first; 76 after eleven, 57 of them at PB0's north-east corner against the core grid's via stacks; the twelfth pass took 84 minutes on one thread for no change). Run 16: the ECO round's three routes ended at 247 markers (199 shorts, 48 spacing; 177 in one 100 um square beside the west SRAM column); 118 and then 2 clock trunk nets open after its first two routes, 0 after the third (`scripts/check_route_connectivity.py`). Earlier: run 15: first route 41 markers after 13 passes in 1 h 46 min (64,130 after the first), the first ECO round's route 6 after nine passes. Run 14: first route 106 markers after 13 passes (64,012 after the first), the first ECO round's route 78 after eight passes. Run 13: first route 76 markers after 13 passes in 54 min (66,747 after the first). Run 12: first pass 66,747 markers, 401 after five passes, 198 after eleven passes (the rest of the run was lost with its machine). Run 9: first route 31 markers after 13 passes (54,748 after the first); the ECO stage's route 975 after nine passes | runs 9, 12 to 15 and 18; open |
-| Decap | 8 % of cell area, every 100 um square | spread decap 8.82 % on run 18's final database, 266 of 266 squares; row decap reported apart | run 18, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 2.56 % of 62,560 instances (229 groups), farthest row point 78.5 um | run 18's final database, scripts/check_spares.tcl |
-| Density | kit's global and 800 um window rules | run 18's GDS: every density and fill item passes. Run 16's GDS with the fill of 0c3c3fa: every density and fill item passes (Metal2 35.2 % global, the least margin). Earlier: run 9's GDS: Metal2, Metal3 and Metal4 under 35 % global, Metal2 and Metal3 under 25 % in 9 and 4 windows. The new fill (641d880) on run 9's final layout: every density item passes (lowest: Metal2 37.3 % global, Metal5 26.2 % in a window) | sign-off drc on both GDS (`runs/metal_fill.rst`); met in runs 16 and 18 |
-| Static IR drop | 1.6 % at the workload | VDD 0.24 %, VSS 0.26 % (sign-off ir passes) | sign-off on run 9's final database |
-| Current density | 70 % of the DC limit at 1.25 x | run 18: 40.5 % worst (VSS Metal1 0.26 um wide), 2,398,686 segments of 2 nets. Earlier: run 16: 58.6 %; run 9: 55.3 % | scripts/check_current_density.py on run 18's IR files |
-| Routing checker | no marker | run 18: 21 shorts and 1 spacing item, 36 router markers, 4 of 10 items pass, nearly all at PB2's north-west corner. Earlier: run 16: 42 shorts and 14 spacing items; run 9: 796 shorts and 150 spacing markers | sign-off routing on run 18's final database; open |
-| DRC, LVS on the filled GDS | clean | run 18: DRC 3 of 4 items pass (M2.b 2, at the router's markers at PB2's corner; every density and fill item passes); LVS 11 of 12, 10 shorts, one of them VDD to a signal net. Earlier: run 16: DRC 3 of 6, LVS 7 shorts; run 9: DRC 12 of 15 items fail, LVS 56 shorts | sign-off on run 18's filled GDS; open |
+| Detailed route | no marker | run 19: first route 27 markers after 13 passes in 57 min (26 at PB3's north-west corner); the ECO round's routes ended at 274 (its router opened 67 clock nets, routed again). Run 18: first route 1 marker in 3 h 29 min, ECO round 81 | runs 18 and 19; open |
+| Decap | 8 % of cell area, every 100 um square | spread decap 8.92 % on run 19's final database, 266 of 266 squares; row decap reported apart | run 19, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.60 % of 61,552 instances (229 groups), farthest row point 81.5 um | run 19's final database, scripts/check_spares.tcl |
+| Density | kit's global and 800 um window rules | run 19's GDS: every density and fill item passes | sign-off drc on run 19's GDS |
+| Static IR drop | 1.6 % at the workload (2 % at 1.25 x) | at the read stream's 82.69 mW: VDD 3.62 mV (0.302 %), VSS 2.55 mV (0.213 %); 0.377 % and 0.266 % at 1.25 x (sign-off ir passes) | sign-off on run 19's final database |
+| Current density | 70 % of the DC limit at 1.25 x | run 19: 46.5 % worst (VDD Metal1 0.26 um wide), 2,405,612 segments of 2 nets, at the read stream's current. Run 18: 40.5 % over the whole run | scripts/check_current_density.py on run 19's IR files |
+| Routing checker | no marker | run 19: 112 shorts and 18 spacing items, 4 of 12 items pass; 85 at PB3's north-west corner and 40 at PB2's south-west corner. Run 18: 21 shorts and 1 spacing item | sign-off routing on run 19's final database; open |
+| DRC, LVS on the filled GDS | clean | run 19: DRC 3 of 7 items pass (M2.b 8, M3.b 1, M4.b 3, M5.a 1, at the routing markers; every density and fill item passes); LVS 11 of 12, 9 shorts, two of them to a supply | sign-off drc and lvs on run 19's GDS; open |
 
 ## Build and test
 
