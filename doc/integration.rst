@@ -19,15 +19,15 @@ specification. The block is built with two write engines, each serving two
 banks, and programs a page in 10,240 cycles at the nominal pulse profile.
 Software reads the engine count from the CONFIG register (0x048).
 
-Every figure in these notes names the run it comes from. Run 9 is the latest
-full run, and it is not signed off. Its sign-off run ended open with setup
-at −4.190 ns and hold at −0.934 ns in the worst corners, routing markers, and
-open DRC and LVS items. The views of run 9 therefore serve floorplanning,
-grid planning and trial timing at the chip level, but not tape-out. The AXI4
-read FIFO and the clock tree are being reworked, so the timing figures, the
-clock latencies and the cell counts will change with the next run. The
-outline, the pins, the keep-out and the supply taps are fixed with the die
-and will not change.
+Every figure in these notes names the run it comes from. Run 19 is the
+latest complete sign-off run, and it is not signed off. Its sign-off run
+ended with setup at −0.161 ns at the slow corner on two endpoints, hold met
+in every mode and corner, routing markers at two SRAM corners, and open
+antenna, DRC, LVS, clock and slew items. The views of run 19 therefore
+serve floorplanning, grid planning and trial timing at the chip level, but
+not tape-out. The timing figures, the clock latencies and the cell counts
+change with each run. The outline, the pins, the keep-out and the supply
+taps are fixed with the die and will not change.
 
 Pins
 ====
@@ -113,23 +113,23 @@ clk and lite_clk may be stopped together, both low, while the block is idle
 empty) and no test is requested. They may be restarted with no reset.
 
 The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The mean arrivals of run 9 are listed
+registers, not from the clock pin. The mean arrivals of run 19 are listed
 below (sign-off, func mode).
 
 =========  =========  ============  =========
 Clock      Slow (ns)  Typical (ns)  Fast (ns)
 =========  =========  ============  =========
-clk        3.525      2.205         1.473
-lite_clk   3.565      2.206         1.475
-tck        3.527      2.189         1.469
+clk        2.433      1.565         1.082
+lite_clk   2.763      1.727         1.174
+tck        2.734      1.714         1.169
 =========  =========  ============  =========
 
 The chip must clock the banks, the AXI4 and AXI4-Lite masters and the test
 controller with these insertion delays, or time the connections with the
-block's Liberty model, whose arcs include them. In run 9 the ``s_axi_rdata``
-registers on one clock leaf are clocked up to 1.597 ns after the clk mean at
-the slow corner, outside sign-off's window of 0.5 ns, so the Liberty arcs of
-those pins differ from the rest of the AXI4 port.
+block's Liberty model, whose arcs include them. In run 19, 22 of the 2,336 clk port
+registers are clocked more than 0.5 ns (sign-off's window) after the clk
+mean at the slow corner, up to 0.623 ns (``s_axi_rdata[66]``), so the
+Liberty arcs of those pins differ from the rest of their ports.
 
 With ``scan_mode`` high, two clock muxes at the roots put tck on the clk and
 lite_clk trees. ``scan_mode`` is static and may change only while no clock
@@ -259,22 +259,23 @@ IR drop budget
 Static drop may reach 2 % of the supply on each rail at 1.25 times the current
 of the peak workload, a full-rate read stream through all four decoders. The
 block's drop and the chip grid's drop up to the taps add, so the budget is
-shared between them. The block's share of run 9 is given below, measured by
+shared between them. The block's share of run 19 is given below, measured by
 sign-off at the typical corner (1.20 V) with the five taps as ideal sources,
-and scaled to 1.25 times the workload current.
+at the power of the workload's read stream, and scaled to 1.25 times that
+current.
 
 =====  ======================  ======================  ====================
 Rail   Block at the workload   Block at 1.25 times     Left to the chip
 =====  ======================  ======================  ====================
-VDD    2.83 mV (0.24 %)        3.54 mV (0.30 %)        20.46 mV (1.70 %)
-VSS    3.14 mV (0.26 %)        3.93 mV (0.33 %)        20.07 mV (1.67 %)
+VDD    3.62 mV (0.30 %)        4.53 mV (0.38 %)        19.47 mV (1.62 %)
+VSS    2.55 mV (0.21 %)        3.19 mV (0.27 %)        20.81 mV (1.73 %)
 =====  ======================  ======================  ====================
 
-The block draws 74.3 mW at the workload (run 9), which is about 62 mA on each
-rail at 1.20 V and 77 mA at 1.25 times the workload. The chip grid must hold
+The block draws 82.69 mW over the workload's read stream (run 19), which is
+about 68.9 mA on each rail at 1.20 V and 86.1 mA at 1.25 times the workload. The chip grid must hold
 its own drop to the figures in the last column at that current. The IR report
 (``ir_drop.rpt``) gives the block's figures, and ``current_density.rpt`` the
-grid's worst segments against the DC limit (run 9: 55.3 % at 1.25 times the
+grid's worst segments against the DC limit (run 19: 46.5 % at 1.25 times the
 workload, against 70 %).
 
 Bank connection
