@@ -997,6 +997,8 @@ IR drop and current density
 
 Static IR drop must stay within 2 % per rail at 1.25 times the current of the
 peak workload, which is a full-rate read stream through all four decoders.
+The power and the current are taken from the activity of test=workload
+between its figures stream_start_ns and stream_end_ns, the stream alone.
 Static drop scales with current, so the limit at the workload is
 2 % / 1.25 = 1.6 %, and that is the figure sign-off is held to. The limit
 applies to the block's own drop, from its five taps to the cell rails. The drop
@@ -1094,7 +1096,8 @@ and stuck bits. Its runs are listed below.
 Run                 Covers
 ==================  ==========================================================================
 test=workload       sustained read stream through all four decoders, one line per cycle
-                    (FIGURE read_lines, read_cycles), and the activity for power
+                    (FIGURE read_lines, read_cycles), and the activity for power over
+                    the stream (FIGURE stream_start_ns, stream_end_ns)
 test=program        page programming at the nominal profile, 40 cycles per line per engine
                     (FIGURE write_lines, write_cycles, and write_engines read from CONFIG)
 test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorrectable
