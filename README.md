@@ -338,7 +338,8 @@ It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
 29 minutes at be0ecad with `NUM_THREADS=6` beside other runs, and 28 minutes
 at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run, and 25
 minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route,
-and 25 minutes at c0b746c with `NUM_THREADS=4` beside a sign-off run.
+25 minutes at c0b746c with `NUM_THREADS=4` beside a sign-off run, and
+14 min 38 s at 263699a with `NUM_THREADS=3` beside a 12-thread flow run.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
@@ -354,7 +355,11 @@ took about ten hours in all, of which the first detailed route took
 route and 3 h 29 min for the first detailed route on 11 threads, then
 2 h 32 min for one ECO round, 8 min for the final stage and the GDS, and
 1 h 34 min for sign-off on 7 threads, about 9 h 45 min in all with the
-extraction, the filler cells, the checks and the views.
+extraction, the filler cells, the checks and the views. Run 19, on a faster
+machine with 12 threads, took 39 min to the end of global route, 57 min for
+the first detailed route, 31 min for one ECO round, 5 min for the final
+stage and the GDS and 41 min for sign-off: 3 h 9 min in all with the
+checks and the views.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
@@ -388,16 +393,18 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   to guides-tiles passes, which run on one worker around the guides of the
   nets with markers. At the channel mouths these are long nets, and each
   such pass took 23 to 84 minutes in run 18 (first route, both ECO routes)
-  and over three hours in the route trial, mostly without progress. The
-  first route took 3 h 29 min and the ECO round 2 h 32 min, so a whole
-  `make signoff` does not fit the 6 h 30 min of a release run.
+  and over three hours in the route trial, mostly without progress. In run
+  19 they took 3 to 12 minutes, and the whole `make signoff` with one ECO
+  round took 3 h 9 min; one with the default three rounds has not been run
+  on this machine, so whether a release run fits 6 h 30 min is not known.
 - The page buffer feeds both halves from the AXI4 slave's one write-beat
   register (`pb_din[h] = hw_data`), which stands beside the west SRAM
   column, so its 144 bits reach PB2 and PB3 over about 1,100 um. Two of
-  those pins are over the slew limit at run 18's sign-off, and the nets add
-  to the crowding at PB0's north-east mouth. A register for each half,
-  kept apart in synthesis, was written and reviewed but is not in the
-  design: nothing yet places the east copy at its column, the inputs would
+  those pins were over the slew limit at run 18's sign-off (none at run
+  19's, where three data pins of RQ2 are), and the nets add to the
+  crowding at PB0's north-east mouth. A register for each half, kept apart
+  in synthesis, was tried on a branch that was lost with its machine and is
+  not in the design: nothing yet places the east copy at its column, the inputs would
   still cross the channel, and the extra area moves ABC's mapped area
   across the library's wire-load step (54,464 to 91,793 synthesized cells,
   +2.4 % area after the floorplan's buffer removal).
