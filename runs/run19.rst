@@ -92,13 +92,15 @@ ECO round and final stage
    6_final         72 s
    6_final_gds    133 s
 
-The round met hold at the fast corner only by 7 ps and broke setup. Its
-hold repair put a delay cell (``hold30594``, ``sg13g2_dlygate4sd3_1``,
-0.731 ns at the slow corner) on the path from ``s_axi_rready`` to
-``s_axi_rdata[45]``, judged on the extraction from before the round, and
-the new wires then took the remaining slack: -0.161 ns at the slow corner
-on sign-off's extraction. One round was asked for, so no later round
-repaired it.
+The round met hold at the fast corner only by 7 ps and broke setup, from
++0.117 ns on its input's extraction to -0.161 ns on its own. The worst path
+runs from ``s_axi_rready`` to ``s_axi_rdata[45]`` through a delay cell
+(``hold30594``, ``sg13g2_dlygate4sd3_1``, 0.731 ns at the slow corner)
+that the global-route stage's hold repair had put there; it is already in
+the filled first route. Which of the round's changes (diodes, hold
+buffers, rerouted nets) took the slack on that path was not traced: a
+timing session on the two databases did not finish in the time left. One
+round was asked for, so no later round repaired it.
 
 The route of the round ended with ten times the first route's markers.
 As in runs 16 and 18, the router opened clock nets that it had not been

@@ -26,8 +26,9 @@ mends (see RTL freeze below), through one ECO round, the final stage, the
 filled GDS, the whole `signoff run signoff/nvmc.toml --record`, the
 project's checks and the views, in 3 h 9 min. It ended **SIGNOFF FAIL**
 with 22 checks passed. slack failed: setup -0.161 ns at the slow corner
-in func and mbist on two endpoints, behind a hold delay cell that the ECO
-round put on the path from `s_axi_rready` to `s_axi_rdata[45]`; hold is
+in func and mbist on two endpoints, on the path from `s_axi_rready` to
+`s_axi_rdata[45]` through a hold delay cell, after the ECO round's changes
+(+0.117 ns before it); hold is
 met in every mode and corner (+0.007 ns, func, fast). Open under the rows
 of `signoff/pending` are routing (112 shorts and 18 spacing items, at the
 north-west corner of PB3 and the south-west corner of PB2, beside the via
@@ -296,7 +297,7 @@ again at c0b746c, where every corner passed.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 18 at the end of the stage: setup +0.153 ns, hold +0.216 ns (slow) and +0.052 ns (fast), no pin over a slew, capacitance or fanout limit, after two repair rounds (the second met every slack: +0.011 ns, +0.206 / +0.049 ns); mbist setup +0.152 ns, shift hold +0.050 ns (fast) after their sessions. Earlier: run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12, 15 and 18, flow reports; met in runs 15 and 18 |
-| Timing after detailed route, every mode and corner | met | run 19, sign-off on the final database: setup -0.161 ns at the slow corner in func and mbist (2 of 16,958 endpoints, TNS -0.197 ns, behind an ECO hold delay cell), met elsewhere; hold met in every mode and corner, +0.007 ns (func, fast). Run 18: setup +0.099 ns, hold +0.041 ns | sign-off slack on run 19's final database; open |
+| Timing after detailed route, every mode and corner | met | run 19, sign-off on the final database: setup -0.161 ns at the slow corner in func and mbist (2 of 16,958 endpoints, TNS -0.197 ns, through a hold delay cell, -0.161 ns after the ECO round against +0.117 ns before it), met elsewhere; hold met in every mode and corner, +0.007 ns (func, fast). Run 18: setup +0.099 ns, hold +0.041 ns | sign-off slack on run 19's final database; open |
 | Slew, capacitance, fanout | Liberty and SDC limits | run 19's final database: 19 of 28 items pass; 3 data pins of RQ2 over the slew limit at the slow corner in each mode (g_rq[2] A_DIN[52] 0.963 ns against 0.5952 ns), 2 at typical, 1 at fast; capacitance and fanout pass | sign-off electrical on run 19's final database; open |
 | Antennas | none | run 19: 29 nets after its ECO round's 477 diodes (445 after the first detailed route). Run 18: 33 | sign-off antenna on run 19's final database; open |
 | Port-register clock arrivals (DR-8) | sign-off window | run 19, sign-off: 22 of 2,336 clk port registers over the 0.5 ns window at the slow corner in func and mbist (worst s_axi_rdata[66], 0.623 ns after the mean of 2.433 ns); 2 clock pins at 339.7 ps against the 150 ps slew limit at the typical corner; 22 of 27 clocks items pass | sign-off clocks on run 19's final database; open |
