@@ -57,14 +57,16 @@ pdngen
 # The core grid feeds every rail from each TopMetal1 strap through a stack
 # of vias from Metal1 to TopMetal1, 4.8 um wide, one every 7.56 um up the
 # strap. Where a strap stands just outside the east or west edge of an SRAM,
-# beside the edge that carries its pins, the nets that leave the channel
-# between two SRAMs pass between the macro and a column of stacks that closes
-# Metal2 to Metal5 every 7.56 um. In run 18's first route the VDD strap
-# 6.2 um east of PB0 held 57 of the 76 markers left after eleven passes
-# there, and the one 11.9 um west of PB2 held 15 (runs/run18.rst). The
-# stacks within corner_reach_x um outside such an edge and corner_reach_y um
-# of the pin edge's height are removed; their rails stay fed from the next
-# straps along them, which check_power_grid below confirms.
+# near one of its corners, the nets that turn round the corner pass between
+# the macro and a column of stacks that closes Metal2 to Metal5 every
+# 7.56 um. In run 18's first route the VDD strap 6.2 um east of PB0 held 57
+# of the 76 markers left after eleven passes, beside PB0's pin edge, and in
+# run 19's 164 of 169 markers after eight passes stood against the VDD
+# strap 12 um west of PB3, at its north corner, which carries no pins
+# (runs/run18.rst, runs/run19.rst). The stacks within corner_reach_x um
+# outside such an edge and corner_reach_y um of either corner's height are
+# removed; their rails stay fed from the next straps along them, which
+# check_power_grid below confirms.
 set corner_reach_x 30.0
 set corner_reach_y 40.0
 
@@ -80,14 +82,13 @@ proc remove_corner_stacks {reach_x reach_y} {
       [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMax] / double($dbu) + 2.0}]]
     set x1 [expr {[$box xMin] / double($dbu)}]
     set x2 [expr {[$box xMax] / double($dbu)}]
-    # Mirrored SRAMs carry their pins on the north edge, the others on the
-    # south edge (flow/floorplan.tcl)
-    set edge_y [expr {([$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]) / double($dbu)}]
-    if {$x1 > 50.0} {
-      lappend windows [list [expr {$x1 - $reach_x}] [expr {$edge_y - $reach_y}] $x1 [expr {$edge_y + $reach_y}]]
-    }
-    if {$x2 < $die_width - 50.0} {
-      lappend windows [list $x2 [expr {$edge_y - $reach_y}] [expr {$x2 + $reach_x}] [expr {$edge_y + $reach_y}]]
+    foreach edge_y [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] {
+      if {$x1 > 50.0} {
+        lappend windows [list [expr {$x1 - $reach_x}] [expr {$edge_y - $reach_y}] $x1 [expr {$edge_y + $reach_y}]]
+      }
+      if {$x2 < $die_width - 50.0} {
+        lappend windows [list $x2 [expr {$edge_y - $reach_y}] [expr {$x2 + $reach_x}] [expr {$edge_y + $reach_y}]]
+      }
     }
   }
   set removed 0
@@ -132,7 +133,7 @@ proc remove_corner_stacks {reach_x reach_y} {
       }
     }
   }
-  puts "corner stacks: [llength $windows] windows beside SRAM pin edges, $removed via and landing shapes removed"
+  puts "corner stacks: [llength $windows] windows beside SRAM corners, $removed via and landing shapes removed"
   if {[llength $windows] == 0 || $removed == 0} {
     error "corner stacks: nothing found to remove"
   }
