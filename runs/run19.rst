@@ -167,3 +167,32 @@ Not checked, and open
   the markers.
 - The third SRAM slew pin and the cause of RQ2's data-pin slew were not
   traced.
+
+Route trial: the stacks out at every SRAM corner
+------------------------------------------------
+
+Both of run 19's marker clusters stand at SRAM corners that carry no pins,
+where 85764b9 had kept the core grid's stacks. 0357989 removes them at
+every corner of an SRAM's east and west edges (18 windows, 936 via and
+landing shapes; ``check_power_grid`` found both rails connected, and the
+supply taps are unchanged). A trial build from run 19's floorplan ran the
+flow with it through the global-route stage (4 threads beside the run), and
+its ``6_1_grt.odb`` was then routed by ``flow/detail_route.tcl`` on 10
+threads in a scratch folder:
+
+.. code-block:: text
+
+   pass          0       1       2      3     4    5    6    7    8
+   trial    56,683  25,084  22,235  1,412   279   80    2    2    0
+   run 19   58,754  24,973  23,384  1,614   388  180  169  169  155
+
+The route ended with **no marker** after nine passes in 48 minutes (pass
+6, the first guides-tiles pass, took 12.5 minutes; pass 8 was a
+stubborn-tiles pass). After pass 5 the 80 markers stood at x 1,288 to
+1,376 um, y 501 to 539 um, below PB2's south-west corner, and the
+guides-tiles pass took them to 2. 466 nets were over the antenna ratio
+after the route (run 19: 445). The trial's global-route stage ended with
+setup at -0.154 ns after three repair rounds (run 19: +0.106 ns after two),
+and its ECO round, sign-off, IR drop and current density were not run, so
+the removal's cost to the grid is not measured. The change is on the main
+line for the next run.
