@@ -44,6 +44,13 @@ current density 46.5 % of the DC limit at 1.25 times. It is not a release
 run, since its ECO stage was cut to one round. The table below quotes run
 19 where it measured a figure and earlier runs elsewhere.
 
+Since run 19 the power grid also leaves out the core grid's via stacks at
+the SRAM corners without pins (0357989). A route trial with it after run
+19, from a global route of its own, ended with no router marker in 48
+minutes, where run 19's first route left 27 at those corners; its ECO
+round and sign-off, and the grid's IR drop and current density with it,
+are not yet measured (`runs/run19.rst`).
+
 Since run 9 the design and the flow were changed at the causes that run 9
 showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
 `runs/clock_tree.rst`):
