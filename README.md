@@ -347,7 +347,8 @@ It took 20 min 51 s at commit 2ab77b2 with the default 8 threads, and
 at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run, and 25
 minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route,
 25 minutes at c0b746c with `NUM_THREADS=4` beside a sign-off run, and
-14 min 38 s at 263699a with `NUM_THREADS=3` beside a 12-thread flow run.
+14 min 38 s at 263699a with `NUM_THREADS=3` beside a 12-thread flow run,
+and 10 min 51 s at a4f1805 with `NUM_THREADS=8` beside a 10-thread route.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
