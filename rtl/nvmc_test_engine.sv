@@ -319,7 +319,6 @@ module nvmc_test_engine
             phase_q     <= '0;
             line_q      <= '0;
             log_count_q <= '0;
-            log_kept_q  <= 1'b1;
             state_q     <= GRANT;
           end else begin
             answer_q <= run;
@@ -332,7 +331,9 @@ module nvmc_test_engine
             busy_q  <= 1'b0;
             state_q <= IDLE;
           end else if (test_grant) begin
-            state_q <= LOAD;
+            // memory BIST cannot run until this test ends: the log is kept
+            log_kept_q <= 1'b1;
+            state_q    <= LOAD;
           end
         end
 
