@@ -264,9 +264,11 @@ With the grant of the read before write in cycle 0 and pulse widths Wr and Ws,
 the read line and the masks are ready in cycle 4, the reset pulse is granted in
 cycle 5, the set pulse in cycle 5 + Wr and the verify read in cycle
 5 + Wr + Ws. The compare is made in cycle 9 + Wr + Ws, and the next line's read
-before write is granted in cycle 10 + Wr + Ws. With RETRY = 0x30 (no retries)
-and a line that fails in n codewords, the engine first writes the n queue
-entries, one per cycle, and the next read before write is granted in cycle
+before write is granted in cycle 10 + Wr + Ws. Each codeword that still fails
+takes one cycle after the compare cycle, whether it is written into the retry
+queue or recorded as a hard failure, and the next step follows the last of
+them. With no retries (RETRY = 0x30 or 0x00) and a line that fails in n
+codewords, the next read before write is therefore granted in cycle
 10 + Wr + Ws + n (1 to 4 cycles late).
 
 A pulse whose mask is empty keeps the command IDLE for its width, so the timing
@@ -314,9 +316,11 @@ Bits     Field
 63:62    zero
 =======  ==============================================================
 
-A line's failing codewords are written into the queue in codeword order, one
-per cycle from the cycle after the compare cycle, and the engine takes its next
-step only after the last write. The queue is drained first in, first out.
+A line's failing codewords are taken in codeword order, one per cycle from the
+cycle after the compare cycle. Each is written into the queue or, where its
+level is above RETRY[6:4], recorded as a hard failure, and the engine takes its
+next step only after the last of them. The queue is drained first in, first
+out.
 
 An engine with fewer than four free entries drains its queue until it is empty
 before it takes the next line, and it drains the queue when its share of the
