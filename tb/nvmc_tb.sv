@@ -2901,6 +2901,9 @@ module nvmc_tb;
     tap_forming();
     tap_scan_mode();
     tap_log_after_bist();
+    tap_log_behind_bist();
+    tap_log_behind_page(1'b0);
+    tap_log_behind_page(1'b1);
   endtask
 
   // every command of the RRAM test on the enabled banks, below `lines`,
@@ -3197,6 +3200,259 @@ module nvmc_tb;
     banks_clear_faults();
     for (int n = 0; n < 64; n++) expected_line[n] = '0;
     check_array(0, 64, "lines after the March C- with stuck cells");
+  endtask
+
+  // Faults of the RRAM tests behind memory BIST, on bank lines 0 to 3. Each
+  // case also holds faults on banks or lines outside its test, which must
+  // not be logged.
+  function automatic cell_fault_t stuck_cell(int bank, int line, int bit_index, logic value);
+    cell_fault_t fault;
+
+    fault.bank      = bank;
+    fault.line      = line;
+    fault.bit_index = bit_index;
+    fault.value     = value;
+    fault.pulses    = 0;
+    fault.level     = 0;
+    return fault;
+  endfunction
+
+  function automatic cell_fault_t weak_cell(int bank, int line, int bit_index, int pulses, int level);
+    cell_fault_t fault;
+
+    fault.bank      = bank;
+    fault.line      = line;
+    fault.bit_index = bit_index;
+    fault.value     = 1'b0;
+    fault.pulses    = pulses;
+    fault.level     = level;
+    return fault;
+  endfunction
+
+  function automatic fault_list_t faults_banks_023();
+    fault_list_t faults;
+
+    faults.push_back(stuck_cell(0, 3, 87, 1'b1));
+    faults.push_back(stuck_cell(2, 3, 12, 1'b1));
+    faults.push_back(stuck_cell(3, 3, 100, 1'b1));
+    faults.push_back(stuck_cell(3, 3, 20, 1'b0));
+    faults.push_back(weak_cell(3, 0, 150, 2, 0));
+    faults.push_back(stuck_cell(1, 2, 5, 1'b1));
+    faults.push_back(stuck_cell(0, 4, 9, 1'b1));
+    return faults;
+  endfunction
+
+  function automatic fault_list_t faults_bank_3();
+    fault_list_t faults;
+
+    faults.push_back(stuck_cell(3, 0, 46, 1'b1));
+    faults.push_back(stuck_cell(3, 1, 0, 1'b0));
+    faults.push_back(stuck_cell(3, 2, 175, 1'b1));
+    faults.push_back(stuck_cell(3, 2, 130, 1'b0));
+    faults.push_back(weak_cell(3, 3, 99, 2, 3));
+    faults.push_back(stuck_cell(0, 0, 46, 1'b1));
+    faults.push_back(stuck_cell(2, 3, 7, 1'b0));
+    return faults;
+  endfunction
+
+  // no faults, and bank lines 0 to 4 of every bank at 0
+  function automatic void clear_test_lines();
+    banks_clear_faults();
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < 5; l++) begin
+        bank_load(b, l, '0);
+      end
+    end
+    for (int n = 0; n < 20; n++) expected_line[n] = '0;
+  endfunction
+
+  function automatic void load_faults(fault_list_t faults);
+    clear_test_lines();
+    foreach (faults[i]) begin
+      if (faults[i].pulses == 0) begin
+        bank_stuck(faults[i].bank, faults[i].line, faults[i].bit_index, faults[i].value);
+      end else begin
+        bank_weak(faults[i].bank, faults[i].line, faults[i].bit_index, faults[i].pulses, faults[i].level);
+      end
+    end
+  endfunction
+
+  // First cycle of a command on bank lines below `lines` and last cycle of
+  // any other, -1 where there is none
+  function automatic void command_split(int lines, output longint test_first, output longint other_last);
+    test_first = -1;
+    other_last = -1;
+    foreach (pulse_log[i]) begin
+      if (pulse_log[i].line < lines) begin
+        if (test_first < 0 || pulse_log[i].cycle < test_first) test_first = pulse_log[i].cycle;
+      end else if (pulse_log[i].cycle > other_last) begin
+        other_last = pulse_log[i].cycle;
+      end
+    end
+    foreach (read_log[i]) begin
+      if (read_log[i].line < lines) begin
+        if (test_first < 0 || read_log[i].cycle < test_first) test_first = read_log[i].cycle;
+      end else if (read_log[i].cycle > other_last) begin
+        other_last = read_log[i].cycle;
+      end
+    end
+  endfunction
+
+  // Every index that the RRAM test wrote reads its entry in the order found,
+  // and the next index and the last read 0.
+  task automatic expect_log(input log_list_t expected, input string what);
+    logic [31:0] entry;
+
+    for (int i = 0; i <= expected.size(); i++) begin
+      log_read(i, entry);
+      if (i < expected.size() && entry !== expected[i]) begin
+        fail($sformatf("%s: log entry %0d reads 0x%08h, expected 0x%08h", what, i, entry, expected[i]));
+      end
+      if (i == expected.size() && entry !== 32'd0) begin
+        fail($sformatf("%s: log entry %0d, past the test's last, reads 0x%08h, expected 0", what, i, entry));
+      end
+    end
+    log_read(1023, entry);
+    if (entry !== 32'd0) fail($sformatf("%s: log entry 1023 reads 0x%08h, expected 0", what, entry));
+  endtask
+
+  // RRAM test result after memory BIST: both done, memory BIST passed, the
+  // RRAM test failed with the modelled entries
+  task automatic expect_both_done(input log_list_t expected, input string what);
+    logic [31:0] status;
+    logic [11:0] rtest_state;
+    logic [3:0]  state;
+
+    mbist_wait_done(40000, state, status);
+    if (state !== 4'b0110) fail($sformatf("%s: memory BIST state %b, expected done and pass", what, state));
+    rtest_wait_done(20000, status);
+    if (status[15:0] !== 16'h0016) begin
+      fail($sformatf("%s: TAP STATUS 0x%08h at the end, expected both tests done, memory BIST passed", what, status));
+    end
+    rtest_result(rtest_state);
+    if (rtest_state !== {8'(expected.size()), 4'b1010}) begin
+      fail($sformatf("%s: RTEST state 0x%03h, expected done and fail with %0d entries", what, rtest_state,
+                     expected.size()));
+    end
+    wait_test_active(1'b0, 2000, what);
+    $display("%s: %0d log entries expected, entry 0 0x%08h", what, expected.size(), expected[0]);
+    expect_log(expected, what);
+  endtask
+
+  // The RRAM test asked for about 4.7 us into memory BIST waits for its end,
+  // then runs and keeps its own log.
+  task automatic tap_log_behind_bist();
+    fault_list_t faults;
+    log_list_t   expected;
+    logic [31:0] status;
+    logic [11:0] rtest_state;
+    logic [3:0]  state;
+    longint      requested;
+    longint      test_first;
+    longint      other_last;
+    string       what;
+
+    what     = "RRAM test of banks 0, 2 and 3 behind memory BIST";
+    faults   = faults_banks_023();
+    expected = march_log(faults, 4'hD, 4);
+    load_faults(faults);
+    monitor_clear();
+
+    // memory BIST from an idle block
+    mbist_request(1'b1, state);
+    requested = cycle;
+    wait_test_active(1'b1, 400, what);
+    reg_check(REG_STATUS, 32'h5C, 32'hFFFF_FFFF, "STATUS as memory BIST is granted");
+
+    // RRAM test request, waiting
+    while (cycle - requested < 540) @(negedge clk);
+    rtest_request(rtest_word(1'b1, 0, 4'hD, 10), rtest_state);
+    tap_status(status);
+    if (status[15:0] !== 16'h0009) begin
+      fail($sformatf("%s: TAP STATUS 0x%08h after the request, expected both tests busy", what, status));
+    end
+
+    expect_both_done(expected, what);
+
+    // the march started only after the whole memory BIST
+    command_split(4, test_first, other_last);
+    if (other_last >= 0) fail($sformatf("%s: bank command at cycle %0d outside the test's lines", what, other_last));
+    if (test_first - requested < 10 * 512) begin
+      fail($sformatf("%s: first bank command %0d cycles after the memory BIST request, expected 5,120 or more",
+                     what, test_first - requested));
+    end
+    check_rtest_commands(4'hD, 4, 1'b0, what);
+    clear_test_lines();
+  endtask
+
+  // Both tests asked for while a page is programmed: memory BIST starts
+  // first when the page ends, and the RRAM test after it keeps its log.
+  task automatic tap_log_behind_page(input bit rtest_first);
+    fault_list_t faults;
+    log_list_t   expected;
+    logic [31:0] status;
+    logic [11:0] rtest_state;
+    logic [3:0]  state;
+    longint      free_cycle;
+    longint      test_first;
+    longint      other_last;
+    int          page;
+    string       what;
+
+    what     = rtest_first ? "RRAM test of bank 3 asked for before memory BIST during a page"
+                           : "RRAM test of bank 3 asked for after memory BIST during a page";
+    page     = rtest_first ? 7 : 6;
+    faults   = faults_bank_3();
+    expected = march_log(faults, 4'b1000, 4);
+    load_faults(faults);
+
+    // page with a quarter of its lines to change
+    plan_page(page, 32);
+    fill_half(int'(rtest_first));
+    monitor_clear();
+    program_expect(int'(rtest_first), page, OKAY);
+
+    // both requests while the page runs
+    if (rtest_first) begin
+      rtest_request(rtest_word(1'b1, 0, 4'b1000, 10), rtest_state);
+      mbist_request(1'b1, state);
+    end else begin
+      mbist_request(1'b1, state);
+      rtest_request(rtest_word(1'b1, 0, 4'b1000, 10), rtest_state);
+    end
+    reg_read(REG_STATUS, status);
+    if (status[4] !== 1'b0 || status[13] !== 1'b1) begin
+      fail($sformatf("%s: STATUS 0x%08h after both requests, expected the page active and no test", what, status));
+    end
+    tap_status(status);
+    if (status[15:0] !== 16'h0009) begin
+      fail($sformatf("%s: TAP STATUS 0x%08h after both requests, expected both tests busy", what, status));
+    end
+
+    wait_free(4 * nominal_page_cycles, free_cycle, what);
+    expect_both_done(expected, what);
+
+    // Memory BIST ran between the page's last command and the march's first.
+    command_split(4, test_first, other_last);
+    if (test_first < 0 || other_last < 0 || test_first - other_last < 10 * 512) begin
+      fail($sformatf("%s: last page command at cycle %0d, first test command at %0d, expected 5,120 cycles apart or more",
+                     what, other_last, test_first));
+    end
+    foreach (pulse_log[i]) begin
+      if (pulse_log[i].line < 4 && (pulse_log[i].bank != 3 || pulse_log[i].cmd == CMD_FORM)) begin
+        fail($sformatf("%s: pulse %0d on bank %0d line %0d", what, pulse_log[i].cmd, pulse_log[i].bank,
+                       pulse_log[i].line));
+        break;
+      end
+    end
+    foreach (read_log[i]) begin
+      if (read_log[i].line < 4 && read_log[i].bank != 3) begin
+        fail($sformatf("%s: read on bank %0d line %0d", what, read_log[i].bank, read_log[i].line));
+        break;
+      end
+    end
+    check_array(page * PAGE_LINES, PAGE_LINES, what);
+    clear_test_lines();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3552,7 +3808,7 @@ module nvmc_tb;
       "inflight":      watchdog_cycles = 80000;
       "crossing":      watchdog_cycles = 80000;
       "ownership":     watchdog_cycles = 120000;
-      "tap":           watchdog_cycles = 150000;
+      "tap":           watchdog_cycles = 180000;
       "tap_handshake": watchdog_cycles = 250000;
       default:         watchdog_cycles = 40000;
     endcase

@@ -422,4 +422,86 @@ package nvmc_tb_pkg;
     return address;
   endfunction
 
+  // ==========================================================================
+  // RRAM test log model
+  // ==========================================================================
+
+  // A cell fault as the bank model takes it: stuck at `value` when `pulses`
+  // is 0, else weak, switching after `pulses` pulses at ilim code `level` or
+  // above.
+  typedef struct {
+    int   bank;
+    int   line;
+    int   bit_index;
+    logic value;
+    int   pulses;
+    int   level;
+  } cell_fault_t;
+
+  typedef cell_fault_t fault_list_t [$];
+  typedef logic [31:0] log_list_t [$];
+
+  // default ilim code, which every slice of an RRAM test pulse carries
+  localparam int TEST_ILIM = 4;
+
+  function automatic logic [31:0] log_entry(int element, int bit_index, int bank, int line);
+    return {1'b1, 6'd0, 3'(element), 8'(bit_index), 2'(bank), 12'(line)};
+  endfunction
+
+  // Entries of a March C- over bank lines 0 to lines - 1 of the enabled
+  // banks, with every weak cell at 0 before the run and every cell not
+  // listed good. Elements: w0 up, (r0 w1) up, (r1 w0) up, (r0 w1) down,
+  // (r1 w0) down, r0 up.
+  function automatic log_list_t march_log(fault_list_t faults, logic [3:0] banks, int lines);
+    /* verilator no_inline_task */
+    log_list_t entries;
+    logic      cell_value [$];
+    int        taken [$];
+    int        line;
+    int        lowest;
+    logic      read_value;
+    int        write_value;
+
+    foreach (faults[i]) begin
+      cell_value.push_back((faults[i].pulses == 0) ? faults[i].value : 1'b0);
+      taken.push_back(0);
+    end
+
+    for (int element = 0; element < 6; element++) begin
+      read_value  = (element == 2 || element == 4);
+      write_value = (element == 5) ? -1 : (element % 2);
+      for (int k = 0; k < lines; k++) begin
+        line = (element == 3 || element == 4) ? lines - 1 - k : k;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (!banks[bank]) continue;
+
+          // read, logging the lowest failing bit
+          lowest = -1;
+          if (element > 0) begin
+            foreach (faults[i]) begin
+              if (faults[i].bank == bank && faults[i].line == line && cell_value[i] != read_value &&
+                  (lowest < 0 || faults[i].bit_index < lowest)) begin
+                lowest = faults[i].bit_index;
+              end
+            end
+          end
+          if (lowest >= 0) entries.push_back(log_entry(element, lowest, bank, line));
+
+          // write; a pulse on a cell already at its target does not count
+          if (write_value < 0) continue;
+          foreach (faults[i]) begin
+            if (faults[i].bank != bank || faults[i].line != line || faults[i].pulses == 0) continue;
+            if (cell_value[i] == 1'(write_value) || TEST_ILIM < faults[i].level) continue;
+            taken[i]++;
+            if (taken[i] >= faults[i].pulses) begin
+              cell_value[i] = 1'(write_value);
+              taken[i]      = 0;
+            end
+          end
+        end
+      end
+    end
+    return entries;
+  endfunction
+
 endpackage
