@@ -1127,7 +1127,8 @@ test=reset_lite     ``lite_rst_n`` in mid-traffic, settings back to defaults, th
 test=tap            every instruction, BIST and RRAM test with the idle rule during traffic,
                     the run rules and BISTADDR, PROGRAM refused while a test runs, abort by
                     ``trst_n`` and an access in the first cycle after it, the collar enable
-                    rule, and the log reading 0 once memory BIST has been granted
+                    rule, the log reading 0 once memory BIST has been granted, and the
+                    log of an RRAM test that waited behind memory BIST or a page
 test=regs           reset value and access of every register, write strobes, unmapped and
                     read-only addresses, interrupt enable and clear
 test=tap_handshake  ``rst_n`` during a test and while a request waits, over tck phases,
