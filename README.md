@@ -478,6 +478,16 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   reads only together with done, and done is 0 after an abort; 16 holds the
   decoders' clock gate open, so their stage registers load again from the
   transport register, which changes only with a valid line.
+- The bench's runs use the two-engine build. The four-engine build has no
+  target in the Makefile or the sign-off settings; its twelve runs were run
+  by hand once, at 98df047, and passed. The bench is at its limit of twelve
+  runs, so new cases join existing runs (`test=tap` is the longest, at about
+  126,000 cycles). LOGREAD always leaves 13 tck cycles between Update-DR and
+  Capture-DR, so the 8-cycle minimum is not tested at its limit. The
+  expected log entries come from the bench's own March C- model, which
+  takes elements 1 and 2 upward and 3 and 4 downward, solid patterns and
+  one pulse a write at the default codes, because the interface document
+  does not give these.
 - The random-start runs use their own models of the clock gate and clock
   multiplexer (`tb/nvmc_kit_cells.sv`), since the kit's Verilog leaves
   Verilator's timing-check nets undriven.
