@@ -47,6 +47,8 @@ Run  Stage reached       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area 
      one ECO round
 19   sign-off (GDS)      -0.161     -0.197     0.007      0         130    1,112,900   359dbbe
      one ECO round
+20   sign-off (GDS)      -0.144     -0.156     0.034      0         81     1,097,638   98df047,
+     two ECO rounds                                                                     5eabaf5
 ===  ==================  =========  =========  =========  ========  =====  ==========  =============
 
 Run 1 is described in global_placement.rst, runs 2 to 4 in
@@ -158,3 +160,9 @@ Run 19 is ``make NUM_THREADS=12 ECO_ROUNDS=1 signoff`` from an empty build
 folder at 359dbbe, the first layout of the RTL after its four mends, in one
 session of 3 h 9 min, described in run19.rst. Its columns hold what run
 18's hold; hold is func mode's at the fast corner.
+
+Run 20 is ``make NUM_THREADS=12 signoff`` from an empty build folder at
+98df047, the layout of the test-log mend, described in run20.rst. Its ECO
+stage was ended after the second of three rounds, and the final stage, the
+GDS and sign-off ran at 5eabaf5, which changed no input of a layout stage.
+Its columns hold what run 19's hold.
