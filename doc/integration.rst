@@ -19,11 +19,11 @@ specification. The block is built with two write engines, each serving two
 banks, and programs a page in 10,240 cycles at the nominal pulse profile.
 Software reads the engine count from the CONFIG register (0x048).
 
-Every figure in these notes names the run it comes from. Run 19 is the
+Every figure in these notes names the run it comes from. Run 20 is the
 latest complete sign-off run, and it is not signed off. Its sign-off run
-ended with setup at −0.161 ns at the slow corner on two endpoints, hold met
-in every mode and corner, routing markers at two SRAM corners, and open
-antenna, DRC, LVS, clock and slew items. The views of run 19 therefore
+ended with setup at −0.144 ns at the slow corner on two endpoints, hold met
+in every mode and corner, routing markers at the north-west corners of PB3 and PB2, and
+open antenna, DRC, LVS, clock and capacitance items. The views of run 20 therefore
 serve floorplanning, grid planning and trial timing at the chip level, but
 not tape-out. The timing figures, the clock latencies and the cell counts
 change with each run. The outline, the pins, the keep-out and the supply
@@ -113,22 +113,22 @@ clk and lite_clk may be stopped together, both low, while the block is idle
 empty) and no test is requested. They may be restarted with no reset.
 
 The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The mean arrivals of run 19 are listed
+registers, not from the clock pin. The mean arrivals of run 20 are listed
 below (sign-off, func mode).
 
 =========  =========  ============  =========
 Clock      Slow (ns)  Typical (ns)  Fast (ns)
 =========  =========  ============  =========
-clk        2.433      1.565         1.082
-lite_clk   2.763      1.727         1.174
-tck        2.734      1.714         1.169
+clk        2.556      1.642         1.135
+lite_clk   2.906      1.817         1.235
+tck        2.750      1.722         1.171
 =========  =========  ============  =========
 
 The chip must clock the banks, the AXI4 and AXI4-Lite masters and the test
 controller with these insertion delays, or time the connections with the
-block's Liberty model, whose arcs include them. In run 19, 22 of the 2,336 clk port
+block's Liberty model, whose arcs include them. In run 20, 13 of the 2,337 clk port
 registers are clocked more than 0.5 ns (sign-off's window) after the clk
-mean at the slow corner, up to 0.623 ns (``s_axi_rdata[66]``), so the
+mean at the slow corner, up to 0.650 ns (``s_axi_rdata[44]``), so the
 Liberty arcs of those pins differ from the rest of their ports.
 
 With ``scan_mode`` high, two clock muxes at the roots put tck on the clk and
@@ -259,7 +259,7 @@ IR drop budget
 Static drop may reach 2 % of the supply on each rail at 1.25 times the current
 of the peak workload, a full-rate read stream through all four decoders. The
 block's drop and the chip grid's drop up to the taps add, so the budget is
-shared between them. The block's share of run 19 is given below, measured by
+shared between them. The block's share of run 20 is given below, measured by
 sign-off at the typical corner (1.20 V) with the five taps as ideal sources,
 at the power of the workload's read stream, and scaled to 1.25 times that
 current.
@@ -267,15 +267,15 @@ current.
 =====  ======================  ======================  ====================
 Rail   Block at the workload   Block at 1.25 times     Left to the chip
 =====  ======================  ======================  ====================
-VDD    3.62 mV (0.30 %)        4.53 mV (0.38 %)        19.47 mV (1.62 %)
-VSS    2.55 mV (0.21 %)        3.19 mV (0.27 %)        20.81 mV (1.73 %)
+VDD    3.94 mV (0.33 %)        4.93 mV (0.41 %)        19.07 mV (1.59 %)
+VSS    2.45 mV (0.20 %)        3.06 mV (0.26 %)        20.94 mV (1.74 %)
 =====  ======================  ======================  ====================
 
-The block draws 82.69 mW over the workload's read stream (run 19), which is
-about 68.9 mA on each rail at 1.20 V and 86.1 mA at 1.25 times the workload. The chip grid must hold
+The block draws 76.56 mW over the workload's read stream (run 20), which is
+about 63.8 mA on each rail at 1.20 V and 79.7 mA at 1.25 times the workload. The chip grid must hold
 its own drop to the figures in the last column at that current. The IR report
 (``ir_drop.rpt``) gives the block's figures, and ``current_density.rpt`` the
-grid's worst segments against the DC limit (run 19: 46.5 % at 1.25 times the
+grid's worst segments against the DC limit (run 20: 43.6 % at 1.25 times the
 workload, against 70 %).
 
 Bank connection

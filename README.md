@@ -10,46 +10,46 @@ an IEEE 1149.1 TAP. Settings and the PROGRAM command are reached through an
 AXI4-Lite register file at half the core clock. The specification is in
 `doc/` (start at `doc/specification.rst`).
 
-<img src="runs/nvmc_run19.png" width="320" alt="nvmc final layout of run 19">
+<img src="runs/nvmc_run20.png" width="320" alt="nvmc final layout of run 20">
 
-Run 19's final database, the one that its sign-off run judged
+Run 20's final database, the one that its sign-off run judged
 (`flow/picture.py` on `6_final.def`): eight SRAMs in columns east and
 west of the central spine, the fuse keep-out at the north-east corner, bank
 pins on the south and north edges.
 
 ## Status
 
-The block is **not signed off**. The last complete sign-off run is run 19
-(`runs/run19.rst`): `make NUM_THREADS=12 ECO_ROUNDS=1 signoff` from an
-empty build folder at 359dbbe, the first layout of the RTL after its four
-mends (see RTL freeze below), through one ECO round, the final stage, the
-filled GDS, the whole `signoff run signoff/nvmc.toml --record`, the
-project's checks and the views, in 3 h 9 min. It ended **SIGNOFF FAIL**
-with 22 checks passed. slack failed: setup -0.161 ns at the slow corner
-in func and mbist on two endpoints, on the path from `s_axi_rready` to
-`s_axi_rdata[45]` through a hold delay cell, after the ECO round's changes
-(+0.117 ns before it); hold is
-met in every mode and corner (+0.007 ns, func, fast). Open under the rows
-of `signoff/pending` are routing (112 shorts and 18 spacing items, at the
-north-west corner of PB3 and the south-west corner of PB2, beside the via
-stacks of the core grid's VDD strap 12 um west of the east SRAM column),
-antenna (29 nets), drc (13 spacing and width items at the same corners),
-lvs (9 shorts, two of them to a supply), clocks (22 clk port registers up
-to 0.623 ns after the mean, window 0.5 ns, and two clock pins over the
-slew limit at the typical corner) and electrical (three data pins of RQ2
-over their slew limit). bench, coverage, mutants, equiv, rtl, gatesim,
-crossings, power, ir and the grid pass; power is 82.69 mW over the
-workload's read stream, static IR drop 0.30 % (VDD) and 0.21 % (VSS), and
-current density 46.5 % of the DC limit at 1.25 times. It is not a release
-run, since its ECO stage was cut to one round. The table below quotes run
-19 where it measured a figure and earlier runs elsewhere.
+The block is **not signed off**. The last complete sign-off run is run 20
+(`runs/run20.rst`): `make NUM_THREADS=12 signoff` from an empty build
+folder at 98df047, the layout of the RTL with the RRAM test log kept from
+the test's grant. Its ECO stage was ended after the second of its three
+rounds, to fit the working day, and the final stage, the filled GDS, the
+whole `signoff run signoff/nvmc.toml --record`, the project's checks and
+the views then ran at 5eabaf5, which adds the bench's test-log cases and
+changes no input of a layout stage. Sign-off ended **SIGNOFF OPEN** with 22
+checks passed and every failure under a row of `signoff/pending`:
 
-Since run 19 the power grid also leaves out the core grid's via stacks at
-the SRAM corners without pins (0357989). A route trial with it after run
-19, from a global route of its own, ended with no router marker in 48
-minutes, where run 19's first route left 27 at those corners; its ECO
-round and sign-off, and the grid's IR drop and current density with it,
-are not yet measured (`runs/run19.rst`).
+- slack: setup -0.144 ns at the slow corner in func and mbist on two
+  endpoints (`s_axi_araddr[20]` to `ln_valid`); hold is met in every mode
+  and corner (+0.034 ns).
+- routing, drc and lvs: 81 checker items, 15 DRC items and 12 LVS shorts,
+  at the north-west corners of PB3 (70 items) and PB2 (10).
+- antenna: 8 nets after two ECO rounds.
+- clocks: 13 of 2,337 clk port registers up to 0.650 ns after the mean at
+  the slow corner (window 0.5 ns).
+- electrical: one port buffer's load at 301.7 fF against 300 fF.
+
+bench (the test-log cases included), coverage, mutants, equiv, rtl,
+gatesim, crossings, structure, power, ir and the grid pass. Power is
+76.56 mW over the workload's read stream, static IR drop 0.33 % (VDD) and
+0.20 % (VSS), and current density 43.6 % of the DC limit at 1.25 times,
+the first grid figures with the core grid's via stacks out at every SRAM
+corner (0357989). It is not a release run, since its third ECO round did
+not run. In both ECO rounds the router opened clock nets that it had not
+been asked to route (85 and 78), and each round ended with more markers
+than its own route had left; the second round took setup from -0.014 to
+-0.141 ns though it changed no cell on a clock net. The table below quotes
+run 20 where it measured a figure and earlier runs elsewhere.
 
 Since run 9 the design and the flow were changed at the causes that run 9
 showed (`runs/run9.rst`, `runs/run9_eco_trace.rst`, `runs/routing_trials.rst`,
@@ -285,18 +285,21 @@ checks on its views quoted above were run again at 1813fec. Run 17 used
 c9cd194 up to placement and d6ccb3c from the clock tree on, and did not
 finish the global-route stage. Run 18 used 405e48d throughout, its sign-off configuration and the
 project's checks included; its timing models and their check were built
-again at c0b746c, where every corner passed.
+again at c0b746c, where every corner passed. Run 19 used 359dbbe
+throughout. Run 20 used 98df047 through its ECO stage, and 5eabaf5 for
+the final stage, the GDS, sign-off (the bench included), the project's
+checks and the views.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read throughput | 1 line per cycle | 2,048 lines in 2,047 cycles | bench test=workload |
 | AXI4 read latency | 10 cycles | 9 cycles | bench test=latency_ecc |
 | Write rate | 40 cycles per line and engine | 10,238 cycles x 2 engines / 512 lines = 39.99 | bench test=program |
-| Bench runs | all pass | 17 of 17 bench items, twelve runs (7.6 s together) | sign-off design and bench at 359dbbe, and sign-off on run 19's final database |
-| Coverage | 90 % of lines and branches | lines 98.60 %, branches 95.96 %, no exclusion | sign-off coverage at 359dbbe |
-| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 27 of 30, 18 of 20 (survivors 4, 9, 16, 96, 101; see the known weaknesses) | sign-off mutants at 359dbbe |
-| Equivalence, RTL match, gate simulation | pass | run 19's final database: equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6 (compared with `scan_en` low; the scan outputs not compared) | sign-off on run 19's final database |
-| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 19's final database |
+| Bench runs | all pass | 17 of 17 bench items, twelve runs, the test-log cases of `test=tap` among them | sign-off on run 20's final database (bench at 5eabaf5) |
+| Coverage | 90 % of lines and branches | lines 98.60 % (1,622 of 1,645), branches 95.96 % (689 of 718), no exclusion | sign-off coverage on run 20 (5eabaf5) |
+| Mutants caught | 85 % of 30, 70 % of 20 in control logic | 27 of 30, 18 of 20 (survivors 4, 9, 16, 96, 101; see the known weaknesses) | sign-off mutants on run 20 (5eabaf5) |
+| Equivalence, RTL match, gate simulation | pass | run 20's final database: equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6 (compared with `scan_en` low; the scan outputs not compared) | sign-off on run 20's final database |
+| Netlist structure and crossings | clean | structure 7 of 7, crossings 9 of 9 | sign-off on run 20's final database |
 | Placed cells | about 31,000 planned, 62,000 ceiling | 61,696 logic cells, 1,389 ties and 808 diodes after the ECO stage (60,140 logic cells after global route; 2,326 port buffers before placement and 1,334 more in the ECO stage) | run 9, flow report |
 | Die | from 52 % utilization | 2,181.60 x 1,818.18 um | every run since 5 |
 | Placed timing, slow corner | WNS no worse than -0.43 ns | +0.212 ns, TNS 0 (run 11, routability-driven placement and setup repair); +0.260 ns (run 10); -1.603 ns (run 9) | runs 9 to 11, flow report |
@@ -304,20 +307,20 @@ again at c0b746c, where every corner passed.
 | Projected utilization (floorplan check) | 52 % within 3 points | 57.0 % with the tree and repair allowance on the routability-driven placement (55.6 % on run 9's), a listed known miss | CI at be0ecad and run 9; open |
 | Timing after the tree, func | met | setup +0.073 ns (slow), hold +0.069 ns (fast) in func and mbist; shift hold -0.084 ns (fast); port registers inside their windows in every mode (clk worst -0.239 ns from the mean at the slow corner, window 0.5 ns); SRAM clocks -0.409 to -0.087 ns from the clk mean | run 11, flow reports (`make cts-reports`); shift hold open |
 | Timing at global route | met | run 18 at the end of the stage: setup +0.153 ns, hold +0.216 ns (slow) and +0.052 ns (fast), no pin over a slew, capacitance or fanout limit, after two repair rounds (the second met every slack: +0.011 ns, +0.206 / +0.049 ns); mbist setup +0.152 ns, shift hold +0.050 ns (fast) after their sessions. Earlier: run 15 at the end of the stage (the route that detailed routing follows): setup +0.113 ns, hold +0.218 ns (slow) and +0.051 ns (fast); mbist setup +0.173 ns and shift hold +0.050 ns (fast) after their sessions. Run 12 at the end of the stage (after the antenna session's fresh route): setup -0.375 ns (TNS -1.75 ns), hold +0.204 ns (slow) and +0.050 ns (fast); its second repair round had met every slack (setup +0.152 ns, hold +0.217 / +0.051 ns) before that route; shift hold +0.047 ns (fast) after the shift session. Run 11 before repair: setup -4.296 ns, hold -0.163 ns (slow); after the first repair round setup -0.206 ns (TNS -0.40 ns), hold +0.164 ns (slow) and -0.028 ns (fast); the stage then stopped in the antenna repair (GRT-0183). Run 9: setup -0.580 ns, hold -0.232 ns after repair; -1.332 ns and -0.087 ns after the first detailed route (extracted) | runs 9, 11, 12, 15 and 18, flow reports; met in runs 15 and 18 |
-| Timing after detailed route, every mode and corner | met | run 19, sign-off on the final database: setup -0.161 ns at the slow corner in func and mbist (2 of 16,958 endpoints, TNS -0.197 ns, through a hold delay cell, -0.161 ns after the ECO round against +0.117 ns before it), met elsewhere; hold met in every mode and corner, +0.007 ns (func, fast). Run 18: setup +0.099 ns, hold +0.041 ns | sign-off slack on run 19's final database; open |
-| Slew, capacitance, fanout | Liberty and SDC limits | run 19's final database: 19 of 28 items pass; 3 data pins of RQ2 over the slew limit at the slow corner in each mode (g_rq[2] A_DIN[52] 0.963 ns against 0.5952 ns), 2 at typical, 1 at fast; capacitance and fanout pass | sign-off electrical on run 19's final database; open |
-| Antennas | none | run 19: 29 nets after its ECO round's 477 diodes (445 after the first detailed route). Run 18: 33 | sign-off antenna on run 19's final database; open |
-| Port-register clock arrivals (DR-8) | sign-off window | run 19, sign-off: 22 of 2,336 clk port registers over the 0.5 ns window at the slow corner in func and mbist (worst s_axi_rdata[66], 0.623 ns after the mean of 2.433 ns); 2 clock pins at 339.7 ps against the 150 ps slew limit at the typical corner; 22 of 27 clocks items pass | sign-off clocks on run 19's final database; open |
-| Power at the workload | none | 82.69 mW over the workload's read stream (run 19, 591.3 to 18,389.9 ns); run 18: 83.07 mW over the whole run | sign-off power on run 19's final database |
+| Timing after detailed route, every mode and corner | met | run 20, sign-off on the final database: setup -0.144 ns at the slow corner in func and mbist (2 of 16,958 endpoints, 0.156 ns in all, `s_axi_araddr[20]` to `ln_valid`; -0.014 ns after ECO round 1, -0.141 ns after round 2), met elsewhere; hold met in every mode and corner, +0.034 ns. Run 19: setup -0.161 ns, hold +0.007 ns | sign-off slack on run 20's final database; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | run 20's final database: 25 of 28 items pass; one port buffer (place25516/X) at 301.7 fF against 300 fF at the slow corner in each mode; slew and fanout pass. Run 19: RQ2 data pins over the slew limit | sign-off electrical on run 20's final database; open |
+| Antennas | none | run 20: 8 nets after two ECO rounds (444 after the first detailed route, 38 after round 1). Run 19: 29 after one round | sign-off antenna on run 20's final database; open |
+| Port-register clock arrivals (DR-8) | sign-off window | run 20, sign-off: 13 of 2,337 clk port registers over the 0.5 ns window at the slow corner in func and mbist (worst s_axi_rdata[44], 0.650 ns after the mean of 2.556 ns); clock slew passes (65.1 ps at typical); 25 of 27 clocks items pass | sign-off clocks on run 20's final database; open |
+| Power at the workload | none | 76.56 mW over the workload's read stream (run 20, 591.3 to 18,389.9 ns); run 19: 82.69 mW | sign-off power on run 20's final database |
 | Global route | no overflow | 0 overflows after 16 extra iterations, 7.84 m of wire, Metal2 to Metal5 (run 11, before repair); 7.97 m after the antenna repair, no overflow (run 12); 7.16 m (run 9) | runs 9, 11 and 12 |
-| Detailed route | no marker | run 19: first route 27 markers after 13 passes in 57 min (26 at PB3's north-west corner); the ECO round's routes ended at 274 (its router opened 67 clock nets, routed again). Run 18: first route 1 marker in 3 h 29 min, ECO round 81 | runs 18 and 19; open |
-| Decap | 8 % of cell area, every 100 um square | spread decap 8.92 % on run 19's final database, 266 of 266 squares; row decap reported apart | run 19, scripts/check_decap.tcl |
-| Spare cells | 1.5 % of instances, within 100 um | 2.60 % of 61,552 instances (229 groups), farthest row point 81.5 um | run 19's final database, scripts/check_spares.tcl |
-| Density | kit's global and 800 um window rules | run 19's GDS: every density and fill item passes | sign-off drc on run 19's GDS |
-| Static IR drop | 1.6 % at the workload (2 % at 1.25 x) | at the read stream's 82.69 mW: VDD 3.62 mV (0.302 %), VSS 2.55 mV (0.213 %); 0.377 % and 0.266 % at 1.25 x (sign-off ir passes) | sign-off on run 19's final database |
-| Current density | 70 % of the DC limit at 1.25 x | run 19: 46.5 % worst (VDD Metal1 0.26 um wide), 2,405,612 segments of 2 nets, at the read stream's current. Run 18: 40.5 % over the whole run | scripts/check_current_density.py on run 19's IR files |
-| Routing checker | no marker | run 19: 112 shorts and 18 spacing items, 4 of 12 items pass; 85 at PB3's north-west corner and 40 at PB2's south-west corner. Run 18: 21 shorts and 1 spacing item | sign-off routing on run 19's final database; open |
-| DRC, LVS on the filled GDS | clean | run 19: DRC 3 of 7 items pass (M2.b 8, M3.b 1, M4.b 3, M5.a 1, at the routing markers; every density and fill item passes); LVS 11 of 12, 9 shorts, two of them to a supply | sign-off drc and lvs on run 19's GDS; open |
+| Detailed route | no marker | run 20: first route 36 markers after 13 passes in 84 min (33 at PB3's north-west corner); the ECO rounds' routes ended at 478 and 200 (their router opened 85 and 78 clock nets, routed again). Run 19: first route 27 markers, ECO round 274 | runs 19 and 20; open |
+| Decap | 8 % of cell area, every 100 um square | spread decap 9.03 % on run 20's final database, 266 of 266 squares; row decap reported apart | run 20, scripts/check_decap.tcl |
+| Spare cells | 1.5 % of instances, within 100 um | 2.61 % of 61,486 instances (229 groups), farthest row point 80.3 um | run 20's final database, scripts/check_spares.tcl |
+| Density | kit's global and 800 um window rules | run 20's GDS: every density and fill item passes | sign-off drc on run 20's GDS |
+| Static IR drop | 1.6 % at the workload (2 % at 1.25 x) | at the read stream's 76.56 mW: VDD 3.94 mV (0.329 %), VSS 2.45 mV (0.205 %); 0.41 % and 0.26 % at 1.25 x (sign-off ir passes), with the via stacks out at every SRAM corner | sign-off on run 20's final database |
+| Current density | 70 % of the DC limit at 1.25 x | run 20: 43.6 % worst (VDD Metal1 0.26 um wide), 2,407,222 segments of 2 nets, at the read stream's current. Run 19: 46.5 % | scripts/check_current_density.py on run 20's IR files |
+| Routing checker | no marker | run 20: 81 items (64 shorts, 17 spacing) and 40 shorts between nets, 4 of 13 items pass; 70 at PB3's north-west corner and 10 at PB2's north-west corner. Run 19: 130 items | sign-off routing on run 20's final database; open |
+| DRC, LVS on the filled GDS | clean | run 20: DRC 3 of 7 items pass (M2.b 8, M4.b 5, M4.e 1, V4.b 1, at the routing markers; every density and fill item passes); LVS 11 of 12, 12 shorts, among them VDD and VSS to a signal net | sign-off drc and lvs on run 20's GDS; open |
 
 ## Build and test
 
@@ -348,7 +351,8 @@ at d6ccb3c with `NUM_THREADS=4` beside an 11-thread flow run, and 25
 minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route,
 25 minutes at c0b746c with `NUM_THREADS=4` beside a sign-off run, and
 14 min 38 s at 263699a with `NUM_THREADS=3` beside a 12-thread flow run,
-and 10 min 51 s at a4f1805 with `NUM_THREADS=8` beside a 10-thread route.
+and 10 min 51 s at a4f1805 with `NUM_THREADS=8` beside a 10-thread route,
+and 18 min 20 s at 5eabaf5 with `NUM_THREADS=3` beside a 12-thread route.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
@@ -368,7 +372,11 @@ extraction, the filler cells, the checks and the views. Run 19, on a faster
 machine with 12 threads, took 39 min to the end of global route, 57 min for
 the first detailed route, 31 min for one ECO round, 5 min for the final
 stage and the GDS and 41 min for sign-off: 3 h 9 min in all with the
-checks and the views.
+checks and the views. Run 20, with 12 threads, took 36 min to the end of
+global route, 84 min for the first detailed route, 52 and 32 min for two
+ECO rounds, 4 min for the final stage and the GDS and 41 min for sign-off;
+with its third ECO round stopped, it ended 4 h 28 min after its start, so
+whether a release run with three rounds fits 6 h 30 min is still open.
 
 Other targets: `make place` (flow through placement), `make model` (Murphi
 models and the reference model's tests), `make checks` (the project's own
@@ -398,6 +406,10 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   north-east mouth, where the guides fill Metal3 to about 85 % of its
   tracks (`runs/run18.rst`). A global-route region adjustment there made
   the router report more resources than the layers have, and was dropped.
+  With the stacks out at every SRAM corner (0357989), run 20's first route
+  still left 33 of its 36 markers at PB3's north-west corner, shorts
+  between signal nets on Metal2 to Metal5 where the cells fill no more of
+  the rows than in the spine; what closes that corner was not traced.
 - Once a pass after the third ends under 100 markers, the router switches
   to guides-tiles passes, which run on one worker around the guides of the
   nets with markers. At the channel mouths these are long nets, and each
@@ -441,7 +453,13 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   `s_axi_rdata[24]`, 0.610 ns); not traced.
 - Run 18's ECO router opened 70 nets that the round had not asked it to
   route, 69 of them clock nets, and the round routed them again, so the
-  tree's wires after the round are not those that the tree stage judged.
+  tree's wires after the round are not those that the tree stage judged. Run
+  20's two rounds opened 85 and 78 clock nets, and its second round took
+  setup from -0.014 to -0.141 ns while it changed no cell on a clock net.
+  A full route over the last round's wires (the first route's thirteen
+  passes) was tried on run 19's ECO database: 274 markers became 90 in nine
+  passes, and the first guides-tiles pass then ran over 17 minutes on one
+  worker and was stopped (`runs/run20.rst`).
 - The earlier ECO stages made timing worse. Run 15's first round went from setup
   +0.042 ns to -2.074 ns: with `buf_1` and `buf_2` barred, its electrical
   repair took `dlygate4sd3_1` as a fanout buffer, judged without wire
