@@ -153,6 +153,25 @@ passed, every failure under a row of ``signoff/pending``.
    OPEN  electrical   25 of 28   place25516/X 301.7 fF against 300 fF (slow, each mode)
    PASS  bench, equiv, rtl, gatesim, coverage, mutants, crossings, structure, power, ir, grid, ...
 
+The worst setup path starts at ``s_axi_araddr[20]`` (4.0 ns of input delay
+after the port registers' mean) and reaches ``ln_valid`` through
+``_90358_``, an ``sg13g2_nand4_1`` that drives 72 fF with 1.34 ns of slew
+and takes 1.43 ns of the path:
+
+.. code-block:: text
+
+   Fanout  Cap (fF)  Slew   Delay   Time
+        1   30.8675  0.8584  0.7824  7.6416 ^ _90356_/Y (sg13g2_nor4_1)
+        2   72.0331  1.3369  1.4269  9.0685 v _90358_/Y (sg13g2_nand4_1)
+        2   25.3226  0.4334  0.6160  9.6845 ^ _90360_/Y (sg13g2_nand2_1)
+                                   -0.1438  slack (VIOLATED)
+
+The kit has no larger NAND4, and the ECO rounds repair setup by sizing
+only, with buffering barred (run 14's and 15's fanout buffers judged
+without wire had broken timing), so no round could mend this gate's load.
+The path was not in the ECO rounds' reports in this form, and which
+round's route lengthened its net was not traced.
+
 The bench (17 of 17 items, twelve runs, the new test-log cases in
 ``test=tap`` among them) passed on the RTL and ``gatesim`` ran the twelve
 runs on both netlists (24 of 24). ``equiv`` passed 6 of 6 and ``rtl`` 6 of
