@@ -169,8 +169,8 @@ and takes 1.43 ns of the path:
 The kit has no larger NAND4, and the ECO rounds repair setup by sizing
 only, with buffering barred (run 14's and 15's fanout buffers judged
 without wire had broken timing), so no round could mend this gate's load.
-The path was not in the ECO rounds' reports in this form, and which
-round's route lengthened its net was not traced.
+The ECO rounds' path reports were not read for it, and which round's
+route lengthened its net was not traced.
 
 The bench (17 of 17 items, twelve runs, the new test-log cases in
 ``test=tap`` among them) passed on the RTL and ``gatesim`` ran the twelve
