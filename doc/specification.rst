@@ -1108,8 +1108,9 @@ test=latency_ecc    first beat in cycle 9, one and two errors corrected, uncorre
                     codewords, counters, WRAP bursts, DECERR and SLVERR cases, zero data
                     on error beats right behind a line read for another ID
 test=retry          weak bits, retries, queue escalation, hard failure, a queue holding
-                    253 entries when a line fails in all four codewords, and a queued page
-                    held back until a draining engine has finished the page before it
+                    253 entries when a line fails in all four codewords, drained to empty
+                    before the next line is read, and a queued page held back until a
+                    draining engine has finished the page before it
 test=inflight       reads of a page in flight before, during and after its sequence and with
                     a queued codeword, a continuous read stream against programming (bound
                     of 2 at both ports), PROGRAM of the page in flight in the other half

@@ -1863,6 +1863,7 @@ module nvmc_tb;
     int           key;
     int           level;
     longint       first_drain;
+    longint       last_early_drain;
     longint       first_read_of_last;
     logic [127:0] data;
     int           position;
@@ -1987,12 +1988,16 @@ module nvmc_tb;
     // one level-1 drain per stuck codeword, each with only its stuck bit
     drains.delete();
     first_drain = -1;
+    last_early_drain = -1;
     first_read_of_last = -1;
     foreach (pulse_log[i]) begin
       if (pulse_log[i].bank != 0) continue;
       level = pulse_level(pulse_log[i]);
       if (level == 1) begin
         if (first_drain < 0) first_drain = pulse_log[i].cycle;
+        if (pulse_log[i].line < 448 && pulse_log[i].cycle > last_early_drain) begin
+          last_early_drain = pulse_log[i].cycle;
+        end
         for (int b = 0; b < 176; b++) begin
           if (pulse_log[i].mask[b]) begin
             key = pulse_log[i].line * 176 + b;
@@ -2021,8 +2026,14 @@ module nvmc_tb;
         break;
       end
     end
+    // the queue drains until it is empty before the next line is taken, so
+    // every drain pulse of lines 384..447 comes before line 448 is read
     if (first_drain < 0 || first_read_of_last < first_drain) begin
       fail("line 448 was taken before the queue with 253 entries was drained");
+    end
+    if (last_early_drain < 0 || first_read_of_last < last_early_drain) begin
+      fail($sformatf("line 448 was read in cycle %0d, before the last drain pulse of lines 384..447 in cycle %0d",
+                     first_read_of_last, last_early_drain));
     end
     check_array(page * PAGE_LINES, PAGE_LINES, "page after the full queue");
     reg_check(REG_HARDFAIL, {1'b1, 15'd0, 2'd0, 2'd0, 12'd0}, 32'h8000_3000, "HARDFAIL bank");

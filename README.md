@@ -507,6 +507,11 @@ gated resets), `make views` (the hand-off views of a finished run, listed in
   takes elements 1 and 2 upward and 3 and 4 downward, solid patterns and
   one pulse a write at the default codes, because the interface document
   does not give these.
+- STATUS bit 6 (every retry queue empty) is read by the bench only where
+  the queues are empty; no check reads it while an entry is queued or
+  being drained, so a bit that rises before the last drain ends would not
+  be seen. The drain order itself is checked: in `test=retry` every drain
+  pulse of the 253 queued entries must come before the next line is read.
 - The random-start runs use their own models of the clock gate and clock
   multiplexer (`tb/nvmc_kit_cells.sv`), since the kit's Verilog leaves
   Verilator's timing-check nets undriven.
