@@ -353,7 +353,8 @@ minutes at 85764b9 with `NUM_THREADS=3` beside a flow run and a route,
 14 min 38 s at 263699a with `NUM_THREADS=3` beside a 12-thread flow run,
 and 10 min 51 s at a4f1805 with `NUM_THREADS=8` beside a 10-thread route,
 and 18 min 20 s at 5eabaf5 with `NUM_THREADS=3` beside a 12-thread route,
-and 11 min 41 s at c777085 with `NUM_THREADS=8`.
+and 11 min 41 s at c777085 with `NUM_THREADS=8`, and 18 min 52 s at
+94d3fd0 with `NUM_THREADS=8` alone on a newly laid machine.
 
 `make signoff` builds everything from the checkout (synthesis, floorplan,
 power grid, placement, spares and decap, clock tree, global route, the
